@@ -1,0 +1,784 @@
+Esja-SSB specification
+======================
+
+Esja-SSB finds 5G NR synchronization signal blocks (SSB) in the IQ stream of a
+RedCap receiver. Eight identical partitions (``ssb_part``, instances
+``u_part_0`` to ``u_part_7``) each search one GSCN raster position. The top
+(``ssb_top``) feeds them the stream, sequences their search windows, merges
+their candidates into one sorted report for the control processor, and holds
+the IEEE 1149.1 TAP and the memory BIST controller. The design is built in
+ASAP7 and runs at 1.0625 GHz (941 ps) at the SS corner, 0.63 V, 100 C.
+
+Ports and registers are listed in the interface document (Esja-SSB interface).
+This document says how the design works, with the sizes and margins derived.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - partition
+     - ``ssb_part``
+     - ``u_part_0`` to ``u_part_7``, west to east
+     - 28,000
+     - 4
+   * - top
+     - ``ssb_top``
+     - one
+     - 18,000 of its own
+     - none of its own
+
+The partition RTL is instantiated at the top with no parameter override, so
+every constant that sizes it (the SSS lane count among them) sits in
+``ssb_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func, bist
+     - shift, capture
+     - levels
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - both
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - both
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - top only
+
+The three clocks are asynchronous to each other in ``func`` and ``bist``. In
+``shift`` and ``capture`` the tester drives ``clk`` and ``ring_clk`` in phase
+at 100 MHz. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every
+clock, with 5% on-chip variation on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - held by case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST select 0
+     - all three, asynchronous
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``clk`` and ``ring_clk`` at 10 ns in phase, ``tck``
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - as in shift, but only one of ``clk`` and ``ring_clk`` pulses in a
+       capture cycle
+   * - ``bist``
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST select 1
+     - all three, asynchronous
+
+In ``capture`` the tester pulses either ``clk`` or ``ring_clk`` in a capture
+cycle, never both. A functional path from a ``clk`` flop to a ``ring_clk``
+flop (the ring's handshake, for example) is then never launched and captured
+by two separately delivered edges, so tester skew between the two clock pins
+cannot corrupt a pattern. The chain definitions state this rule for the test
+program. Shift may pulse both, because lockup latches protect every chain
+crossing between the clocks.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - at the top
+     - at a partition
+     - minimum length
+   * - ``rst_n``
+     - ``clk``
+     - asynchronous assertion, two-flop synchronizer
+     - synchronous input, registered once at the pin
+     - 16 ``clk`` cycles
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - asynchronous assertion, two-flop synchronizer
+     - synchronous input, registered once at the pin
+     - 8 ``ring_clk`` cycles
+   * - ``trst_n``
+     - ``tck``
+     - asynchronous TAP reset
+     - none
+     - 2 ``tck`` cycles
+
+Every flop other than the synchronizers' and the TAP's resets synchronously,
+because no ASAP7 scan flop has an asynchronous clear. The synchronizers use
+the asynchronous-set and -clear flop, stay out of the scan chains, and
+``test_mode`` bypasses them so the tester drives the reset from its pin.
+
+The minimum ``rst_n`` length counts the top's synchronizer (2 cycles), the
+top's pipeline to the partitions (2 cycles), the partition's pin register
+(1 cycle), and one cycle for the clock-gate wrappers, which OR the reset into
+their enable so that every gated flop sees an edge while reset is held. The
+longest chain of state that reset clears through a pipeline (the report merge
+tree's three node levels and the partition's result offer) needs fewer than
+8 more cycles. We round the sum up to 16. The ``ring_rst_n`` length counts
+the synchronizer (2), the partition's pin register (1) and the frame hop
+register behind it (1), doubled. ``trst_n`` acts asynchronously on every TAP
+flop, and two ``tck`` cycles leave margin for its removal.
+
+A reset of one domain alone does the following.
+
+- ``rst_n`` alone returns the sequencer, the merge tree and every partition's
+  search to idle, clears peak lists and result tables, and sets the
+  ``clk``-side registers to their reset values. The ring keeps running. A ring
+  access to a ``clk``-side register waits in its node until ``rst_n`` has
+  ended and is then carried out on the reset state. The LLR stages have no
+  reset and pass every beat. The BIST controller returns to idle, but the
+  BIST select stays as the TAP left it, because it is a TAP register.
+- ``ring_rst_n`` alone drops the frame held in every ring hop and returns the
+  ring side of every node to idle. A ``clk``-side access that was already
+  requested completes on the ``clk`` side, and its answer is dropped. The
+  search is not disturbed.
+- ``trst_n`` alone puts the TAP into Test-Logic-Reset with IDCODE selected,
+  and clears the BIST select and launch registers. A BIST run in progress
+  then stops and the memories return to functional use.
+
+No port accepts a transfer while the logic behind it is in reset. In
+``rst_n`` reset ``cand_valid``, ``rpt_valid`` and ``seq_busy`` are low (the
+copy also ignores ``seq_valid``) and ``iq_valid`` is ignored. A ring node in
+``ring_rst_n`` reset drops incoming frames. The LLR bus has no reset and
+always accepts, as the decoder's traffic needs.
+
+Partition datapath
+------------------
+
+Numbers
+~~~~~~~
+
+All samples are complex with 16-bit two's-complement parts, I in the upper
+half of a 32-bit word. The following helpers define every rounding.
+
+- ``r(x, n)`` is ``(x + 2^(n-1)) >> n`` with an arithmetic shift (round half
+  up), and ``r(x, 0) = x``.
+- ``sat16(x)`` clamps to -32,768 .. 32,767.
+- ``W^e`` for ``e`` in 0..511 is ``exp(-j 2 pi e / 512)``. The table
+  ``TWIDDLE[e]`` for ``e`` in 0..255 holds ``c = round(16384 cos(2 pi e/512))``
+  and ``s = round(16384 sin(2 pi e/512))``, rounding half up, so
+  ``W^e = c - j s``. For ``e`` of 256 and more, both table values are negated
+  first: ``W^e = -(c - j s)`` of ``e - 256``.
+- ``mulw(x, e, n)`` is the complex product of ``x`` and ``W^e`` with the
+  table values (negated where ``e >= 256``): real part
+  ``r(xr c + xi s, n)``, imaginary part ``r(xi c - xr s, n)``.
+- ``L6(v)`` of an unsigned ``v`` is 0 for ``v`` below 2, and otherwise
+  ``2e + f``, where ``e`` is the position of the leading one and ``f`` the
+  bit below it, capped at 63 (``log_metric6`` in ``ssb_pkg``).
+- ``M16(v)`` of an unsigned ``v`` is 0 for ``v`` below 2, and otherwise
+  ``{e[5:0], m[9:0]}``, where ``e`` is the position of the leading one and
+  ``m`` the ten bits below it, padded with zeros on the right. It keeps the
+  order of ``v``.
+
+The constants ``FWD512_SCALE``, ``INV512_SCALE``, ``FWD256_SCALE`` and
+``TEMPLATE_SHIFT`` of ``ssb_pkg``, and the tables of ``ssb_rom_pkg`` that
+``model/ssb_tables.py`` generates, complete the arithmetic. The reference
+model (``model/``) imports the same values.
+
+Input, raster NCO and decimator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples arrive at ``iq_`` at 30.72 MS/s with ``iq_valid`` and no ready, on
+average every 34.6 cycles. The design must take a sample in any cycle as long
+as two valid cycles are at least 32 cycles apart. ``iq_`` is registered at
+the pin.
+
+A START command sets the NCO's phase step ``step`` (7 bits) and clears the NCO
+phase, the decimator's state and its phase counter. Input sample ``n`` after
+START (counting from 0) is mixed by ``y = sat16(mulw(x, 4 p_n mod 512, 14))``,
+with ``p_0 = 0`` and ``p_(n+1) = (p_n + step) mod 128``. GSCN positions below
+3 GHz lie 1.2 MHz apart, which is 5/128 of the input rate, so every raster
+offset is an exact step (``step = 5k mod 128`` for an offset of ``k`` raster
+positions above the stream's centre).
+
+The decimator is a third-order CIC filter, decimating by 8 with differential
+delay 1. Its integrators run on every input sample with wrap-around 25-bit
+arithmetic, ``i1 += y``, ``i2 += i1``, ``i3 += i2``, in that order within one
+sample, so ``i2`` takes the new ``i1``. After input samples ``8m + 7`` the comb
+section takes ``i3`` and forms ``c1 = i3 - i3'``, ``c2 = c1 - c1'``,
+``c3 = c2 - c2'``, where the primed values are those of the previous output
+(0 after START). Decimated sample ``m`` is ``sat16(r(c3, 9))`` for each part.
+The CIC's gain is exactly 512, so the output has the input's scale. Its droop
+at the PSS edge (0.95 MHz) is 2.7 dB, which the detection tolerates, and it
+needs no multiplier.
+
+The decimated sample index ``m`` counts from 0 at START and is the time base
+of the partition. Timings in peaks and results are values of ``m``.
+
+Input ring and grid
+~~~~~~~~~~~~~~~~~~~
+
+The grid (``u_grid``, 256 words of 128 bits) holds four samples a word,
+sample ``j`` of a word in bits ``[32j+31:32j]``. During the search its lower
+half (words 0 to 127) is the input ring, which holds the last 512 decimated
+samples: sample ``m`` goes to ring slot ``m mod 512``, word
+``(m mod 512) / 4``. A word is written when its fourth sample arrives, so
+sample ``m`` is in the ring once sample ``m | 3`` has arrived. The grid's
+upper half (words 128 to 255) holds the spectrum ``X`` of the current PSS
+block.
+
+PSS block
+~~~~~~~~~
+
+PSS block ``q`` (from 0) correlates the window of samples ``256q`` to
+``256q + 511`` and covers PSS starts ``t = 256q + l`` for lags ``l`` of 0 to
+255. It begins when sample ``256q + 511`` is in the ring. A search window of
+``W`` blocks (1 to 300) covers blocks 0 to ``W - 1``, so it tests every PSS
+start from 0 to ``256W - 1``. With ``W = 300`` that is 76,800 starts, one
+20 ms frame. A PSS start is the first sample of the PSS symbol after its
+cyclic prefix.
+
+A block does the following with the FFT engine.
+
+1. Load: copy the window from the ring into bank A in natural order.
+2. Forward transform: a 512-point decimation-in-frequency transform scaled by
+   ``FWD512_SCALE``. Its last stage writes ``X`` to the grid's upper half in
+   bit-reversed order: position ``p`` (word ``128 + p/4``, sample ``p mod 4``)
+   holds ``X[bitrev9(p)]``.
+3. Fifteen correlations, for sequence ``u`` from 0 to 2 and, within each, CFO
+   bin ``c`` from -2 to 2. A CFO bin is a frequency offset of ``c`` times
+   7.5 kHz, which is the decimated rate over 512, so it shifts ``X`` by
+   exactly ``c`` bins. Each correlation:
+
+   a. Load: ``Y[b] = sat16(r(X[(b + c) mod 512] * conj(T_u[b]), TEMPLATE_SHIFT))``
+      for ``b`` of 0 to 511, written in bit-reversed order (position ``p``
+      holds ``Y[bitrev9(p)]``).
+   b. Inverse transform: a 512-point decimation-in-time transform with
+      bit-reversed input and natural output, scaled by ``INV512_SCALE``.
+   c. Peak test on outputs ``z[l]`` for ``l`` of 0 to 255 (the lags that do
+      not wrap), ``mag2 = zr^2 + zi^2`` (32 bits unsigned).
+
+``T_u`` is the 512-point DFT of the useful part of PSS ``u`` (256 samples,
+with the sequence of TS 38.211, section 7.4.2.2, on subcarriers 56 to 182 of
+the SSB, the SSB's subcarrier 120 at DC), zero-padded to 512 and scaled so
+that its largest part is 31, rounded to 6-bit parts. The inverse transform's
+output is then ``z[l] = sum_n x[n + l] conj(p_u[n])`` for the window ``x``,
+with the scaling of the stages.
+
+The transforms
+~~~~~~~~~~~~~~
+
+The engine computes constant-geometry radix-2 transforms of ``N`` = 512 or
+256 points (``L`` = 9 or 8 stages) in the ping-pong banks. Each stage reads
+one bank and writes the other. Stage ``s`` of a forward transform takes
+``u = a[k]`` and ``v = a[k + N/2]`` for ``k`` of 0 to ``N/2 - 1`` and writes
+
+- ``b[2k] = sat16(r(u + v, 1))`` and
+  ``b[2k+1] = sat16(mulw(u - v, e, 15))`` where stage ``s`` halves, or
+- ``b[2k] = sat16(u + v)`` and ``b[2k+1] = sat16(mulw(u - v, e, 14))``
+  where it does not,
+
+with ``e = ((k >> s) << s) * 512 / N``. The input is in natural order and the
+output in bit-reversed order. Stage ``s`` of an inverse transform takes
+``u = a[2k]`` and ``v = a[2k+1]`` and forms ``t = mulw(v, 512 - e, 14)`` (so
+``t = v W^-e``, 17 bits, ``t = v`` where ``e`` is 0) with
+``e = ((k >> (L-1-s)) << (L-1-s)) * 512 / N``, then writes
+``b[k] = sat16(r(u + t, 1))`` and ``b[k + N/2] = sat16(r(u - t, 1))`` where
+the stage halves, or the same without ``r`` where it does not. Its input is in
+bit-reversed order and its output in natural order, so the products are taken
+in bit-reversed order and nothing is reordered.
+
+A bank word holds two samples. For a forward stage the word ``k`` holds
+``a[k]`` and ``a[k + N/2]``, so one read gives one butterfly. The engine
+processes butterflies ``k`` and ``k + N/4`` back to back and writes words
+``2k`` and ``2k + 1`` of the next layout from their four outputs. An inverse
+stage keeps ``a[2k]`` and ``a[2k+1]`` in word ``k`` and writes words ``m`` and
+``m + N/4`` from butterflies ``2m`` and ``2m + 1``. A single-port bank is
+therefore read or written once a cycle. The RTL may choose another layout
+that gives the same values.
+
+The datapath is pipelined for 941 ps. The bank's read data is registered
+before any arithmetic (the macro's access takes 218 ps, 240 ps with the 10%
+derate of its typical-only view), and the twiddle multiply has its own
+pipeline stages after that register.
+
+Budget of a PSS block
+~~~~~~~~~~~~~~~~~~~~~
+
+At the fastest input (one sample every 32 cycles) a block of 256 decimated
+samples arrives in 65,536 cycles, and at the nominal rate in 70,833 cycles,
+which is the real-time budget. The work is 16 transforms of 9 stages of 256
+butterflies (36,864 cycles), 16 loads of 512 samples at one sample a cycle
+(8,192 cycles), and pipeline flushes between stages of about 16 cycles
+(2,304 cycles), about 47,400 cycles in all, 67% of the nominal budget and 72%
+of the fastest. The bench measures it as ``FIGURE pss_block_cycles`` (the
+``PSS_CYCLES`` register, from a block's start to its last peak test).
+
+Peak test and peak list
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each correlation keeps its largest ``mag2`` over the 256 lags, the first
+one on a tie. If that value is at least ``PEAK_THRESHOLD``, the correlation
+offers a peak with timing ``t = 256q + l``, sequence ``u``, CFO bin ``c`` and
+metric ``L6(mag2)`` to the peak list. The block also keeps the largest of the
+fifteen maxima (the first on a tie, in correlation order) as its capture
+candidate.
+
+The peak list (``u_peaks``, 64 words of 28 bits) holds PSS peaks only, in
+order of metric, largest first, and among equal metrics the older first.
+
+.. list-table:: Peak-list entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 27:22
+     - metric, ``L6(mag2)``
+   * - 21:5
+     - timing ``t``, 17 bits
+   * - 4:3
+     - sequence ``u`` (``N_ID2``)
+   * - 2:0
+     - CFO bin ``c``, two's complement, -2 to 2
+
+A new peak is inserted behind every entry whose metric is equal or larger.
+When the list holds 64 entries, a new peak with a larger metric than the last
+entry replaces it, and any other is dropped. An insertion shifts the entries
+behind it by one word, two accesses a word, so it takes at most 130 cycles
+and ends long before the next correlation's peak. START empties the list.
+
+SSB capture
+~~~~~~~~~~~
+
+After the fifteenth correlation of a block, the copy captures on the block's
+candidate if its ``mag2`` is at least ``CAPTURE_THRESHOLD`` and captures are
+not inhibited. Waiting for the whole block costs nothing against the deadline
+below and means that the strongest of the fifteen hypotheses is used, not the
+first that crossed the threshold. The copy stops the PSS search and records
+the candidate's start ``t``, sequence ``u`` and CFO bin ``c``.
+
+Symbols 1 to 3 of the SSB follow the PSS at intervals of 274 samples (256
+samples and an 18-sample cyclic prefix), so symbol ``k`` is samples
+``t + 274k`` to ``t + 274k + 255``, and symbol 3 ends at ``t + 1077``. A
+symbol stays in the ring until sample ``t + 274k + 512`` overwrites its first
+sample, 257 samples after it ends, so the ring keeps running and no sample is
+copied. The copy transforms symbol ``k`` as soon as sample
+``(t + 274k + 255) | 3`` is in the ring, at once if it already is. The
+decision comes at most about 190 samples after the block's end (sample
+``256q + 511``), while ``t`` is at least ``256q``, so the ring still holds
+the first sample of symbol 1, and a symbol that has partly or wholly landed
+by then loses nothing.
+
+A capture transform loads the symbol from the ring into bank A, correcting
+the CFO on the way: sample ``i`` becomes
+``sat16(mulw(x[t + 274k + i], (c (274k + i)) mod 512, 14))``. It then runs a
+256-point forward transform scaled by ``FWD256_SCALE`` and writes the 256
+bins in bit-reversed order to the symbol's quarter of the grid: symbol 1 to
+words 128 to 191, symbol 2 to words 192 to 255, and symbol 3 to words 0 to 63.
+Bin ``b`` of a quarter with base ``B`` is at word ``B + bitrev8(b)/4``, sample
+``bitrev8(b) mod 4``. The SSB's subcarrier ``k`` (0 to 239) is bin
+``(k - 120) mod 256``.
+
+The upper half is free once the block's correlations are done. The ring
+takes new samples until symbol 3 is complete and is loaded, and then stops
+until the SSS search and the DMRS test have finished, so symbol 3's bins can
+take quarter 0. Samples that arrive while the ring is stopped are counted but
+not stored. After the ring restarts at sample ``m_r``, the PSS search skips
+every block ``q`` with ``256q < m_r``, so it takes no peak until two fresh
+blocks have filled the ring. A requested capture (below) uses the same
+sequence with the entry's timing, sequence and CFO bin.
+
+SSS search
+~~~~~~~~~~
+
+The SSS sits on subcarriers 56 to 182 of symbol 2, so its element ``n`` (0 to
+126) is bin ``(n - 64) mod 256`` of quarter 3. The search tests all 1008
+identities ``N_ID = 3 N_ID1 + N_ID2`` with the sequences of TS 38.211,
+section 7.4.2.3: ``d(n) = (1 - 2 x0((n + m0) mod 127)) (1 - 2 x1((n + m1) mod 127))``,
+``m0 = 15 floor(N_ID1/112) + 5 N_ID2`` and ``m1 = N_ID1 mod 112``.
+
+``SSS_LANES`` lanes (16, a divisor of 112 between 8 and 32) each accumulate
+one identity, ``acc += d(n) Y[n]`` with adds and subtracts only, while the
+grid broadcasts one element a cycle through a register and a buffer tree of
+its own. Identities are taken in the order ``i = 0`` to 1007 with
+``N_ID2 = i / 336``, ``g = (i / 112) mod 3``, ``m1 = i mod 112`` and
+``N_ID1 = 112g + m1``, ``SSS_LANES`` at a time. All lanes of a round share
+``m0`` and take consecutive ``m1``, so one generator for ``x0`` and one
+shifted window of ``x1`` serve every lane. A search takes
+``1008 x 127 / SSS_LANES`` cycles of accumulation, 8,001 at 16 lanes, and the
+bench measures it as ``FIGURE sss_cycles`` (the ``SSS_CYCLES`` register, from
+the first element read to the last lane's result) with ``FIGURE sss_lanes``.
+
+The result is the identity with the largest ``|acc|^2``, the first in search
+order on a tie, and its ``|acc|^2`` as the SSS metric.
+
+PBCH DMRS test
+~~~~~~~~~~~~~~
+
+With ``nu = N_ID mod 4``, the DMRS of TS 38.211, section 7.4.1.4, sits on
+subcarriers ``4i + nu``: 60 elements in symbol 1 (``m`` of 0 to 59), 12 below
+subcarrier 48 and 12 from subcarrier 192 in symbol 2 (``m`` of 60 to 83) and
+60 in symbol 3 (``m`` of 84 to 143). For each of the 8 hypotheses ``ibar``
+(0 to 7), the Gold sequence ``c(n)`` starts from
+``c_init = 2^11 (ibar + 1)(floor(N_ID/4) + 1) + 2^6 (ibar + 1) + nu``, and
+``s0 = 1 - 2c(2m)``, ``s1 = 1 - 2c(2m + 1)``. The test sums
+``Y s0 + Yi s1 + j (Yi s0 - Yr s1)`` (the product with the conjugate of the
+unscaled reference) separately over symbol 1, symbol 2 and symbol 3 and takes
+``metric = |S1|^2 + |S2|^2 + |S3|^2``. The result is the hypothesis with the
+largest metric, the first on a tie, and ``L6(metric >> 16)`` as the DMRS
+metric. The test must end within 4,000 cycles.
+
+Result table and candidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result table is four 64-bit words of flops, in descending order of the
+word as an unsigned number. It is the only source of ``cand_``.
+
+.. list-table:: Result word (also ``cand_data`` and ``rpt_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:48
+     - SSS metric, ``M16(|acc|^2)``
+   * - 47:38
+     - ``N_ID``
+   * - 37:35
+     - ``ibar``, the SSB-index hypothesis
+   * - 34:18
+     - PSS timing ``t``
+   * - 17:15
+     - CFO bin ``c``
+   * - 14:12
+     - ``part_id`` of the copy
+   * - 11:6
+     - DMRS metric
+   * - 5:1
+     - zero
+   * - 0
+     - empty: 1 only in the empty word, which is ``64'h1``
+
+A new result is inserted in order. When the table is full, the smallest of
+the five words is dropped. START empties the table.
+
+When the copy has finished a window or a request, it offers the table at
+``cand_`` largest first and marks the last word with ``cand_last``. A copy with
+no result sends the empty word with ``cand_last``. The table is frozen from
+the first offer until the last word is taken. ``cand_data`` and
+``cand_last`` hold while ``cand_valid`` is high and ``cand_ready`` low.
+
+Commands and search windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sequencer sends commands at ``seq_``. A copy takes a command in a
+cycle with ``seq_valid`` high and ``seq_busy`` low, and raises ``seq_busy``
+from the next cycle until the last word of its table offer has been taken.
+A command that arrives while ``seq_busy`` is high is ignored and counted in
+``IGNORED``.
+
+- START (``seq_arg[15:7]`` = ``W``, ``seq_arg[6:0]`` = NCO step) clears the
+  peak list, the result table, the sample counter and the decimator, and
+  searches blocks 0 to ``W - 1``, capturing as above. When the last block has
+  been searched or skipped and any capture, SSS search and DMRS test that it
+  started have ended, the copy offers its table. Results of SSBs that start
+  late in the window, up to PSS start ``256W - 1``, are therefore in the
+  report. A ``W`` of 0 counts as 1, and one above 300 as 300.
+- CAPTURE (``seq_arg[5:0]`` = entry) captures the SSB of peak-list entry
+  ``e`` at its next occurrence and then offers the table. The copy reads the
+  entry's timing ``t``, sequence ``u`` and CFO bin ``c`` and takes the first
+  start ``t' = t + j P`` (``j`` from 0, ``P`` the ``PERIOD`` register, 76,800
+  after reset, which is the 20 ms SSB period) that lies after the current
+  sample. The result reports ``t``. If the entry does not exist, the copy sets
+  ``STATUS.missed`` and offers the table without a capture.
+- REPORT offers the table as it stands.
+
+The sequencer sends a command to all copies in the same cycle, through the
+same number of register stages, so their sample counters agree.
+
+Memory schedule
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - bank A, bank B
+     - grid lower half
+     - grid upper half
+     - peak list
+   * - PSS search
+     - ping-pong stages
+     - input ring
+     - ``X`` of the block
+     - insertions
+   * - capture
+     - ping-pong stages of each symbol
+     - input ring, then symbol 3's bins in quarter 0
+     - bins of symbols 1 and 2
+     - reads of a requested entry
+   * - SSS, DMRS
+     - idle
+     - read, ring stopped
+     - read
+     - idle
+
+The grid has one port. Ring writes come at most once every 128 cycles and
+wait up to 4 cycles for a free slot behind the engine's accesses, which
+leave a free cycle at every stage boundary. ``PEAK_DATA`` reads from the ring
+wait for a cycle with no insertion.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring runs on ``ring_clk`` from ``ring_in_`` through the top's node, then
+through ``u_part_0`` to ``u_part_7``, and back to ``ring_out_``, one register
+a hop. A frame is 48 bits.
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47
+     - write
+   * - 46
+     - acknowledge, set by the node that took the access
+   * - 45:42
+     - node: 0 for the top, 8 + ``part_id`` for a copy
+   * - 41:40
+     - zero
+   * - 39:32
+     - register address
+   * - 31:0
+     - data: written, or returned by a read
+
+A node passes a frame for another node on in the next cycle. A node that
+matches holds the frame, raises a request to its ``clk`` side through a
+two-flop synchronizer, and the ``clk`` side carries out the read or write in
+one cycle and answers with a level acknowledge back through a two-flop
+synchronizer (a four-phase handshake). The node then sends the frame on with
+bit 46 set and, for a read, the register's value in the data field. The
+processor has one frame in the ring at a time and waits for it at
+``ring_out_``. An access takes about 2 ``ring_clk`` cycles a hop plus 10 to
+12 for the handshake.
+
+A read returns the register as it stood in the ``clk`` cycle of the access.
+A write in the same cycle as the core's own update of that register wins over
+the update. Registers are listed in the interface document.
+
+LLR pass-through
+~~~~~~~~~~~~~~~~
+
+Each copy has one ``clk`` register stage on ``llr_in_data`` and
+``llr_in_valid`` and drives ``llr_out_``. The stage has no reset. The data
+register loads only when ``llr_in_valid`` is high, through a clock gate, and
+the valid register loads every cycle. Its latency is one cycle at the
+partition and ten at the top (a stage at each end of the die and one in each
+copy), against the limit of 11.
+
+BIST engine
+~~~~~~~~~~~
+
+Each copy's engine tests its four macros in parallel with March C-, for a
+solid background (all zeros) and then a checkerboard (bit ``i`` of word
+``w`` is ``(i + w) mod 2``). For background ``D`` the elements are:
+write ``D`` ascending, read ``D`` and write ``~D`` ascending, read ``~D`` and
+write ``D`` ascending, read ``D`` and write ``~D`` descending, read ``~D``
+and write ``D`` descending, and read ``D`` in any order, 10 operations an
+address. Each operation takes one cycle, so the 256-word macros take
+``2 x 10 x 256 = 5,120`` cycles and the peak list 1,280, with a few cycles of
+read pipeline. The engine runs while ``bist_en`` is high, starts on a
+``bist_start`` pulse, compares every read in the cycle after the data is
+registered, sets a sticky fail bit per macro and raises ``bist_done`` at the
+end. While ``bist_en`` is high the macro wrappers give the engine the
+memories and the functional logic loses its accesses. A BIST run destroys
+memory contents, so the copy must get a new START afterwards.
+
+Top
+---
+
+IQ fan-out
+~~~~~~~~~~
+
+The top registers ``iq_`` at its pins, registers the stream again in one
+stage for each half of the row (copies 0 to 3 and 4 to 7), and each copy
+registers it again at its pin. All copies see a sample in the same cycle.
+The sequencer's commands take the same path.
+
+Report merge
+~~~~~~~~~~~~
+
+A tree of seven two-way merge nodes along the south strip joins the copies'
+``cand_`` streams into ``rpt_``. A node passes on the larger head only when
+each input holds a head or has ended, and ends its own output after both
+inputs have. The empty word ends an input without being passed on, except
+when both inputs end empty, when the node passes one empty word with ``last``.
+The report is therefore all results of all copies in descending order, with
+``rpt_last`` on the last, or the single empty word with ``rpt_last`` when no
+copy found anything. Each node registers its output, and ``rpt_`` holds
+while ``rpt_valid`` is high and ``rpt_ready`` low.
+
+Hypothesis sequencer
+~~~~~~~~~~~~~~~~~~~~
+
+The sequencer assigns each copy its raster step (``RASTER_STEP``) and runs
+search windows and capture requests. A write of ``SEQ_COMMAND.start`` sends
+START with ``SEQ_CONTROL.window_blocks`` and each copy's step to all copies.
+``SEQ_COMMAND.capture`` sends CAPTURE of the given entry to the given copy
+and REPORT to the others. The sequencer then waits for ``rpt_last`` to be
+taken before it accepts another command. With ``SEQ_CONTROL.continuous`` set
+it sends the next START itself when a window's report has ended. A command
+written while the sequencer is busy is ignored and counted.
+
+TAP and BIST controller
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
+boundary-scan register, since the block's ports are inside the modem.
+
+.. list-table:: TAP instructions
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 0001
+     - IDCODE (after reset)
+     - 32 bits, ``32'h155B_0001``
+   * - 1000
+     - BIST_CTRL
+     - 2 bits: bit 0 BIST select, bit 1 launch
+   * - 1001
+     - BIST_STATUS
+     - 49 bits: bit 0 done, bits 32:1 fail, bits 48:33 cycles
+   * - 1111 and all others
+     - BYPASS
+     - 1 bit
+
+The instruction register captures ``0001``. Update-DR of BIST_CTRL sets the
+BIST select from bit 0, and a 1 in bit 1 launches a run. The select reaches
+the ``clk`` domain through a two-flop synchronizer and is static during a
+run (the ``bist`` mode holds it at 1 by case analysis). A launch toggles a
+request that the BIST controller synchronizes, and the controller sends a
+one-cycle ``bist_start`` to all copies at once, counts ``clk`` cycles until
+every ``bist_done`` is high, and holds done, the 32 fail bits (copy ``i``'s
+bits at 4i+4 to 4i+1, in the order bank A, bank B, grid, peak list) and the
+16-bit cycle count, which saturates. Done reaches ``tck`` through a two-flop
+synchronizer, and the fail bits and count are stable while it is high. The
+bench measures ``FIGURE bist_cycles`` from the count read through the TAP.
+The manufacturer field of the IDCODE is left at zero.
+
+Test structure
+--------------
+
+Every flop is a scan flop except the TAP's and the reset synchronizers'. Each
+copy has 16 chains (``SCAN_CHAINS``) of equal length, and the top has
+``8 x 16 = 128`` segments of equal length, with 128 scan inputs and outputs.
+Chain ``j`` of the chip enters at top ``scan_in[j]``, runs through top
+segment ``j``, a lockup latch, copy ``j / 16``'s chain ``j mod 16``, a lockup
+latch at that copy's ``scan_out``, and leaves at top ``scan_out[j]``. Every
+chain then has the same length to within a flop or two. A lockup latch also
+sits wherever a chain passes between ``clk`` and ``ring_clk`` flops. Chains
+are stitched by placement after the first global placement. Clock gates
+take ``scan_en`` at their test enable, so gated flops shift.
+
+The number of chains is set from the first synthesis so that no chain
+exceeds 500 flops: with ``F_p`` flops in a copy and ``F_t`` at the top, a
+chain holds ``F_p/16 + F_t/128`` flops.
+
+Floorplan
+---------
+
+A partition is 1.3 times as high as it is wide. Its outline is sized for 54%
+utilization (cells, taps and macros over the core) at the first synthesis.
+The four macros cover ``2 x 16.72 x 42.0 + 16.72 x 84.0 + 14.63 x 6.0`` =
+2,897 um2. With the planned 28,000 cells at an average of 0.30 um2 (about
+8,400 um2), the core needs ``(8,400 + 2,897) / 0.54`` = 20,900 um2, or
+127 um by 165 um at 1.3:1. The first synthesis replaces the planned cell area
+by the measured one, and the flow derives the outline from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - contents
+   * - north, about 30 um
+     - the LLR corridor and its 257-flop stage in the middle, no macros
+   * - middle
+     - the banks stacked at the west edge (mirrored, pins east), the grid at
+       the east edge (pins west), the FFT datapath beside the banks and the
+       SSS lanes and PBCH beside the grid
+   * - south, about 20 um
+     - port registers, NCO and decimator, ring node, BIST engine, result
+       table, ``cand_`` and ``seq_`` logic, and the peak list at the east end
+       with its pins toward that logic
+
+The macros' pins all face the spine between the two columns, so the FFT's
+read path and the grid's broadcast never share tracks with the LLR bus. Each
+macro is flush with the core edge and keeps a channel for its pins' hold
+buffers. The LLR pins sit at the same height on the west and east edges, so
+copies line up across the channels with straight wires. All other pins are
+on the south edge. The partition routes on M1 to M6, with its supply pins on
+M6.
+
+The top die holds the row of eight copies along its north side with channels
+of at most 12 um, a south strip of about 30 um for the top's logic, and 20 um
+beyond each end of the row for the top's LLR stages at the corridor's height.
+Top signals route up to M7. M8 and M9 carry the supply from bumps on a 50 um
+grid, and M7 straps join the partitions' M6 pins.
+
+Clock structure
+---------------
+
+Each partition builds its own tree from ``clk`` at the middle of its south
+edge, with the SRAM clock pins on the register tree, and records its
+insertion delay. The top drives the eight ``clk`` pins from a balanced trunk
+along the south strip and delays its own flops by the partition's insertion
+delay, so that skew across the hierarchy stays under 100 ps, measured by
+flat timing. ``ring_clk`` has a small tree of its own in each level.
+
+Port budgets
+------------
+
+The top's budgets are the specification's: ``iq_`` input 420 ps, ``rpt_``
+380 ps, ``llr_`` 470 ps at both ends, ring 4 ns, TAP 8 ns. A partition port
+is registered at its pin on both sides, so its path is a flop in one level,
+a wire and a flop in the other. We give each side half of the period less
+the uncertainty and a margin for skew between the levels:
+``(941 - 30 - 100) / 2`` = 405 ps, so the partition's ``clk`` inputs and
+outputs have an external delay of 400 ps. The LLR ports between neighbors
+cross a channel of at most 12 um, and use the same 400 ps. ``ring_`` ports
+have 4 ns of the 10 ns ring period and ``scan_`` ports 4 ns of the 10 ns
+shift period. ``rst_n`` and ``ring_rst_n`` are synchronous inputs at the
+partition with the same budgets as data.
+
+Figures measured by the benches
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - source
+   * - ``pss_block_cycles``
+     - 70,833
+     - ``PSS_CYCLES``
+   * - ``sss_cycles``
+     - ``1008 x 127 / lanes``, 8,001 at 16
+     - ``SSS_CYCLES``
+   * - ``sss_lanes``
+     - 8 to 32
+     - ``LANES``
+   * - ``llr_latency_cycles``
+     - 1 at the partition, 11 at the top
+     - bench, pin to pin
+   * - ``bist_cycles``
+     - 40,000
+     - BIST_STATUS through the TAP, or ``bist_start`` to ``bist_done`` at the
+       partition

@@ -1,0 +1,24 @@
+module ssb_sram_64x28 (
+  input  logic          clk,
+  input  logic          ce,
+  input  logic          we,
+  input  logic [5:0] addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata,
+  input  logic          bist_en,
+  input  logic          bist_ce,
+  input  logic          bist_we,
+  input  logic [5:0] bist_addr,
+  input  logic [27:0] bist_wdata
+);
+
+  fakeram7_64x28 u_mem (
+    .clk    (clk),
+    .ce_in  (bist_en ? bist_ce : ce),
+    .we_in  (bist_en ? bist_we : we),
+    .addr_in(bist_en ? bist_addr : addr),
+    .wd_in  (bist_en ? bist_wdata : wdata),
+    .rd_out (rdata)
+  );
+
+endmodule
