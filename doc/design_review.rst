@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it, working concrete cases through it. Each fault below was shown with a
+failing case, and the specification (Esja-SSB specification) carries the fix.
+The last column names the bench run, model case or flow run that covers it.
+Bench runs are named by their plusargs (``tb/ssb_part_runs.txt`` and
+``tb/ssb_top_runs.txt``) and model cases by their folder in ``tests/cases``.
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Only ``u_part_3`` finds a cell and ``u_part_2`` never raises
+       ``cand_valid``. A merge node that waits for both heads never passes
+       the result on. One that does not wait can emit 900 and later 950.
+       With ``rpt_ready`` low, a new peak at the head can repeat an entry.
+     - serious
+     - ``cand_last`` and ``rpt_last``, the empty word from a copy with no
+       result, a node passes the larger head only when each input holds a
+       head or has ended, a copy freezes its table from the first offer to
+       the last word, and the sequencer starts the next window only after
+       ``rpt_last``.
+     - top bench: every copy empty, one copy with results, lists of
+       different lengths, ``rpt_ready`` held low; each checks order,
+       completeness and a single end
+   * - DR2
+     - A result needs 33 bits before any metric, more than a 28-bit
+       peak-list word, and a cell with 8 SSBs a burst gives 72 peaks in
+       5 ms, more than 64 entries.
+     - serious
+     - the peak list holds PSS peaks only; results go to a result table of
+       flops that alone feeds ``cand_``; a full list replaces its weakest
+       entry with a stronger peak
+     - partition bench on the case with more than 64 peaks, which checks the
+       result and every entry's format
+   * - DR3
+     - The SSB spans 1,096 samples. At detection symbols 2 and 3 have not
+       arrived, and a frozen ring leaves 768 bins for a 512-sample half.
+     - serious
+     - capture from the same burst. The ring keeps running, each symbol stays
+       in it for 257 samples after its end, and each is transformed once it
+       is complete, so nothing is copied. Symbol 0 is not kept.
+     - partition bench on the cases with the PSS at the first and the last
+       lag of a block, detected in the first and the last correlation
+   * - DR4
+     - ``rst_n`` in mid-traffic drops the beats held in the ten LLR stages
+       and refuses those that arrive during reset.
+     - serious
+     - the LLR stages have no reset and follow ``llr_in_valid``
+     - partition and top benches: ``rst_n``, then ``ring_rst_n``, in mid LLR
+       traffic, every beat in order at the stated latency; the four-state
+       simulation for ``llr_out_valid``
+   * - DR5
+     - Flops behind a clock gate that a controller closes see no edge while
+       reset is held, so ``cand_valid`` is unknown after power-up and stale
+       entries are offered after a reset in mid-search.
+     - serious
+     - the clock-gate wrapper ORs its domain's reset into the enable, and the
+       minimum reset length counts from there
+     - partition bench: reset in mid-search with units gated off; four-state
+       simulation after reset
+   * - DR6
+     - After a capture the ring holds SSB bins, so the first resumed block is
+       wrong and can carry the strong SSB's energy into false peaks.
+     - moderate
+     - the ring stops once symbol 3 is loaded and restarts when the SSS search
+       and the DMRS test end; blocks that hold samples from before the
+       restart are skipped
+     - partition bench on the case with a second SSB after a capture
+   * - DR7
+     - A 7.5 kHz CFO bin is half a subcarrier at 256 points. Bin 1 loses
+       3.9 dB and bin 2 moves the SSS one subcarrier.
+     - moderate
+     - the CFO bins are whole multiples of the decimated rate over 512, and
+       each capture transform's load removes the bin's CFO with the twiddle
+       multiplier
+     - partition bench on the cases with the SSB at each of the five bins
+   * - DR8
+     - The grid (84.0 um) and the peak list (6.0 um) stack to 90 um in an
+       85 um middle band.
+     - moderate
+     - the peak list sits at the east end of the south band, pins toward the
+       result and ``cand_`` logic
+     - the floorplan check and a legal placement of the partition
+   * - DR9
+     - The die was the row alone, and the top's LLR end stages had no place at
+       the corridor's height.
+     - moderate
+     - the die reaches 20 um beyond each end of the row, and the end stages
+       sit there beside the ``llr_`` ports
+     - the top's floorplan and placed timing of the ``llr_`` ports
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A PSS at ``T - 512`` is found at about ``T + 145``. By then 109
+       samples of symbol 2 have landed, and a capture that copies only
+       symbol 1 leaves 43% of the SSS stale. Symbol 1's last sample has
+       landed too, so its transform trigger never comes.
+     - serious
+     - the capture copies nothing: symbols stay in the running ring, and a
+       symbol that is already complete at the decision is transformed at once
+     - partition bench on the case with the PSS at the first lag of a block
+   * - R2-2
+     - The first correlation above the capture threshold (CFO bin -2 of a
+       strong cell at bin 0) starts the capture, and the SSB is corrected
+       by the wrong CFO.
+     - serious
+     - the copy finishes all fifteen correlations of a block and captures on
+       the strongest if it is above the threshold
+     - partition bench on the cases at each CFO bin, which check the
+       reported bin
+   * - R2-3
+     - A capture requested at 8 ms for a peak seen at 3 ms finds only noise,
+       because the ring holds 133 us, and the request names no peak.
+     - moderate
+     - CAPTURE names a peak-list entry; the copy waits for that timing in the
+       next SSB period (``PERIOD``), captures with the entry's sequence and
+       CFO bin, and offers its table afterwards
+     - partition bench on the capture-request case; top bench capture
+       request through ``SEQ_COMMAND``
+   * - R2-4
+     - In capture mode ``clk`` and ``ring_clk`` pulse together from separate
+       tester channels. A short ``clk`` to ``ring_clk`` path repaired to just
+       meet 8 ps of hold fails when ``ring_clk`` comes 200 ps late.
+     - moderate
+     - a capture cycle pulses only one of the two clocks; the chain
+       definitions carry the rule to the test program; shift keeps both,
+       protected by lockup latches
+     - not built yet: the chain-definition file comes with the scan
+       stitching
+   * - R2-5
+     - An SSB whose PSS starts in the last 1,078 samples of the window ends
+       after the window, and the table is offered without it.
+     - moderate
+     - the window is defined by PSS start; the copy offers its table after
+       the last block has been searched and any capture, SSS search and DMRS
+       test that it started have ended
+     - partition bench on the window-end case
+
+Findings during implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I-1
+     - With 32 SSS lanes, a round of identities straddles two values of
+       ``floor(N_ID1/112)``, so lanes need different ``x0`` shifts.
+     - minor
+     - the lane count must divide 112 (8, 14, 16 or 28 within the accepted
+       8 to 32); 16 is planned
+     - the package constant and the bench figure ``sss_lanes``
+   * - I-2
+     - After a capture the search skips about four blocks. A second cell
+       whose PSS always falls in them is never searched while the first is
+       captured in every window, because both repeat every 20 ms.
+     - moderate
+     - the sequencer can run a window with ``CAPTURE_THRESHOLD`` at its
+       largest value, which searches every start and only fills the peak
+       list, and then request captures by entry
+     - not covered yet: a top bench case with two cells at that spacing
