@@ -312,12 +312,12 @@ reads 0. Every access is acknowledged.
    * - 0x02
      - ``PEAK_THRESHOLD``
      - RW
-     - ``0x0010_0000``
+     - ``0x0008_0000``
      - a correlation's maximum ``mag2`` at least this makes a peak
    * - 0x03
      - ``CAPTURE_THRESHOLD``
      - RW
-     - ``0x0100_0000``
+     - ``0x0020_0000``
      - a block's candidate at least this starts a capture
    * - 0x04
      - ``PEAK_INDEX``

@@ -285,8 +285,8 @@ one bank and writes the other. Stage ``s`` of a forward transform takes
 
 with ``e = ((k >> s) << s) * 512 / N``. The input is in natural order and the
 output in bit-reversed order. Stage ``s`` of an inverse transform takes
-``u = a[2k]`` and ``v = a[2k+1]`` and forms ``t = mulw(v, 512 - e, 14)`` (so
-``t = v W^-e``, 17 bits, ``t = v`` where ``e`` is 0) with
+``u = a[2k]`` and ``v = a[2k+1]`` and forms ``t = mulw(v, (512 - e) mod 512, 14)``
+(so ``t = v W^-e``, 17 bits) with
 ``e = ((k >> (L-1-s)) << (L-1-s)) * 512 / N``, then writes
 ``b[k] = sat16(r(u + t, 1))`` and ``b[k + N/2] = sat16(r(u - t, 1))`` where
 the stage halves, or the same without ``r`` where it does not. Its input is in
@@ -329,6 +329,10 @@ metric ``L6(mag2)`` to the peak list. The block also keeps the largest of the
 fifteen maxima (the first on a tie, in correlation order) as its capture
 candidate.
 
+The reset values of the thresholds suit an input near -12 dBFS, where the
+model gives a PSS peak a ``mag2`` of about 3.3 million and its neighbours in
+lag and CFO bin about 0.4 of that.
+
 The peak list (``u_peaks``, 64 words of 28 bits) holds PSS peaks only, in
 order of metric, largest first, and among equal metrics the older first.
 
@@ -356,8 +360,8 @@ SSB capture
 ~~~~~~~~~~~
 
 After the fifteenth correlation of a block, the copy captures on the block's
-candidate if its ``mag2`` is at least ``CAPTURE_THRESHOLD`` and captures are
-not inhibited. Waiting for the whole block costs nothing against the deadline
+candidate if its ``mag2`` is at least ``CAPTURE_THRESHOLD``. A
+``CAPTURE_THRESHOLD`` of ``0xFFFF_FFFF`` turns automatic captures off. Waiting for the whole block costs nothing against the deadline
 below and means that the strongest of the fifteen hypotheses is used, not the
 first that crossed the threshold. The copy stops the PSS search and records
 the candidate's start ``t``, sequence ``u`` and CFO bin ``c``.
@@ -427,7 +431,7 @@ subcarrier 48 and 12 from subcarrier 192 in symbol 2 (``m`` of 60 to 83) and
 (0 to 7), the Gold sequence ``c(n)`` starts from
 ``c_init = 2^11 (ibar + 1)(floor(N_ID/4) + 1) + 2^6 (ibar + 1) + nu``, and
 ``s0 = 1 - 2c(2m)``, ``s1 = 1 - 2c(2m + 1)``. The test sums
-``Y s0 + Yi s1 + j (Yi s0 - Yr s1)`` (the product with the conjugate of the
+``Yr s0 + Yi s1 + j (Yi s0 - Yr s1)`` (the product with the conjugate of the
 unscaled reference) separately over symbol 1, symbol 2 and symbol 3 and takes
 ``metric = |S1|^2 + |S2|^2 + |S3|^2``. The result is the hypothesis with the
 largest metric, the first on a tie, and ``L6(metric >> 16)`` as the DMRS

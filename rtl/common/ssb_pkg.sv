@@ -21,8 +21,8 @@ package ssb_pkg;
   localparam int TEMPLATE_SHIFT = 5;
 
   // Register defaults
-  localparam logic [31:0] PEAK_THRESHOLD_RESET = 32'h0010_0000;
-  localparam logic [31:0] CAPTURE_THRESHOLD_RESET = 32'h0100_0000;
+  localparam logic [31:0] PEAK_THRESHOLD_RESET = 32'h0008_0000;
+  localparam logic [31:0] CAPTURE_THRESHOLD_RESET = 32'h0020_0000;
   localparam logic [31:0] TOP_ID = 32'h55B0_0000;
   localparam logic [31:0] COPY_ID = 32'h55B1_0000;
   localparam logic [31:0] IDCODE = 32'h155B_0001;
