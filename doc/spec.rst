@@ -670,8 +670,9 @@ the ``clk`` domain through a two-flop synchronizer and is static during a
 run (the ``bist`` mode holds it at 1 by case analysis). A launch toggles a
 request that the BIST controller synchronizes, and the controller sends a
 one-cycle ``bist_start`` to all copies at once, counts ``clk`` cycles until
-every ``bist_done`` is high, and holds done, the 32 fail bits (copy ``i``'s
-bits at 4i+4 to 4i+1, in the order bank A, bank B, grid, peak list) and the
+every ``bist_done`` is high, and holds done, the 32 fail bits (bit ``4i + 1 + k`` is
+copy ``i``'s ``bist_fail[k]``, with ``k`` of 0 for bank A, 1 for bank B, 2 for
+the grid and 3 for the peak list) and the
 16-bit cycle count, which saturates. Done reaches ``tck`` through a two-flop
 synchronizer, and the fail bits and count are stable while it is high. The
 bench measures ``FIGURE bist_cycles`` from the count read through the TAP.
