@@ -1,0 +1,73 @@
+# Constraint check of one mode on a netlist: the SDC names only what exists, leaves no endpoint
+# unconstrained, and each bounded crossing covers paths. Needs NETLIST, DESIGN and MODE.
+source flow/lib/common.tcl
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set design $::env(DESIGN)
+set mode $::env(MODE)
+set sdc constraints/${design}_$mode.sdc
+set extra_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}]
+set failures 0
+
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  incr failures
+}
+
+# Output of a command as text; an error in it counts as a failure
+proc captured {command} {
+  set ::captured_error ""
+  sta::with_output_to_variable text "if {\[catch {$command} message\]} { set ::captured_error \$message }"
+  if {$::captured_error ne ""} { fail "$command: $::captured_error" }
+  return $text
+}
+
+read_libraries $platform_dir $extra_libs
+read_verilog $::env(NETLIST)
+link_design $design
+
+puts "== $design $mode: $sdc"
+set log [captured [list read_sdc $sdc]]
+puts $log
+foreach line [split $log \n] {
+  if {[regexp -nocase {not found|matches nothing|no .* matched|ignored} $line]} { fail $line }
+}
+
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift mode
+# the registers behind clock gates and what they drive count as untimed here; sign-off times them.
+set behind_gates {}
+if {$mode eq "shift"} {
+  set gated_outputs {}
+  foreach gate [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}] {
+    set clock_net [get_nets -of_objects [get_pins -of_objects $gate -filter {direction == output}]]
+    foreach clock_pin [get_pins -quiet -of_objects $clock_net -filter {direction == input}] {
+      lappend gated_outputs {*}[get_pins -quiet -of_objects [get_cells -of_objects $clock_pin] -filter {direction == output}]
+    }
+  }
+  if {[llength $gated_outputs]} {
+    foreach end [get_fanout -from $gated_outputs -endpoints_only] { dict set behind_gates [get_full_name $end] 1 }
+  }
+  puts "shift: [dict size $behind_gates] endpoints behind clock gates are left to sign-off"
+}
+
+set report [captured {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}]
+set heading ""
+foreach line [split $report \n] {
+  if {[regexp {^Warning: (.*)} $line -> heading]} continue
+  set name [string trim $line]
+  if {$name eq ""} continue
+  if {[string match "*unconstrained endpoints*" $heading] && [dict exists $behind_gates $name]} continue
+  fail "$heading: $name"
+}
+
+# The bounds between asynchronous clocks must each cover a crossing
+if {$mode in {func bist}} {
+  foreach {from to} [expr {[info exists ::env(CROSSINGS)] ? $::env(CROSSINGS) : {clk ring_clk ring_clk clk}}] {
+    set path [captured "report_checks -from \[get_clocks $from\] -to \[get_clocks $to\] -format end"]
+    if {![regexp {VIOLATED|MET} $path]} { fail "the bound from $from to $to covers no path" }
+  }
+}
+
+puts "check_sdc $design $mode: $failures failures"
+exit [expr {$failures > 0}]

@@ -1,0 +1,33 @@
+# Partition placement: scan swap, global placement, chain stitching, legal placement
+source flow/ssb_part/setup.tcl
+
+load_stage $build_dir 2_2_pdn $sdc_file $platform_dir
+
+# Scan flops
+# Every DFFHQN becomes the SDFH of the same drive and Vt. Only QN exists on both, so the
+# chains invert at each flop; the test program accounts for that.
+swap_scan_flops $scan_cells $scan_exclude scan_en
+global_connect
+save_stage $build_dir 3_1_scan
+
+# Global placement
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+save_stage $build_dir 3_2_global
+
+# Chains by location: ring_clk flops first, then clk flops, each in a snake over 10 um bands
+stitch_scan_chains $scan_chains {ring_clk clk} 10.0 $lockup_cell $scan_out_buffer $scan_no_end
+global_connect
+save_stage $build_dir 3_3_stitched
+if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "stitch"} { exit }
+
+# Legal placement with buffered high-fanout nets (scan_en among them)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage $build_dir 3_place
+save_stage $build_dir 3_place

@@ -1,0 +1,39 @@
+# Partition settings, read first by every stage
+
+set design ssb_part
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set sdc_file constraints/ssb_part_func.sdc
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+set_thread_count 8
+
+# Floorplan
+set target_utilization 0.54
+set aspect_ratio 1.3
+set core_margin 0.54
+set north_band 30.0
+set south_band 20.0
+set macro_halo 1.08
+set pin_channel 5.0
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_R
+set llr_pin_pitch 0.096
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Scan
+set scan_chains 16
+set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {}
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_no_end {*stage1*}
+
+# Placement
+set place_density 0.68
+
+read_libraries $platform_dir
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG* DFFASRHQN*}
