@@ -1,0 +1,79 @@
+# Synthesis of one level at the SS corner: gatesyn tools/synth.tcl TOP OUT_DIR SDC [-block LIB | -blackbox MODULE]... FILE...
+
+set top [lindex $argv 0]
+set out_dir [lindex $argv 1]
+set sdc_file [lindex $argv 2]
+set block_libs {}
+set black_boxes {}
+set sources {}
+set words [lrange $argv 3 end]
+while {[llength $words]} {
+  set words [lassign $words word]
+  switch -- $word {
+    -block { set words [lassign $words lib]; lappend block_libs $lib }
+    -blackbox { set words [lassign $words module]; lappend black_boxes $module }
+    default { lappend sources $word }
+  }
+}
+file mkdir $out_dir
+
+# Libraries: RVT first for the time unit and the locked cell names, then LVT and SLVT, macros last
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
+  read_liberty $lib_dir/$sram.lib
+}
+foreach lib $block_libs {
+  read_liberty $lib
+}
+
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
+  read_lef $lef_dir/$sram.lef
+}
+foreach lib $block_libs {
+  set lef [file rootname $lib].lef
+  if {[file exists $lef]} { read_lef $lef }
+}
+
+# Cells kept out of the netlist
+# The flops must all have a scan twin with the same polarity (SDFH), so DFFHQx4 and the
+# falling-edge and latch cells are barred. Scan flops, clock gates, the asynchronous flop and the
+# lockup latch only come from the RTL or from the scan insertion after the floorplan.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF*}
+
+set_thread_count 8
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# A hardened block stays an instance through its Liberty view, or as a black box before it has one
+set options {}
+foreach module $black_boxes { lappend options -blackbox $module }
+read_rtl -top $top {*}$options {*}$sources
+link_design $top
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Clock gates stay as instantiated, also those that are always enabled
+set gates [get_cells -hierarchical -quiet *u_icg]
+if {[llength $gates]} {
+  set_dont_touch $gates
+}
+
+synthesize -effort high
+report_results
+write_netlist $out_dir/$top.v
+
+set report [open $out_dir/cells.txt w]
+puts $report [report_cell_usage]
+close $report

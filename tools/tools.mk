@@ -1,0 +1,15 @@
+# How each step of the flow is run. The Makefile at the root names only these variables.
+
+# Synthesis: gatesyn with the script in this folder
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+SYNTH = gatesyn tools/synth.tcl
+
+# Place and route: laypnr runs OpenROAD's Tcl, one stage a session
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+LAYOUT = laypnr -exit
+
+# Constraint checks: OpenSTA
+STA_VERSION := $(shell sta -version 2>/dev/null | head -1)
+STA = sta -exit
+
+TOOL_VERSIONS = $(SYNTH_VERSION) $(LAYOUT_VERSION) $(STA_VERSION)
