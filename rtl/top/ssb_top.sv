@@ -547,7 +547,7 @@ module ssb_top
     .llr_out_valid(llr_out_valid)
   );
 
-  // Report merge tree. Streams 0 to 7 are the copies' registered cand_ words and
+  // Report merge tree. Streams 0 to 7 are the copies' cand_ words and
   // stream 8 + n is the output of node n, so nodes 0 to 3 take pairs of copies,
   // nodes 4 and 5 take pairs of nodes, and node 6 drives rpt_.
   logic [14:0][63:0] stream_data;
@@ -555,109 +555,45 @@ module ssb_top
   logic [14:0]       stream_last;
   logic [14:0]       stream_ready;
 
-  ssb_cand_reg u_cand_reg_0 (
-    .clk      (clk),
-    .rst      (rst),
-    .in_valid (cand_valid[0]),
-    .in_data  (cand_data[0]),
-    .in_last  (cand_last[0]),
-    .in_ready (cand_ready[0]),
-    .out_valid(stream_valid[0]),
-    .out_data (stream_data[0]),
-    .out_last (stream_last[0]),
-    .out_ready(stream_ready[0])
-  );
+  assign stream_valid[0] = cand_valid[0];
+  assign stream_data[0] = cand_data[0];
+  assign stream_last[0] = cand_last[0];
+  assign cand_ready[0] = stream_ready[0];
 
-  ssb_cand_reg u_cand_reg_1 (
-    .clk      (clk),
-    .rst      (rst),
-    .in_valid (cand_valid[1]),
-    .in_data  (cand_data[1]),
-    .in_last  (cand_last[1]),
-    .in_ready (cand_ready[1]),
-    .out_valid(stream_valid[1]),
-    .out_data (stream_data[1]),
-    .out_last (stream_last[1]),
-    .out_ready(stream_ready[1])
-  );
+  assign stream_valid[1] = cand_valid[1];
+  assign stream_data[1] = cand_data[1];
+  assign stream_last[1] = cand_last[1];
+  assign cand_ready[1] = stream_ready[1];
 
-  ssb_cand_reg u_cand_reg_2 (
-    .clk      (clk),
-    .rst      (rst),
-    .in_valid (cand_valid[2]),
-    .in_data  (cand_data[2]),
-    .in_last  (cand_last[2]),
-    .in_ready (cand_ready[2]),
-    .out_valid(stream_valid[2]),
-    .out_data (stream_data[2]),
-    .out_last (stream_last[2]),
-    .out_ready(stream_ready[2])
-  );
+  assign stream_valid[2] = cand_valid[2];
+  assign stream_data[2] = cand_data[2];
+  assign stream_last[2] = cand_last[2];
+  assign cand_ready[2] = stream_ready[2];
 
-  ssb_cand_reg u_cand_reg_3 (
-    .clk      (clk),
-    .rst      (rst),
-    .in_valid (cand_valid[3]),
-    .in_data  (cand_data[3]),
-    .in_last  (cand_last[3]),
-    .in_ready (cand_ready[3]),
-    .out_valid(stream_valid[3]),
-    .out_data (stream_data[3]),
-    .out_last (stream_last[3]),
-    .out_ready(stream_ready[3])
-  );
+  assign stream_valid[3] = cand_valid[3];
+  assign stream_data[3] = cand_data[3];
+  assign stream_last[3] = cand_last[3];
+  assign cand_ready[3] = stream_ready[3];
 
-  ssb_cand_reg u_cand_reg_4 (
-    .clk      (clk),
-    .rst      (rst),
-    .in_valid (cand_valid[4]),
-    .in_data  (cand_data[4]),
-    .in_last  (cand_last[4]),
-    .in_ready (cand_ready[4]),
-    .out_valid(stream_valid[4]),
-    .out_data (stream_data[4]),
-    .out_last (stream_last[4]),
-    .out_ready(stream_ready[4])
-  );
+  assign stream_valid[4] = cand_valid[4];
+  assign stream_data[4] = cand_data[4];
+  assign stream_last[4] = cand_last[4];
+  assign cand_ready[4] = stream_ready[4];
 
-  ssb_cand_reg u_cand_reg_5 (
-    .clk      (clk),
-    .rst      (rst),
-    .in_valid (cand_valid[5]),
-    .in_data  (cand_data[5]),
-    .in_last  (cand_last[5]),
-    .in_ready (cand_ready[5]),
-    .out_valid(stream_valid[5]),
-    .out_data (stream_data[5]),
-    .out_last (stream_last[5]),
-    .out_ready(stream_ready[5])
-  );
+  assign stream_valid[5] = cand_valid[5];
+  assign stream_data[5] = cand_data[5];
+  assign stream_last[5] = cand_last[5];
+  assign cand_ready[5] = stream_ready[5];
 
-  ssb_cand_reg u_cand_reg_6 (
-    .clk      (clk),
-    .rst      (rst),
-    .in_valid (cand_valid[6]),
-    .in_data  (cand_data[6]),
-    .in_last  (cand_last[6]),
-    .in_ready (cand_ready[6]),
-    .out_valid(stream_valid[6]),
-    .out_data (stream_data[6]),
-    .out_last (stream_last[6]),
-    .out_ready(stream_ready[6])
-  );
+  assign stream_valid[6] = cand_valid[6];
+  assign stream_data[6] = cand_data[6];
+  assign stream_last[6] = cand_last[6];
+  assign cand_ready[6] = stream_ready[6];
 
-  ssb_cand_reg u_cand_reg_7 (
-    .clk      (clk),
-    .rst      (rst),
-    .in_valid (cand_valid[7]),
-    .in_data  (cand_data[7]),
-    .in_last  (cand_last[7]),
-    .in_ready (cand_ready[7]),
-    .out_valid(stream_valid[7]),
-    .out_data (stream_data[7]),
-    .out_last (stream_last[7]),
-    .out_ready(stream_ready[7])
-  );
+  assign stream_valid[7] = cand_valid[7];
+  assign stream_data[7] = cand_data[7];
+  assign stream_last[7] = cand_last[7];
+  assign cand_ready[7] = stream_ready[7];
 
   ssb_merge_node u_merge_0 (
     .clk      (clk),
