@@ -31,8 +31,10 @@ Findings on the first plan
        head or has ended, a copy freezes its table from the first offer to
        the last word, and the sequencer starts the next window only after
        ``rpt_last``.
-     - top bench: every copy empty, one copy with results, lists of
-       different lengths, ``rpt_ready`` held low; each checks order,
+     - top bench ``+test=tap +case=top_empty`` (every copy empty),
+       ``+test=capture +case=top_request`` (one copy with results),
+       ``+test=resets +case=top_lists`` (lists of different lengths,
+       ``rpt_ready`` held low while peaks arrive); each checks order,
        completeness and a single end
    * - DR2
      - A result needs 33 bits before any metric, more than a 28-bit
@@ -42,7 +44,7 @@ Findings on the first plan
      - the peak list holds PSS peaks only; results go to a result table of
        flops that alone feeds ``cand_``; a full list replaces its weakest
        entry with a stronger peak
-     - partition bench on the case with more than 64 peaks, which checks the
+     - partition bench ``+test=cases +cases=many_peaks``, which checks the
        result and every entry's format
    * - DR3
      - The SSB spans 1,096 samples. At detection symbols 2 and 3 have not
@@ -51,16 +53,15 @@ Findings on the first plan
      - capture from the same burst. The ring keeps running, each symbol stays
        in it for 257 samples after its end, and each is transformed once it
        is complete, so nothing is copied. Symbol 0 is not kept.
-     - partition bench on the cases with the PSS at the first and the last
-       lag of a block, detected in the first and the last correlation
+     - partition bench ``+test=cases +cases=lag_first,lag_last``
    * - DR4
      - ``rst_n`` in mid-traffic drops the beats held in the ten LLR stages
        and refuses those that arrive during reset.
      - serious
      - the LLR stages have no reset and follow ``llr_in_valid``
-     - partition and top benches: ``rst_n``, then ``ring_rst_n``, in mid LLR
-       traffic, every beat in order at the stated latency; the four-state
-       simulation for ``llr_out_valid``
+     - ``+test=llr`` of both benches (``rst_n``, then ``ring_rst_n``, in mid
+       LLR traffic, every beat in order at the stated latency); the
+       four-state reset check for ``llr_out_valid``
    * - DR5
      - Flops behind a clock gate that a controller closes see no edge while
        reset is held, so ``cand_valid`` is unknown after power-up and stale
@@ -68,8 +69,8 @@ Findings on the first plan
      - serious
      - the clock-gate wrapper ORs its domain's reset into the enable, and the
        minimum reset length counts from there
-     - partition bench: reset in mid-search with units gated off; four-state
-       simulation after reset
+     - partition bench ``+test=reset_search +case=cfo_p1``; the four-state
+       reset check
    * - DR6
      - After a capture the ring holds SSB bins, so the first resumed block is
        wrong and can carry the strong SSB's energy into false peaks.
@@ -77,7 +78,7 @@ Findings on the first plan
      - the ring stops once symbol 3 is loaded and restarts when the SSS search
        and the DMRS test end; blocks that hold samples from before the
        restart are skipped
-     - partition bench on the case with a second SSB after a capture
+     - partition bench ``+test=workload +case=second_during_capture``
    * - DR7
      - A 7.5 kHz CFO bin is half a subcarrier at 256 points. Bin 1 loses
        3.9 dB and bin 2 moves the SSS one subcarrier.
@@ -85,14 +86,15 @@ Findings on the first plan
      - the CFO bins are whole multiples of the decimated rate over 512, and
        each capture transform's load removes the bin's CFO with the twiddle
        multiplier
-     - partition bench on the cases with the SSB at each of the five bins
+     - partition bench runs with the cases ``cfo_m2``, ``cfo_m1``, ``cfo_0``,
+       ``cfo_p1`` and ``cfo_p2``
    * - DR8
      - The grid (84.0 um) and the peak list (6.0 um) stack to 90 um in an
        85 um middle band.
      - moderate
      - the peak list sits at the east end of the south band, pins toward the
        result and ``cand_`` logic
-     - the floorplan check and a legal placement of the partition
+     - ``flow/check_floorplan.tcl`` on the placed partition
    * - DR9
      - The die was the row alone, and the top's LLR end stages had no place at
        the corridor's height.
@@ -121,7 +123,7 @@ Findings of the second review
      - serious
      - the capture copies nothing: symbols stay in the running ring, and a
        symbol that is already complete at the decision is transformed at once
-     - partition bench on the case with the PSS at the first lag of a block
+     - partition bench ``+test=cases +cases=lag_first,lag_last``
    * - R2-2
      - The first correlation above the capture threshold (CFO bin -2 of a
        strong cell at bin 0) starts the capture, and the SSB is corrected
@@ -129,7 +131,7 @@ Findings of the second review
      - serious
      - the copy finishes all fifteen correlations of a block and captures on
        the strongest if it is above the threshold
-     - partition bench on the cases at each CFO bin, which check the
+     - partition bench runs with the five ``cfo_`` cases, which check the
        reported bin
    * - R2-3
      - A capture requested at 8 ms for a peak seen at 3 ms finds only noise,
@@ -138,8 +140,8 @@ Findings of the second review
      - CAPTURE names a peak-list entry; the copy waits for that timing in the
        next SSB period (``PERIOD``), captures with the entry's sequence and
        CFO bin, and offers its table afterwards
-     - partition bench on the capture-request case; top bench capture
-       request through ``SEQ_COMMAND``
+     - partition bench ``+test=cases +cases=request,request_missed``; top
+       bench ``+test=capture +case=top_request``
    * - R2-4
      - In capture mode ``clk`` and ``ring_clk`` pulse together from separate
        tester channels. A short ``clk`` to ``ring_clk`` path repaired to just
@@ -157,7 +159,7 @@ Findings of the second review
      - the window is defined by PSS start; the copy offers its table after
        the last block has been searched and any capture, SSS search and DMRS
        test that it started have ended
-     - partition bench on the window-end case
+     - partition bench ``+test=cases +cases=window_end``
 
 Findings during implementation
 ------------------------------
