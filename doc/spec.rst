@@ -119,7 +119,11 @@ Resets
      - 2 ``tck`` cycles
 
 Every flop other than the synchronizers' and the TAP's resets synchronously,
-because no ASAP7 scan flop has an asynchronous clear. The synchronizers use
+because no ASAP7 scan flop has an asynchronous clear. The partition's pin
+registers (and its registered copies of ``rst_n`` and ``ring_rst_n``) have no
+reset: the logic behind them sees the internal reset in the same cycle as their
+contents, so it ignores every transfer made during reset and takes the first
+one after it. The LLR stages have no reset either. The synchronizers use
 the asynchronous-set and -clear flop, stay out of the scan chains, and
 ``test_mode`` bypasses them so the tester drives the reset from its pin.
 
@@ -199,7 +203,9 @@ as two valid cycles are at least 32 cycles apart. ``iq_`` is registered at
 the pin.
 
 A START command sets the NCO's phase step ``step`` (7 bits) and clears the NCO
-phase, the decimator's state and its phase counter. Input sample ``n`` after
+phase, the decimator's state and its phase counter. START reaches the front end
+two cycles after it is at the partition's pins, so input sample 0 is the first
+with ``iq_valid`` at the pins two or more cycles after the START cycle. Input sample ``n`` after
 START (counting from 0) is mixed by ``y = sat16(mulw(x, 4 p_n mod 512, 14))``,
 with ``p_0 = 0`` and ``p_(n+1) = (p_n + step) mod 128``. GSCN positions below
 3 GHz lie 1.2 MHz apart, which is 5/128 of the input rate, so every raster
@@ -480,8 +486,11 @@ Commands and search windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's sequencer sends commands at ``seq_``. A copy takes a command in a
-cycle with ``seq_valid`` high and ``seq_busy`` low, and raises ``seq_busy``
-from the next cycle until the last word of its table offer has been taken.
+cycle with ``seq_valid`` high and ``seq_busy`` low at its pins. ``seq_busy``
+rises two cycles later (the pin register and the state flop) and falls two
+cycles after the last word of the command's offer has been taken, so the
+sequencer sends a command only when every copy's ``seq_busy`` has been low for
+two cycles.
 A command that arrives while ``seq_busy`` is high is ignored and counted in
 ``IGNORED``.
 
@@ -561,7 +570,10 @@ a hop. A frame is 48 bits.
    * - 31:0
      - data: written, or returned by a read
 
-A node passes a frame for another node on in the next cycle. A node that
+In a copy a frame passes through the pin register and the hop register, two
+``ring_clk`` cycles, and in the top's node through one. A node that is holding
+a frame for its ``clk`` side drops a second frame addressed to it, which the
+one-frame rule below avoids. A node that
 matches holds the frame, raises a request to its ``clk`` side through a
 two-flop synchronizer, and the ``clk`` side carries out the read or write in
 one cycle and answers with a level acknowledge back through a two-flop
