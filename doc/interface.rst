@@ -167,12 +167,12 @@ registered at the pin, and every output comes from a flop.
      - shift
    * - ``scan_in``
      - in
-     - 16
+     - 18
      - clk
      - chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 18
      - clk
      - chain outputs; tied low in the RTL, driven once chains are stitched
 
@@ -265,7 +265,7 @@ Top ports
      - as at the partition
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 128 each
+     - 144 each
      - clk
      - chains of the chip
 

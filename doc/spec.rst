@@ -412,7 +412,7 @@ identities ``N_ID = 3 N_ID1 + N_ID2`` with the sequences of TS 38.211,
 section 7.4.2.3: ``d(n) = (1 - 2 x0((n + m0) mod 127)) (1 - 2 x1((n + m1) mod 127))``,
 ``m0 = 15 floor(N_ID1/112) + 5 N_ID2`` and ``m1 = N_ID1 mod 112``.
 
-``SSS_LANES`` lanes (16, a divisor of 112 between 8 and 32) each accumulate
+``SSS_LANES`` lanes (14, a divisor of 112 between 8 and 32) each accumulate
 one identity, ``acc += d(n) Y[n]`` with adds and subtracts only, while the
 grid broadcasts one element a cycle through a register and a buffer tree of
 its own. Identities are taken in the order ``i = 0`` to 1007 with
@@ -420,12 +420,21 @@ its own. Identities are taken in the order ``i = 0`` to 1007 with
 ``N_ID1 = 112g + m1``, ``SSS_LANES`` at a time. All lanes of a round share
 ``m0`` and take consecutive ``m1``, so one generator for ``x0`` and one
 shifted window of ``x1`` serve every lane. A search takes
-``1008 x 127 / SSS_LANES`` cycles of accumulation, 8,001 at 16 lanes, and the
+``1008 x 127 / SSS_LANES`` cycles of accumulation, 9,144 at 14 lanes, and the
 bench measures it as ``FIGURE sss_cycles`` (the ``SSS_CYCLES`` register, from
 the first element read to the last lane's result) with ``FIGURE sss_lanes``.
 
 The result is the identity with the largest ``|acc|^2``, the first in search
 order on a tie, and its ``|acc|^2`` as the SSS metric.
+
+The lane count sets most of the partition's size, and the plan asks for the
+count nearest the estimate of 28,000 cells. Eight lanes would bring the first
+synthesis from about 36,000 cells to about 31,000, but they need 16,002 cycles
+of accumulation alone, which is the goal's whole allowance, so the pipeline's
+latency of a few dozen cycles breaks it. Fourteen is the smallest divisor of
+112 that meets both goals (9,180 cycles measured, 128,520 lane cycles against
+130,576), and we build with it. The partition is therefore above the cell
+estimate at its sizing parameter, by about a quarter.
 
 PBCH DMRS test
 ~~~~~~~~~~~~~~
@@ -540,9 +549,10 @@ Memory schedule
      - read
      - idle
 
-The grid has one port. Ring writes come at most once every 128 cycles and
-wait up to 4 cycles for a free slot behind the engine's accesses, which
-leave a free cycle at every stage boundary. ``PEAK_DATA`` reads from the ring
+The grid has one port. Ring writes come at most once every 1,024 cycles (a
+word every four decimated samples) and wait for a free cycle behind the
+engine's accesses in a pending register, which the engine's pass boundaries
+always provide. ``PEAK_DATA`` reads from the ring
 wait for a cycle with no insertion.
 
 Register ring
@@ -694,10 +704,10 @@ Test structure
 --------------
 
 Every flop is a scan flop except the TAP's and the reset synchronizers'. Each
-copy has 16 chains (``SCAN_CHAINS``) of equal length, and the top has
-``8 x 16 = 128`` segments of equal length, with 128 scan inputs and outputs.
+copy has 18 chains (``SCAN_CHAINS``) of equal length, and the top has
+``8 x 18 = 144`` segments of equal length, with 144 scan inputs and outputs.
 Chain ``j`` of the chip enters at top ``scan_in[j]``, runs through top
-segment ``j``, a lockup latch, copy ``j / 16``'s chain ``j mod 16``, a lockup
+segment ``j``, a lockup latch, copy ``j / 18``'s chain ``j mod 18``, a lockup
 latch at that copy's ``scan_out``, and leaves at top ``scan_out[j]``. Every
 chain then has the same length to within a flop or two. A lockup latch also
 sits wherever a chain passes between ``clk`` and ``ring_clk`` flops. Chains
@@ -706,7 +716,10 @@ take ``scan_en`` at their test enable, so gated flops shift.
 
 The number of chains is set from the first synthesis so that no chain
 exceeds 500 flops: with ``F_p`` flops in a copy and ``F_t`` at the top, a
-chain holds ``F_p/16 + F_t/128`` flops.
+chain holds ``F_p/k + F_t/8k`` flops for ``k`` chains a copy. The first
+synthesis gave ``F_p`` of about 7,800 and ``F_t`` of about 2,400, so 16 chains
+would hold about 507 flops. With 18 a chain holds about 450, which leaves room
+for the flops that timing repair and later changes add.
 
 Floorplan
 ---------
@@ -787,7 +800,7 @@ Figures measured by the benches
      - 70,833
      - ``PSS_CYCLES``
    * - ``sss_cycles``
-     - ``1008 x 127 / lanes``, 8,001 at 16
+     - ``1008 x 127 / lanes``, 9,144 at 14
      - ``SSS_CYCLES``
    * - ``sss_lanes``
      - 8 to 32

@@ -79,8 +79,8 @@ module ssb_part_tb;
   logic [3:0] bist_fail;
   logic test_mode;
   logic scan_en;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
+  logic [ssb_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [ssb_pkg::SCAN_CHAINS-1:0] scan_out;
 
   ssb_part dut (
     .clk           (clk),

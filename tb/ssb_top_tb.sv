@@ -83,8 +83,8 @@ module ssb_top_tb;
   wire ring_out_valid;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [127:0] scan_in = '0;
-  wire [127:0] scan_out;
+  logic [ssb_pkg::TOP_SCAN_CHAINS-1:0] scan_in = '0;
+  wire [ssb_pkg::TOP_SCAN_CHAINS-1:0] scan_out;
 
   ssb_top dut (
     .clk           (clk),

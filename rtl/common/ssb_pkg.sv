@@ -2,11 +2,12 @@ package ssb_pkg;
 
   // Row and test structure
   localparam int COPIES = 8;
-  localparam int SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = 18;
   localparam int TOP_SCAN_CHAINS = COPIES * SCAN_CHAINS;
 
-  // SSS correlation lanes; must divide 112
-  localparam int SSS_LANES = 16;
+  // SSS correlation lanes; must divide 112. Fourteen is the fewest that meet the
+  // SSS cycle goal (eight would need 16,002 cycles with no pipeline latency at all).
+  localparam int SSS_LANES = 14;
 
   // Search window
   localparam int WINDOW_BLOCKS_MAX = 300;

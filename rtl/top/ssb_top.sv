@@ -292,8 +292,8 @@ module ssb_top
     .bist_fail     (copy_bist_fail[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:0]),
-    .scan_out      (scan_out[15:0])
+    .scan_in       (scan_in[0*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out      (scan_out[0*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
   ssb_part u_part_1 (
@@ -326,8 +326,8 @@ module ssb_top
     .bist_fail     (copy_bist_fail[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[31:16]),
-    .scan_out      (scan_out[31:16])
+    .scan_in       (scan_in[1*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out      (scan_out[1*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
   ssb_part u_part_2 (
@@ -360,8 +360,8 @@ module ssb_top
     .bist_fail     (copy_bist_fail[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[47:32]),
-    .scan_out      (scan_out[47:32])
+    .scan_in       (scan_in[2*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out      (scan_out[2*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
   ssb_part u_part_3 (
@@ -394,8 +394,8 @@ module ssb_top
     .bist_fail     (copy_bist_fail[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[63:48]),
-    .scan_out      (scan_out[63:48])
+    .scan_in       (scan_in[3*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out      (scan_out[3*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
   ssb_part u_part_4 (
@@ -428,8 +428,8 @@ module ssb_top
     .bist_fail     (copy_bist_fail[4]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[79:64]),
-    .scan_out      (scan_out[79:64])
+    .scan_in       (scan_in[4*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out      (scan_out[4*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
   ssb_part u_part_5 (
@@ -462,8 +462,8 @@ module ssb_top
     .bist_fail     (copy_bist_fail[5]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[95:80]),
-    .scan_out      (scan_out[95:80])
+    .scan_in       (scan_in[5*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out      (scan_out[5*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
   ssb_part u_part_6 (
@@ -496,8 +496,8 @@ module ssb_top
     .bist_fail     (copy_bist_fail[6]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[111:96]),
-    .scan_out      (scan_out[111:96])
+    .scan_in       (scan_in[6*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out      (scan_out[6*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
   ssb_part u_part_7 (
@@ -530,8 +530,8 @@ module ssb_top
     .bist_fail     (copy_bist_fail[7]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[127:112]),
-    .scan_out      (scan_out[127:112])
+    .scan_in       (scan_in[7*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out      (scan_out[7*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
   assign ring_out_data = ring_chain_data[COPIES];

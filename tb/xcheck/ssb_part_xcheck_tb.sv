@@ -20,7 +20,7 @@ module ssb_part_xcheck_tb;
   logic bist_start = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
+  logic [ssb_pkg::SCAN_CHAINS-1:0] scan_in = '0;
 
   logic seq_busy;
   logic [63:0] cand_data;
@@ -32,7 +32,7 @@ module ssb_part_xcheck_tb;
   logic ring_out_valid;
   logic bist_done;
   logic [3:0] bist_fail;
-  logic [15:0] scan_out;
+  logic [ssb_pkg::SCAN_CHAINS-1:0] scan_out;
 
   int errors = 0;
 

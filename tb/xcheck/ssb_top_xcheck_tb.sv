@@ -19,7 +19,7 @@ module ssb_top_xcheck_tb;
   logic ring_in_valid = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [127:0] scan_in = '0;
+  logic [ssb_pkg::TOP_SCAN_CHAINS-1:0] scan_in = '0;
 
   logic tdo;
   logic [63:0] rpt_data;
@@ -29,7 +29,7 @@ module ssb_top_xcheck_tb;
   logic llr_out_valid;
   logic [47:0] ring_out_data;
   logic ring_out_valid;
-  logic [127:0] scan_out;
+  logic [ssb_pkg::TOP_SCAN_CHAINS-1:0] scan_out;
 
   int errors = 0;
 
