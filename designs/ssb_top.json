@@ -93,7 +93,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "ssb_part"
   ],
   "platform": "asap7",
   "flow": {

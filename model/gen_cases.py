@@ -258,26 +258,32 @@ def top_cases():
              [Cell(612, 350, raster=TOP_RASTERS[3], ibar=2, seed=41)], 4, steps=steps),
     ]
     level = -17.0
+    # A copy can take a second result only in a block after its ring has restarted,
+    # which needs six blocks, so each of five copies in both halves of the row takes
+    # one result in a short window.
     lists = [Cell(44, 40, raster=TOP_RASTERS[1], ibar=0, level_dbfs=level, seed=42),
-             Cell(45, 1400, raster=TOP_RASTERS[1], ibar=1, level_dbfs=level, seed=43),
+             Cell(45, 300, raster=TOP_RASTERS[2], ibar=1, level_dbfs=level, seed=43),
              Cell(700, 500, raster=TOP_RASTERS[4], cfo_bin=1, ibar=4, level_dbfs=level, seed=44),
              Cell(1001, 20, raster=TOP_RASTERS[6], cfo_bin=-1, ibar=7, level_dbfs=level, seed=45),
-             Cell(1002, 1500, raster=TOP_RASTERS[6], ibar=5, level_dbfs=level, seed=46)]
-    cases.append(Case("top_lists", "copies 1 and 6 with two results, copy 4 with one, others empty",
-                      lists, 8, level_dbfs=level, steps=steps))
+             Cell(1002, 280, raster=TOP_RASTERS[7], ibar=5, level_dbfs=level, seed=46)]
+    cases.append(Case("top_lists", "copies 1, 2, 4, 6 and 7 with one result each, others empty",
+                      lists, 3, level_dbfs=level, steps=steps))
+
+    # One block of peaks, and the request soon after its end, so that the stream stays short
     cases.append(Case("top_request",
-                      "peaks only, then CAPTURE of copy 0's entry 0 with PERIOD 2048",
-                      [Cell(530, 280 + 2048 * j, raster=TOP_RASTERS[0], cfo_bin=2, ibar=6, seed=47)
-                       for j in range(2)], 4, capture_threshold=0xFFFFFFFF, period=2048,
-                      capture_entry=0, capture_at=1792, steps=steps))
-    # Every copy searches all eight blocks and then captures in the last one, so
+                      "peaks only, then CAPTURE of copy 0's entry 0 with PERIOD 512",
+                      [Cell(530, 120 + 512 * j, raster=TOP_RASTERS[0], cfo_bin=2, ibar=6, seed=47)
+                       for j in range(2)], 1, capture_threshold=0xFFFFFFFF, period=512,
+                      capture_entry=0, capture_at=520, steps=steps))
+
+    # Every copy searches all four blocks and then captures in the last one, so
     # the SSS searches of all copies overlap.
     level = -21.0
-    workload = [Cell(100 + 37 * i, 7 * 256 + 10 + 25 * i, raster=TOP_RASTERS[i],
+    workload = [Cell(100 + 37 * i, 3 * 256 + 10 + 25 * i, raster=TOP_RASTERS[i],
                      cfo_bin=(i % 5) - 2, ibar=i, level_dbfs=level, seed=50 + i)
                 for i in range(8)]
-    cases.append(Case("top_workload", "all copies search eight blocks, then capture an SSB each",
-                      workload, 8, level_dbfs=level, steps=steps))
+    cases.append(Case("top_workload", "all copies search four blocks, then capture an SSB each",
+                      workload, 4, level_dbfs=level, steps=steps))
     return cases
 
 

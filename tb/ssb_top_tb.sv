@@ -888,9 +888,11 @@ module ssb_top_tb;
     if (remaining > 3) begin
       #(real'(remaining - 3) * clk_period_ns);
     end
-    while (clk_cycle - iq_last_cycle < sample_gap) begin
+    // Always start on a falling edge: after a ring or TAP access the task is entered at a ring_clk
+    // or tck edge, and a pulse raised while clk is high would end before the next rising edge
+    do begin
       @(negedge clk);
-    end
+    end while (clk_cycle - iq_last_cycle < sample_gap);
     iq_valid = 1'b1;
     iq_data = sample;
     iq_last_cycle = clk_cycle;
