@@ -72,7 +72,7 @@
       "+test=cases +cases=empty,cfo_0 +part_id=0",
       "+test=cases +cases=cfo_m2,cfo_p2 +part_id=7",
       "+test=cases +cases=lag_first,lag_last +part_id=3",
-      "+test=cases +cases=many_peaks +part_id=2",
+      "+test=cases +cases=many_peaks +part_id=2 +silence=5,3,9,6,7 +ring_resets",
       "+test=cases +cases=request,request_missed +part_id=5",
       "+test=cases +cases=window_end +part_id=1"
     ]

@@ -3,7 +3,32 @@ design = "designs/ssb_part.json"
 
 [files]
 synth = "build/ssb_part/synth/ssb_part.v"
-def = "build/ssb_part/place/ssb_part.def"
+def = "build/ssb_part/4_cts.def"
+
+# Port budgets of the partition, derived in the specification ("Port budgets"): every clk port is
+# registered at its pin in both levels, so each side takes 400 ps of the 941 ps period. The ring
+# and shift ports take 4 ns of their 10 ns periods.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
 
 [[macro]]
 name = "fakeram_256x64"

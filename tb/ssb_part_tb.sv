@@ -48,6 +48,7 @@ module ssb_part_tb;
   localparam int BIST_OPERATIONS = 2 * 10 * 256;
   localparam int BIST_LIMIT = 40000;
   localparam int DMRS_LIMIT = 4000;
+  localparam int SAMPLE_GAP = 32;
 
   // Ports
   logic clk;
@@ -686,6 +687,7 @@ module ssb_part_tb;
   logic [27:0] expected_peaks [0:PEAK_DEPTH-1];
   string case_name;
   bit case_loaded;
+  logic [63:0] table_words [$];
 
   task automatic load_case(input string name);
     string folder;
@@ -872,6 +874,48 @@ module ssb_part_tb;
     end
   endtask
 
+  // ring_rst_n a few ring cycles into PEAK_DATA reads while the window inserts
+  // peaks. A read that waits behind an insertion then loses its request and
+  // completes on the clk side unanswered, and the next access must still get
+  // its own answer.
+  bit window_over;
+
+  task automatic ring_resets_in_window();
+    logic [47:0] frame;
+    logic [47:0] answer;
+    int attempts;
+    int answered;
+
+    attempts = 0;
+    answered = 0;
+    while (!window_over) begin
+      while (ring_lock) @(negedge ring_clk);
+      ring_lock = 1'b1;
+      frame = make_frame(1'b0, own_node(), REG_PEAK_DATA, 32'd0);
+      fork
+        ring_send(frame);
+        begin
+          @(negedge ring_clk);
+          repeat ($urandom_range(5, 2)) @(negedge ring_clk);
+          ring_rst_n <= 1'b0;
+          repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+          ring_rst_n <= 1'b1;
+        end
+      join
+      repeat (2) @(negedge ring_clk);
+      while (ring_frame_queue.size() > 0) begin
+        answer = ring_frame_queue.pop_front();
+        void'(ring_frame_cycle.pop_front());
+        if (answer[47:32] !== {frame[47], 1'b1, frame[45:32]}) fail($sformatf("frame %h around ring_rst_n", answer));
+        answered++;
+      end
+      ring_lock = 1'b0;
+      expect_register(REG_ID, COPY_ID + 32'(part_id), "first access after ring_rst_n in a PEAK_DATA read");
+      attempts++;
+    end
+    note($sformatf("case %s: ring_rst_n in %0d PEAK_DATA reads, %0d answered first", case_name, attempts, answered));
+  endtask
+
   // One case from START to its last offer
   task automatic run_case(input string name);
     logic [63:0] words [$];
@@ -885,15 +929,19 @@ module ssb_part_tb;
     reset_sample = -1;
     timeout = int'(params[P_SAMPLES] * params[P_GAP]) + 300000;
 
+    window_over = 1'b0;
     fork
       play_samples(0, 1'b1);
+      if ($test$plusargs("ring_resets")) ring_resets_in_window();
       begin
         wait_offer(timeout, words, got);
+        window_over = 1'b1;
         if (!got) begin
           fail($sformatf("case %s: no offer", name));
         end else begin
           if (!start_taken) fail($sformatf("case %s: offer before START", name));
           compare_offer("window", words, int'(params[P_RESULTS]), 1'b0);
+          table_words = words;
           check_peak_list(int'(params[P_WINDOW]));
           check_window_registers(words);
         end
@@ -904,6 +952,7 @@ module ssb_part_tb;
             fail($sformatf("case %s: no offer after the capture request", name));
           end else begin
             compare_offer("request", words, int'(params[P_REQUEST_RESULTS]), 1'b1);
+            table_words = words;
             read_register(REG_STATUS, status);
             if (status[6] !== (params[P_REQUEST_ENTRY] >= params[P_PEAKS])) begin
               fail($sformatf("case %s: STATUS %h, missed should be %0d", name, status,
@@ -931,6 +980,108 @@ module ssb_part_tb;
     if (current.len() > 0) names.push_back(current);
   endfunction
 
+  // Zero samples at the case's rate until stopped
+  bit silence_on;
+
+  task automatic play_silence();
+    int gap;
+    gap = case_loaded ? int'(params[P_GAP]) : SAMPLE_GAP;
+    while (silence_on) begin
+      repeat (gap - 1) @(negedge clk);
+      iq_valid <= 1'b1;
+      iq_data <= '0;
+      @(negedge clk);
+      iq_valid <= 1'b0;
+      iq_data <= $urandom;
+    end
+  endtask
+
+  // CAPTURE of a listed entry over silence. Every bin is then zero, so the
+  // word is known exactly: metrics, N_ID and ibar 0 (the first of equal
+  // hypotheses), the entry's timing and CFO bin. It sorts behind the words
+  // already in the table. PERIOD 1 puts the next occurrence right after the
+  // live sample.
+  task automatic test_silent_capture(input int entry);
+    logic [63:0] words [$];
+    logic [63:0] expected [$];
+    logic [27:0] listed;
+    logic [31:0] captures_before;
+    logic [31:0] status;
+    bit got;
+
+    if (entry >= int'(params[P_PEAKS])) begin
+      fail($sformatf("case %s: silent capture of entry %0d, but the list has %0d", case_name, entry, params[P_PEAKS]));
+      return;
+    end
+    listed = expected_peaks[entry];
+    expected = {};
+    foreach (table_words[i]) begin
+      if (table_words[i] !== EMPTY_WORD) expected.push_back(table_words[i]);
+    end
+    expected.push_back({16'd0, 10'd0, 3'd0, listed[21:5], listed[2:0], part_id, 6'd0, 6'd0});
+    expected.rsort();
+    while (expected.size() > RESULT_DEPTH) void'(expected.pop_back());
+    read_register(REG_CAPTURES, captures_before);
+    write_register(REG_PERIOD, 32'd1);
+
+    // The decimator's combs settle to exact zeros within a few outputs
+    silence_on = 1'b1;
+    fork
+      play_silence();
+      begin
+        wait_cycles(64 * int'(params[P_GAP]));
+        send_command(SEQ_CAPTURE, 16'(entry), "CAPTURE over silence");
+        wait_offer(2000 * 8 * int'(params[P_GAP]), words, got);
+        silence_on = 1'b0;
+      end
+    join
+
+    if (!got) begin
+      fail($sformatf("case %s: no offer after the silent capture of entry %0d", case_name, entry));
+      return;
+    end
+    if (words.size() != expected.size()) begin
+      fail($sformatf("case %s, silent capture: %0d words offered, expected %0d", case_name, words.size(), expected.size()));
+    end
+    foreach (words[i]) begin
+      if (i < expected.size() && words[i] !== expected[i]) begin
+        fail($sformatf("case %s, silent capture: word %0d is %h, expected %h", case_name, i, words[i], expected[i]));
+      end else begin
+        note($sformatf("case %s, silent capture: word %0d %h", case_name, i, words[i]));
+      end
+    end
+    read_register(REG_STATUS, status);
+    if (status[6:0] !== 7'd0 || status[18:16] !== 3'(expected.size())) begin
+      fail($sformatf("case %s: STATUS %h after the silent capture, expected idle with %0d results",
+                     case_name, status, expected.size()));
+    end
+    expect_register(REG_CAPTURES, captures_before + 32'd1, "CAPTURES after the silent capture");
+    table_words = words;
+  endtask
+
+  // With PERIOD 0 an entry that lies behind the live sample never comes again
+  task automatic test_stale_capture();
+    logic [63:0] words [$];
+    logic [31:0] status;
+    logic [31:0] captures_before;
+    bit got;
+
+    read_register(REG_CAPTURES, captures_before);
+    write_register(REG_PERIOD, 32'd0);
+    send_command(SEQ_CAPTURE, 16'd0, "CAPTURE with PERIOD 0");
+    wait_offer(20000, words, got);
+    if (!got) begin
+      fail("no offer after a CAPTURE with PERIOD 0");
+      return;
+    end
+    if (words != table_words) begin
+      fail($sformatf("offer of %0d words after a CAPTURE with PERIOD 0, the table held %0d", words.size(), table_words.size()));
+    end
+    read_register(REG_STATUS, status);
+    if (status[6] !== 1'b1 || status[0] !== 1'b0) fail($sformatf("STATUS %h after a CAPTURE with PERIOD 0", status));
+    expect_register(REG_CAPTURES, captures_before, "CAPTURES after a CAPTURE with PERIOD 0");
+  endtask
+
   task automatic run_cases();
     string text;
     string names [$];
@@ -940,6 +1091,13 @@ module ssb_part_tb;
     end
     split_names(text, names);
     foreach (names[i]) run_case(names[i]);
+
+    // Captures over silence of the last case's entries, filling the table
+    if ($value$plusargs("silence=%s", text)) begin
+      split_names(text, names);
+      foreach (names[i]) test_silent_capture(names[i].atoi());
+      test_stale_capture();
+    end
   endtask
 
   function automatic logic [31:0] reset_value(input logic [7:0] address);
@@ -959,6 +1117,10 @@ module ssb_part_tb;
     logic [31:0] original;
     logic [31:0] pattern;
     logic [7:0] unused [6];
+    logic [7:0] writable [4];
+    logic [31:0] held [4];
+
+    writable = '{REG_PEAK_THRESHOLD, REG_CAPTURE_THRESHOLD, REG_PEAK_INDEX, REG_PERIOD};
 
     for (int a = 0; a < REGISTER_COUNT; a++) begin
       expect_register(8'(a), reset_value(8'(a)), "reset value");
@@ -966,13 +1128,15 @@ module ssb_part_tb;
     unused = '{8'h0E, 8'h0F, 8'h10, 8'h3F, 8'h80, 8'hFF};
     foreach (unused[i]) expect_register(unused[i], 32'd0, "unused address");
 
-    // Writable registers keep their own bits
+    // Writable registers keep their own bits, and a write leaves the others alone
+    foreach (writable[i]) held[i] = reset_value(writable[i]);
     for (int round = 0; round < 4; round++) begin
       pattern = (round == 0) ? 32'hFFFF_FFFF : (round == 1) ? 32'd0 : $urandom;
-      for (int a = 0; a < REGISTER_COUNT; a++) begin
-        if (a == REG_PEAK_THRESHOLD || a == REG_CAPTURE_THRESHOLD || a == REG_PEAK_INDEX || a == REG_PERIOD) begin
-          write_register(8'(a), pattern ^ 32'(a));
-          expect_register(8'(a), (pattern ^ 32'(a)) & register_mask(8'(a)), "write and read back");
+      foreach (writable[i]) begin
+        write_register(writable[i], pattern ^ 32'(writable[i]));
+        held[i] = (pattern ^ 32'(writable[i])) & register_mask(writable[i]);
+        foreach (writable[j]) begin
+          expect_register(writable[j], held[j], $sformatf("after a write to register %h", writable[i]));
         end
       end
     end
@@ -988,6 +1152,9 @@ module ssb_part_tb;
     foreach (unused[i]) begin
       write_register(unused[i], 32'hFFFF_FFFF);
       expect_register(unused[i], 32'd0, "write to an unused address");
+    end
+    foreach (writable[i]) begin
+      expect_register(writable[i], held[i], "after writes to read-only and unused addresses");
     end
 
     // Other nodes' frames
@@ -1073,6 +1240,40 @@ module ssb_part_tb;
     wait_cycles(2);
     expect_register(REG_IGNORED, 32'd0, "IGNORED after rst_n");
     expect_register(REG_STATUS, 32'd0, "STATUS after rst_n");
+  endtask
+
+  // Window lengths out of range. A START of 0 blocks searches one block. One
+  // of 511 blocks must be taken and searched, but 300 blocks take too long to
+  // run here, so rst_n ends it.
+  task automatic test_window_limits();
+    logic [63:0] words [$];
+    logic [31:0] status;
+    bit got;
+
+    silence_on = 1'b1;
+    fork
+      play_silence();
+      begin
+        send_command(SEQ_START, start_arg(0, 0), "START of 0 blocks");
+        wait_offer(3 * 512 * 8 * SAMPLE_GAP, words, got);
+        silence_on = 1'b0;
+      end
+    join
+    if (!got) begin
+      fail("no offer after a START of 0 blocks");
+    end else if (words.size() != 1 || words[0] !== EMPTY_WORD) begin
+      fail($sformatf("START of 0 blocks over silence: %0d words, first %h", words.size(), words[0]));
+    end
+    expect_register(REG_BLOCKS, 32'd1, "BLOCKS after a START of 0 blocks");
+    expect_register(REG_STATUS, 32'd0, "STATUS after a START of 0 blocks");
+
+    send_command(SEQ_START, start_arg(511, 0), "START of 511 blocks");
+    wait_cycles(50);
+    read_register(REG_STATUS, status);
+    if (status[1:0] !== 2'b11) fail($sformatf("STATUS %h after a START of 511 blocks", status));
+    apply_reset(RESET_CYCLES);
+    wait_cycles(2);
+    expect_register(REG_STATUS, 32'd0, "STATUS after rst_n in a window");
   endtask
 
   // LLR stage through both resets
@@ -1479,6 +1680,9 @@ module ssb_part_tb;
     request_taken = 1'b0;
     reset_sample = -1;
     case_loaded = 1'b0;
+    table_words = {};
+    silence_on = 1'b0;
+    window_over = 1'b0;
     pss_cycles = '0;
     sss_cycles = '0;
     dmrs_cycles = '0;
@@ -1521,6 +1725,7 @@ module ssb_part_tb;
       "registers": begin
         test_registers();
         test_ignored();
+        test_window_limits();
       end
       "llr": test_llr();
       "resets": test_resets();

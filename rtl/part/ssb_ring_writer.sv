@@ -21,12 +21,18 @@ module ssb_ring_writer (
   logic [95:0] assembly;
   logic [23:0] pending_fill;
 
-  // Word assembly
+  // Word assembly; a case rather than an indexed part-select, which one
+  // translation of the RTL to simulation misreads
   always_ff @(posedge clk) begin
     if (rst) begin
       assembly <= '0;
-    end else if (sample_valid && !stop && (sample_index[1:0] != 2'd3)) begin
-      assembly[32 * sample_index[1:0] +: 32] <= sample_data;
+    end else if (sample_valid && !stop) begin
+      case (sample_index[1:0])
+        2'd0: assembly[31:0] <= sample_data;
+        2'd1: assembly[63:32] <= sample_data;
+        2'd2: assembly[95:64] <= sample_data;
+        default: ;
+      endcase
     end
   end
 
