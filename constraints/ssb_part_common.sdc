@@ -52,7 +52,7 @@ if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
 set_load 5 [all_outputs]
 
 # Port groups
-set clk_inputs [get_ports {rst_n part_id[*] iq_data[*] iq_valid seq_valid seq_op[*] seq_arg[*] cand_ready
+set clk_inputs [get_ports {rst_n iq_data[*] iq_valid seq_valid seq_op[*] seq_arg[*] cand_ready
                            llr_in_data[*] llr_in_valid bist_start}]
 if {$ssb_mode in {shift capture}} {
   lappend clk_inputs {*}[get_ports bist_en]
@@ -72,6 +72,12 @@ set_input_delay {*}$clk_outside -max 400 $clk_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -max 400 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
+
+# part_id is tied to the copy's number at the top and never changes. It feeds registers of both
+# clocks, so it is bounded like a crossing from the pin on, with no hold check. As a clk input its
+# budget would count from the clk tree's mean arrival, which the ring_clk bound does not subtract.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {part_id[*]}]
+set_false_path -hold -from [get_ports {part_id[*]}]
 
 # Ring ports: 4 ns of the 10 ns ring period
 set_input_delay {*}$ring_outside -max 4000 $ring_inputs

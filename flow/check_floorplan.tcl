@@ -216,6 +216,7 @@ proc scan_successors {net} {
   return $found
 }
 
+set scan_chains [scan_chain_count]
 set stitched [expr {[$block findInst scan_out_buffer_0] ne "NULL"}]
 if {$stitched} {
   set lengths {}

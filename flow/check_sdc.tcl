@@ -51,6 +51,13 @@ if {$mode eq "shift"} {
   puts "shift: [dict size $behind_gates] endpoints behind clock gates are left to sign-off"
 }
 
+proc bounded_only {name} {
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} { return 0 }
+  sta::with_output_to_variable text [list report_checks -to $pins -format end]
+  regexp {max_delay/setup group path delay} $text
+}
+
 set report [captured {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}]
 set heading ""
 foreach line [split $report \n] {
@@ -58,6 +65,12 @@ foreach line [split $report \n] {
   set name [string trim $line]
   if {$name eq ""} continue
   if {[string match "*unconstrained endpoints*" $heading] && [dict exists $behind_gates $name]} continue
+  # An endpoint that only a static port reaches is bounded by set_max_delay alone, which
+  # check_setup does not count as a constraint
+  if {[string match "*unconstrained endpoints*" $heading] && [bounded_only $name]} {
+    puts "info $name is bounded by set_max_delay alone"
+    continue
+  }
   fail "$heading: $name"
 }
 

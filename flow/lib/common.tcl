@@ -1,19 +1,36 @@
 # Procedures shared by the stages of both levels
 
-proc read_libraries {platform_dir {extra {}}} {
+# Libraries of each corner, given as name and flavour (SS, TT, FF). Several corners are defined
+# as such; in extra, {corner} stands for the corner's name.
+proc read_libraries {platform_dir {extra {}} {corners {slow SS}}} {
   set lib_dir $platform_dir/lib/NLDM
-  foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  set several [expr {[llength $corners] > 2}]
+  if {$several} {
+    define_corners {*}[dict keys $corners]
   }
-  foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
-    read_liberty $lib_dir/$sram.lib
-  }
-  foreach lib $extra {
-    read_liberty $lib
+  dict for {corner flavour} $corners {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+      lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${flavour}_nldm_211120.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${flavour}_nldm_220122.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${flavour}_nldm_211120.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${flavour}_nldm_211120.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${flavour}_nldm_220123.lib
+    }
+    # The SRAMs have one view, which serves every corner
+    foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
+      lappend files $lib_dir/$sram.lib
+    }
+    foreach lib $extra {
+      lappend files [string map [list \{corner\} $corner] $lib]
+    }
+    foreach file $files {
+      if {$several} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 }
 
@@ -31,11 +48,17 @@ proc read_lefs {platform_dir {extra {}}} {
   }
 }
 
-# Timing session on a saved stage
-proc load_stage {build_dir name sdc_file platform_dir} {
+# Timing session on a saved stage; behind the tree the clocks are propagated and the port
+# budgets count from the registers' mean arrival
+proc load_stage {build_dir name sdc_file platform_dir {tree_built 0}} {
   read_db $build_dir/$name.odb
+  set ::clock_tree_built $tree_built
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
+  if {$tree_built} {
+    set_wire_rc -clock -layer M5
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {build_dir name} {
@@ -89,6 +112,8 @@ proc report_stage {build_dir name} {
   lappend lines [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
   lappend lines [format "worst setup slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   lappend lines [format "total negative setup slack %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  lappend lines [format "worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  lappend lines [format "total negative hold slack %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
   set text [join $lines \n]
   puts $text
   set file [open $build_dir/reports/$name.txt w]
@@ -96,4 +121,18 @@ proc report_stage {build_dir name} {
   close $file
   report_checks -path_delay max -group_path_count 10 -format end > $build_dir/reports/$name.ends.txt
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $build_dir/reports/$name.paths.txt
+}
+
+# Width of a scan_in bus: of the block's ports, or of a master's pins when one is named
+proc scan_chain_count {{master_name {}}} {
+  if {$master_name eq ""} {
+    set names [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }]
+  } else {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "scan: no master $master_name" }
+    set names [lmap mterm [$master getMTerms] { $mterm getName }]
+  }
+  set count [llength [lsearch -all -regexp $names {^scan_in\[[0-9]+\]$}]]
+  if {$count == 0} { error "scan: no scan_in bus on [expr {$master_name eq {} ? {the block} : $master_name}]" }
+  return $count
 }

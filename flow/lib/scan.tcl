@@ -141,8 +141,9 @@ proc remove_unloaded {inst} {
   foreach driver [lsort -unique $drivers] { remove_unloaded $driver }
 }
 
-proc place_below {inst block_inst} {
-  set box [$block_inst getBBox]
+# Just below a pin on a block's south edge
+proc place_at_pin {inst iterm} {
+  set box [$iterm getBBox]
   $inst setLocation [$box xCenter] [expr {[$box yMin] - [dbu 2.0]}]
   $inst setPlacementStatus PLACED
 }
@@ -247,6 +248,16 @@ proc stitch_top_segments {copies chains_per_copy clock_order lockup_cell} {
     set copy_in [$copy findITerm "scan_in\[$pin\]"]
     set net [port_net "scan_in\[$chain\]"]
     $copy_in disconnect
+
+    # scan_in is timed on the first clock of the order; a segment that holds only flops of
+    # another clock is entered through a lockup latch on that first clock
+    set lead_clock [lindex $clock_order 0]
+    if {[llength $members] && [clock_root [[lindex $members 0] findITerm CLK]] ne $lead_clock} {
+      set latch [add_lockup $lockup_cell "scan_lockup_head_$chain" $net [[$block findBTerm $lead_clock] getNet]]
+      incr latches
+      place_beside $latch [lindex $members 0]
+      set net [output_net [$latch findITerm Q]]
+    }
     set clock ""
     set previous ""
     foreach inst $members {
@@ -267,7 +278,8 @@ proc stitch_top_segments {copies chains_per_copy clock_order lockup_cell} {
     set entry_clock [expr {$previous eq "" ? $copy_clock : [[$previous findITerm CLK] getNet]}]
     set latch [add_lockup $lockup_cell "scan_lockup_in_$chain" $net $entry_clock]
     incr latches
-    if {$previous ne ""} { place_beside $latch $previous } else { place_below $latch $copy }
+    # At the copy's pin, so that the half cycle from the latch to the copy is not spent on wire
+    place_at_pin $latch $copy_in
     $copy_in connect [output_net [$latch findITerm Q]]
 
     # Out of the copy through a lockup latch on the copy's clock
@@ -280,7 +292,7 @@ proc stitch_top_segments {copies chains_per_copy clock_order lockup_cell} {
     set latch [add_lockup $lockup_cell "scan_lockup_out_$chain" $from_copy $copy_clock]
     incr latches
     [$latch findITerm Q] connect $out_net
-    place_below $latch $copy
+    place_at_pin $latch $copy_out
   }
   puts "scan: $total top flops in $chains segments of [lsort -unique -integer $lengths] flops, $latches lockup latches"
   return $lengths

@@ -1,13 +1,16 @@
-# Abstract of the placed partition for the top: LEF and SS timing view, one corner in this session.
-# The SDC is read without its port drivers, which the view would otherwise count into every arc.
+# Abstract of the partition after its clock tree: LEF, and the timing view of one corner (CORNER)
+# in a session of its own, since with several corners loaded every view gets the slow clock-to-output
+set corner $::env(CORNER)
+set corners [list $corner [dict get {slow SS typical TT fast FF} $corner]]
 source flow/ssb_part/setup.tcl
 
-read_db $build_dir/3_place.odb
+# The port drivers stay out, or the view counts the driving cell into every arc
 set no_port_drivers 1
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+load_stage $build_dir 4_cts $sdc_file $platform_dir 1
 estimate_parasitics -placement
 
 file mkdir $build_dir/abstract
-write_timing_model -library_name ssb_part -cell_name ssb_part $build_dir/abstract/ssb_part.lib
-write_abstract_lef -bloat_occupied_layers $build_dir/abstract/ssb_part.lef
+write_timing_model -library_name ssb_part_$corner -cell_name ssb_part $build_dir/abstract/ssb_part_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/abstract/ssb_part.lef
+}

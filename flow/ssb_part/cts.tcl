@@ -1,24 +1,46 @@
-# Partition clock trees from the pins at the south edge, then the port budgets again against them
+# Partition clock trees, then setup repair at the slow corner and hold repair at the fast one
+set corners {slow SS fast FF}
 source flow/ssb_part/setup.tcl
 
 load_stage $build_dir 3_place $sdc_file $platform_dir
 
-# The clock wires go on M5, whose resistance is well below the platform's clock estimate
+# SRAM clock pins
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
+# registers that read them. They leave the clk net for the build and go onto the nearest
+# register leaf after it.
+set sram_clock_pins [macro_clock_pins]
+detach_pins $sram_clock_pins
+
+# Trees
+# clk enters at the middle of the south edge and ring_clk gets its own small tree. The clock
+# wires go on M5, at 19 ohm/um against the platform's estimate of 51.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -balance_levels
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# Budgets count from the mean arrival at the registers once the tree is built
+attach_to_leaves $sram_clock_pins
+
+# Constraints again
+# The port budgets count from the registers' mean clock arrival once the tree is built
 set clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 0
+report_stage $build_dir 4_1_tree
+
+# Repair
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_skew
+set file [open $build_dir/reports/4_cts.clock.txt w]
+puts $file "clock     corner    pins     least     mean  largest   spread (ps, register clock pins)"
+puts $file [join [clock_latency_table {clk ring_clk}] \n]
+close $file
+report_clock_skew > $build_dir/reports/4_cts.skew.txt
+report_checks -path_delay min -group_path_count 3 -format end > $build_dir/reports/4_cts.hold.txt
 report_stage $build_dir 4_cts
 save_stage $build_dir 4_cts

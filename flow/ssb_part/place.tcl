@@ -15,6 +15,8 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 save_stage $build_dir 3_2_global
 
 # Chains by location: ring_clk flops first, then clk flops, each in a snake over 10 um bands
+# The chain count follows the netlist's scan_in bus, which the package sizes
+set scan_chains [scan_chain_count]
 stitch_scan_chains $scan_chains {ring_clk clk} 10.0 $lockup_cell $scan_out_buffer $scan_no_end
 global_connect
 save_stage $build_dir 3_3_stitched

@@ -6,7 +6,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_file constraints/ssb_part_func.sdc
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
-set_thread_count 8
+source flow/lib/clock.tcl
+set_thread_count 6
 
 # Floorplan
 set target_utilization 0.54
@@ -25,7 +26,6 @@ set min_routing_layer M2
 set max_routing_layer M6
 
 # Scan
-set scan_chains 16
 set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude {}
 set lockup_cell DLLx1_ASAP7_75t_R
@@ -35,5 +35,15 @@ set scan_no_end {*stage1*}
 # Placement
 set place_density 0.68
 
-read_libraries $platform_dir
+# Clock tree and repair (ps)
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 30
+set setup_margin 10
+# Flat timing at the top reads hold inside a copy 4 to 6 ps worse than the copy alone
+set hold_margin 10
+
+# Corners: the slow one alone, unless the stage sets others before this file
+if {![info exists corners]} { set corners {slow SS} }
+read_libraries $platform_dir {} $corners
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG* DFFASRHQN*}

@@ -9,8 +9,9 @@ source $platform_dir/setRC.tcl
 
 # Outline
 # Eight copies west to east with channels between them, row_ends beyond each end of the row for
-# the top's LLR stages, and the south strip below. Copies sit on a grid that keeps their pins on
-# the top's tracks: 0.432 um in x (sites and M5), 2.16 um in y (rows and M4).
+# the top's LLR stages, and the south strip below. The copies' corners sit on multiples of
+# 0.432 um in x (sites and M5) and 2.16 um in y (rows and M4) from the die's origin, where the
+# tracks start, so that their pins lie on the top's tracks.
 set copies {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "ssb_part"} { lappend copies [$inst getName] }
@@ -23,8 +24,10 @@ set copy_height [um [$master getHeight]]
 
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 set pitch [snap [expr {$copy_width + $channel}] 0.432]
-set core_width [snap [expr {2 * $row_ends + 7 * $pitch + $copy_width}] 0.432]
-set core_height [snap [expr {$south_strip + $copy_height}] 2.16]
+set row_x0 [snap [expr {$core_margin + $row_ends}] 0.432]
+set row_y0 [snap [expr {$core_margin + $south_strip}] 2.16]
+set core_width [snap [expr {$row_x0 - $core_margin + 7 * $pitch + $copy_width + $row_ends}] 0.432]
+set core_height [expr {$row_y0 - $core_margin + $copy_height}]
 puts [format "outline: copies %.3f x %.3f um, pitch %.3f um (channel %.3f um), core %.3f x %.3f um" \
   $copy_width $copy_height $pitch [expr {$pitch - $copy_width}] $core_width $core_height]
 initialize_floorplan -site asap7sc7p5t \
@@ -33,21 +36,17 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_x0 [um [$core xMin]]
-set core_y1 [um [$core yMax]]
-set row_y0 [expr {$core_y1 - $copy_height}]
 
 # Copies, flush with the north core edge
 set index 0
 foreach name $copies {
-  set x [expr {$core_x0 + $row_ends + $index * $pitch}]
+  set x [expr {$row_x0 + $index * $pitch}]
   place_macro -macro_name $name -location [list $x $row_y0] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
   incr index
 }
 
-# Pins: the LLR bus at the corridor's height on the west and east edges, the rest on the south edge
+# Pins: the LLR bus at the corridor's height on the west and east edges, clk and the rest on the south edge
 set first [$block findInst [lindex $copies 0]]
 set die_x1 [um [[$block getDieArea] xMax]]
 for {set bit 0} {$bit < 257} {incr bit} {
@@ -65,6 +64,9 @@ for {set bit 0} {$bit < 257} {incr bit} {
   place_pin -pin_name $west -layer M4 -location [list 0 $y] -pin_size {0.192 0.024} -force_to_die_boundary
   place_pin -pin_name $east -layer M4 -location [list $die_x1 $y] -pin_size {0.192 0.024} -force_to_die_boundary
 }
+# clk at the middle of the south edge, so the trunk reaches the outer copies alike
+set clk_x [expr {0.012 + round(($die_x1 / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -pin_size {0.024 0.192} -force_to_die_boundary
 set south_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

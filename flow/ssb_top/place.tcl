@@ -14,7 +14,13 @@ set copies {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "ssb_part"} { lappend copies [$inst getName] }
 }
-stitch_top_segments [lsort -dictionary $copies] $chains_per_copy {ring_clk clk} $lockup_cell
+set chains_per_copy [scan_chain_count ssb_part]
+if {[scan_chain_count] != [llength $copies] * $chains_per_copy} {
+  error "scan: [scan_chain_count] top chains for [llength $copies] copies of $chains_per_copy"
+}
+# clk flops lead each segment, since scan_in is timed on clk and the bound into ring_clk
+# registers does not take off the tree's latency that its input delay counts from
+stitch_top_segments [lsort -dictionary $copies] $chains_per_copy {clk ring_clk} $lockup_cell
 global_connect
 save_stage $build_dir 3_3_stitched
 

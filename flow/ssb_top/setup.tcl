@@ -7,7 +7,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_file constraints/ssb_top_func.sdc
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
-set_thread_count 8
+source flow/lib/clock.tcl
+set_thread_count 6
 
 # Floorplan
 set core_margin 0.54
@@ -21,9 +22,9 @@ set block_halo 1.08
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set supply_pin_layer M9
 
 # Scan
-set chains_per_copy 16
 set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude {u_tap.*}
 set lockup_cell DLLx1_ASAP7_75t_R
@@ -31,5 +32,14 @@ set lockup_cell DLLx1_ASAP7_75t_R
 # Placement
 set place_density 0.70
 
-read_libraries $platform_dir $part_dir/abstract/ssb_part.lib
+# Clock tree and repair (ps)
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 30
+set setup_margin 10
+set hold_margin 10
+
+# Corners: the slow one alone, unless the stage sets others before this file
+if {![info exists corners]} { set corners {slow SS} }
+read_libraries $platform_dir [list $part_dir/abstract/ssb_part_{corner}.lib] $corners
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG* DFFASRHQN*}

@@ -1,0 +1,113 @@
+Layout runs
+===========
+
+Each run of the layout flow that decided something is listed here, with the
+figures of the last stage it reached. All runs are at the SS corner with the
+941 ps clock; hold is at the FF corner once the trees are built, and with ideal
+clocks before that. Overflow is global placement's final density overflow.
+No run is routed yet, so there is no DRC count. Area is the standard-cell area
+(logic, scan, clock and repair cells) with the utilization of the core, macros
+and taps included.
+
+Each run has a short record, linked from the table. The runs marked "+ flow"
+were made from the flow as edited on top of that commit, before the edits were
+committed; part_cts_1 and top_place_2 also read partition RTL that was still
+being written in the working tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2), utilization
+     - commit
+   * - `part_place_1 <part_place_1.rst>`_
+     - ssb_part
+     - placement
+     - +15.0
+     - 0
+     - not reported
+     - 0.099
+     - not routed
+     - 6078.5, 58.72 %
+     - bb0810f
+   * - `top_place_1 <top_place_1.rst>`_
+     - ssb_top
+     - placement
+     - -505.6
+     - -226608.6
+     - not reported
+     - 0.100
+     - not routed
+     - 1852.9, 74.04 %
+     - bb0810f
+   * - `part_place_2 <part_place_2.rst>`_
+     - ssb_part
+     - placement
+     - +12.6
+     - 0
+     - -5.8 (ideal)
+     - 0.099
+     - not routed
+     - 5753.7, 58.64 %
+     - 8b9df6a + flow
+   * - `part_cts_1 <part_cts_1.rst>`_
+     - ssb_part
+     - clock tree
+     - -117.8
+     - -9737.2
+     - +10.0
+     - not kept
+     - not routed
+     - 6126.2, 60.19 %
+     - 4ec4f86 + flow
+   * - `part_cts_2 <part_cts_1.rst>`_
+     - ssb_part
+     - clock tree
+     - +28.3
+     - 0
+     - +10.1
+     - 0.099
+     - not routed
+     - 5974.7, 60.13 %
+     - 8b9df6a + flow
+   * - `top_place_2 <top_place_2.rst>`_
+     - ssb_top
+     - placement
+     - -454.6
+     - -211504.5
+     - -2.1 (ideal)
+     - not kept
+     - not routed
+     - not kept, 73.45 %
+     - 4ec4f86 + flow
+   * - `top_place_3 <top_place_2.rst>`_
+     - ssb_top
+     - placement
+     - -49.8
+     - -2260.9
+     - -2.5 (ideal)
+     - 0.098
+     - not routed
+     - 1910.9, 73.01 %
+     - 8b9df6a + flow
+   * - `top_cts_1 <top_cts_1.rst>`_
+     - ssb_top
+     - clock tree
+     - -32.5
+     - -40.6
+     - -37.0
+     - 0.098
+     - not routed
+     - 2263.0, 73.21 %
+     - 8b9df6a + flow
+
+The partition runs part_place_1 and part_cts_1 had 16 scan chains and 16 SSS
+lanes; the later ones have 18 chains of 405 or 406 flops and 14 lanes, as the
+package now sets them. The top runs before top_place_3 had 128 chains.
