@@ -41,8 +41,10 @@ foreach vt {R L SL} {
 foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
   read_lef $lef_dir/$sram.lef
 }
+# A block's LEF lies beside its timing views, named without the corner
 foreach lib $block_libs {
-  set lef [file rootname $lib].lef
+  regsub {_(slow|typical|fast)$} [file rootname $lib] {} stem
+  set lef $stem.lef
   if {[file exists $lef]} { read_lef $lef }
 }
 
@@ -52,7 +54,7 @@ foreach lib $block_libs {
 # lockup latch only come from the RTL or from the scan insertion after the floorplan.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF*}
 
-set_thread_count 8
+set_thread_count 6
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
@@ -63,6 +65,26 @@ foreach module $black_boxes { lappend options -blackbox $module }
 read_rtl -top $top {*}$options {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Delay limits from ports without a clock (resets, part_id) are left to layout. gatesyn starts
+# them at an odd edge, takes the clock for out of reach (FLOW-042) and then builds slow logic.
+foreach port [all_inputs] {
+  unset_path_exceptions -from $port
+}
+
+# Hardened blocks: the top's registers will be clocked as late as the blocks' own trees, so each
+# clock that reaches a block gets its insertion delay and the block's pin none
+source flow/lib/clock.tcl
+foreach lib $block_libs {
+  regsub {_(slow|typical|fast)$} [file tail [file rootname $lib]] {} cell
+  foreach {pin delay} [block_insertion $lib] {
+    set clock [get_clocks -quiet $pin]
+    if {![llength $clock]} continue
+    set_clock_latency $delay $clock
+    set_clock_latency 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $cell"] -filter "name == $pin"]
+    puts "synth: $pin at $cell pins, [format %.1f $delay] ps ahead of the registers"
+  }
+}
 
 # Clock gates stay as instantiated, also those that are always enabled
 set gates [get_cells -hierarchical -quiet *u_icg]

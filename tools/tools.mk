@@ -12,4 +12,8 @@ LAYOUT = laypnr -exit
 STA_VERSION := $(shell sta -version 2>/dev/null | head -1)
 STA = sta -exit
 
+# Pictures: OpenROAD draws a DEF offscreen, since the layout tool draws none
+PICTURE = openroad -exit
+PYTHON = python3
+
 TOOL_VERSIONS = $(SYNTH_VERSION) $(LAYOUT_VERSION) $(STA_VERSION)
