@@ -158,10 +158,10 @@ $(TOP)/4_cts.odb: $(TOP)/cts.sha
 # equivalence with the RTL, early sign-off of both levels and the floorplan check
 include tools/eqcheck.mk
 
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 8
 CI_PART_CHECKS := lock,design,bench,mutants
 # Mutants of the top join once its bench passes
-CI_TOP_CHECKS := lock,design,bench
+CI_TOP_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-signoff ci-equiv ci-early
 
