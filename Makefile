@@ -18,6 +18,7 @@ PART_SETUP := flow/ssb_part/setup.tcl $(FLOW_LIB)
 TOP_SETUP := flow/ssb_top/setup.tcl $(FLOW_LIB)
 
 .PHONY: all synth-part floorplan-part place-part cts-part check-sdc-part check-floorplan-part abstract-part \
+        route-part eco-part gds-part \
         synth-top check-sdc-top floorplan-top place-top check-floorplan-top cts-top image-part ci-flow FORCE
 .DELETE_ON_ERROR:
 # One stage at a time: each tool already takes six threads
@@ -95,6 +96,30 @@ $(PART)/4_cts.odb: $(PART)/cts.sha
 	BUILD_DIR=$(PART) $(LAYOUT) flow/ssb_part/cts.tcl > $(PART)/cts.log 2>&1 || (tail -20 $(PART)/cts.log; exit 1)
 	@grep -E "^clock:|^utilization|^worst|^total" $(PART)/cts.log
 	@cat $(PART)/reports/4_cts.clock.txt
+
+# Routing, from the tree to the filled layout; the ECO stage mends what the router left
+route-part: $(PART)/5_3_fill.odb
+
+$(PART)/route.sha: $(PART)/4_cts.odb $(PART_SETUP) flow/ssb_part/route.tcl $(PART_SDC) FORCE
+	$(content_stamp)
+$(PART)/5_3_fill.odb: $(PART)/route.sha
+	BUILD_DIR=$(PART) $(LAYOUT) flow/ssb_part/route.tcl > $(PART)/route.log 2>&1 || (tail -20 $(PART)/route.log; exit 1)
+	@grep -E "^(slow|fast|stage|utilization|antenna|route|wiring)" $(PART)/route.log
+
+eco-part: $(PART)/6_final.odb
+$(PART)/6_final.odb: $(PART)/5_3_fill.odb flow/ssb_part/eco.tcl
+	BUILD_DIR=$(PART) $(LAYOUT) flow/ssb_part/eco.tcl > $(PART)/eco.log 2>&1 || (tail -20 $(PART)/eco.log; exit 1)
+	@grep -E "^(eco|slow|fast|utilization)" $(PART)/eco.log
+$(PART)/6_final.def: $(PART)/6_final.odb
+
+# The layout with the kit's cells as instances, pins on the kit's pin datatype
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+gds-part: $(PART)/6_final.gds
+$(PART)/6_final.gds: $(PART)/6_final.def flow/ssb_part/gds.py
+	$(PYTHON) flow/ssb_part/gds.py --def $< --top ssb_part --tech $(ASAP7)/KLayout/asap7.lyt \
+	  --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef --gds $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty '^fakeram' --out $@ > $(PART)/gds.log 2>&1 || (tail -20 $(PART)/gds.log; exit 1)
+	@tail -1 $(PART)/gds.log
 
 # Timing views one corner a session; the LEF comes with the slow one
 $(PART)/abstract/ssb_part_%.lib: $(PART)/4_cts.odb flow/ssb_part/abstract.tcl $(PART_SETUP) $(PART_SDC)
@@ -196,7 +221,7 @@ ci-early: $(PART)/3_place.odb abstract-part $(TOP)/synth/ssb_top.v
 # stage, in build/<level>/reports/metrics.txt. These targets run no flow stage.
 .PHONY: metrics-part metrics-top
 METRICS := $(BUILD)/met
-METRICS_STAGES := 3_place 4_cts 5_route 6_final
+METRICS_STAGES := 3_place 4_cts 5_2_route 5_3_fill 6_final
 SCAN_SIM := tools/scan_sim.sh
 newest_stage = $(basename $(notdir $(lastword $(wildcard $(METRICS_STAGES:%=$(1)/%.odb)))))
 

@@ -71,12 +71,19 @@ foreach log [glob -nocomplain $::env(BUILD_DIR)/*.log] {
   close $file
 }
 set hold_share [percent $hold_area $cell_area]
-puts [format "hold buffers %d (hold repair logs report %d inserted), %.1f um2" $hold_count $logged $hold_area]
+puts [format "hold buffers %d by name, %.1f um2 (the stage logs of %s count %d inserted, up to the last stage run)" \
+  $hold_count $hold_area $::env(BUILD_DIR) $logged]
 target [expr {$cells > 0 && $hold_share < $hold_limit}] [format "hold buffer share of cell area %.2f %% (under %.0f %%)" $hold_share $hold_limit]
 
-# Utilization: cells, taps and macros over the core
-set used [area_by_kind]
-set utilization [percent [expr {[dict get $used logic] + [dict get $used taps] + [dict get $used macros]}] [core_area]]
+# Utilization: cells, taps and macros over the core; fillers and decaps are left out
+set taps_and_macros 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
+    set taps_and_macros [expr {$taps_and_macros + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set utilization [percent [expr {$cell_area + $taps_and_macros}] [core_area]]
 puts [format "utilization %.2f %% of the core at %s" $utilization $::env(STAGE)]
 if {$design eq "ssb_part"} {
   # The outline is sized at the floorplan; the flow's report of that stage uses the same sum
