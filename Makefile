@@ -185,7 +185,6 @@ include tools/eqcheck.mk
 
 SIGNOFF_JOBS ?= 8
 CI_PART_CHECKS := lock,design,bench,mutants
-# Mutants of the top join once its bench passes
 CI_TOP_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-signoff ci-equiv ci-early
