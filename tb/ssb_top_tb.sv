@@ -41,6 +41,7 @@ module ssb_top_tb;
   localparam logic [31:0] IDCODE_VALUE = 32'h155B_0001;
   localparam int BIST_LIMIT_CYCLES = 40000;
   localparam int BIST_MIN_CYCLES = 2 * 10 * 256;
+  localparam int BIST_SLACK_CYCLES = 400;
 
   // Minimum reset lengths and latencies
   localparam int RST_CYCLES = 16;
@@ -720,6 +721,70 @@ module ssb_top_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // Scans that rest in Pause-IR and Pause-DR halfway and go back to shifting through Exit2
+  task automatic tap_ir_paused(input logic [3:0] code);
+    logic [3:0] captured;
+    logic unused;
+    tap_from_idle();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, code[0], captured[0]);
+    tap_step(1'b1, code[1], captured[1]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, code[2], captured[2]);
+    tap_step(1'b1, code[3], captured[3]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("instruction register captured %b in a paused scan, expected 0001", captured));
+    end
+  endtask
+
+  task automatic tap_dr_paused(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic unused;
+    data_out = '0;
+    tap_from_idle();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length / 2 || i == length - 1, data_in[i], data_out[i]);
+      if (i == length / 2) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Capture-IR and Capture-DR left at once for Exit1, so the instruction becomes the captured 0001
+  task automatic tap_skip_shifts();
+    logic unused;
+    tap_from_idle();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic tap_check_idcode(input string when);
     logic [63:0] value;
     tap_dr(32, {32'd0, random_main()}, value);
@@ -760,8 +825,15 @@ module ssb_top_tb;
     extend_deadline(2.0e5);
     bist_select(1'b1, 1'b0);
     bist_select(1'b1, 1'b1);
-    polls = 0;
-    status = '0;
+
+    // The run starts at Update-DR, so with the TAP idle from then on it has ended long before the
+    // first status scan
+    wait_clk(BIST_MIN_CYCLES + BIST_SLACK_CYCLES);
+    bist_status(status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("BIST_STATUS shows no done %0d cycles after the launch", BIST_MIN_CYCLES + BIST_SLACK_CYCLES));
+    end
+    polls = 1;
     while (status[0] !== 1'b1 && polls < 60) begin
       bist_status(status);
       polls++;
@@ -938,20 +1010,27 @@ module ssb_top_tb;
     wait (iq_background_idle);
   endtask
 
-  // Configuration of a case through the ring
+  // Configuration of a case through the ring. With shared_step every copy takes copy 0's step, so
+  // every copy sees copy 0's stream and must build copy 0's peak list.
+  bit shared_step = 1'b0;
+
+  function automatic logic [31:0] case_step(int copy);
+    return case_params[shared_step ? 14 : 14 + copy] & 32'h7F;
+  endfunction
+
   task automatic configure_case(input bit continuous);
     logic [31:0] control;
     for (int copy = 0; copy < 8; copy++) begin
       ring_write(copy_node(copy), PEAK_THRESHOLD_ADDR, case_params[4]);
       ring_write(copy_node(copy), CAPTURE_THRESHOLD_ADDR, case_params[5]);
       ring_write(copy_node(copy), PERIOD_ADDR, case_params[9] & 32'h0001_FFFF);
-      ring_write(TOP_NODE, RASTER_STEP_ADDR + 8'(copy), case_params[14 + copy] & 32'h7F);
+      ring_write(TOP_NODE, RASTER_STEP_ADDR + 8'(copy), case_step(copy));
     end
     control = {22'd0, continuous, case_params[2][8:0]};
     ring_write(TOP_NODE, SEQ_CONTROL_ADDR, control);
     ring_check(TOP_NODE, SEQ_CONTROL_ADDR, control, "SEQ_CONTROL");
     for (int copy = 0; copy < 8; copy++) begin
-      ring_check(TOP_NODE, RASTER_STEP_ADDR + 8'(copy), case_params[14 + copy] & 32'h7F, "RASTER_STEP");
+      ring_check(TOP_NODE, RASTER_STEP_ADDR + 8'(copy), case_step(copy), "RASTER_STEP");
     end
     ring_check(copy_node(7), PEAK_THRESHOLD_ADDR, case_params[4], "PEAK_THRESHOLD");
     ring_check(copy_node(3), CAPTURE_THRESHOLD_ADDR, case_params[5], "CAPTURE_THRESHOLD");
@@ -985,6 +1064,7 @@ module ssb_top_tb;
       if (value[0] !== 1'b0 || value[4] !== 1'b0) begin
         fail($sformatf("copy %0d STATUS %h is busy or offering after the report", copy, value));
       end
+      check_peak_head(copy, int'(value[14:8]));
       ring_check(copy_node(copy), IGNORED_ADDR, 32'd0, "IGNORED");
       ring_read(copy_node(copy), PSS_CYCLES_ADDR, value);
       if (value > pss_cycles_bound) begin
@@ -993,24 +1073,48 @@ module ssb_top_tb;
     end
   endtask
 
-  // Peak list of copy 0 against peaks.hex
-  task automatic check_peaks();
+  // Peak list of one copy against peaks.hex, which holds copy 0's; PEAK_INDEX is left at 0
+  task automatic check_peaks(input int copy = 0);
     logic [31:0] value;
     if (peak_count == 0) begin
       return;
     end
-    ring_read(copy_node(0), STATUS_ADDR, value);
+    ring_read(copy_node(copy), STATUS_ADDR, value);
     if (value[14:8] !== 7'(peak_count)) begin
-      fail($sformatf("copy 0 STATUS counts %0d peaks, expected %0d", value[14:8], peak_count));
+      fail($sformatf("copy %0d STATUS counts %0d peaks, expected %0d", copy, value[14:8], peak_count));
     end
     for (int entry = 0; entry <= peak_count && entry < 64; entry++) begin
-      ring_write(copy_node(0), PEAK_INDEX_ADDR, 32'(entry));
-      ring_read(copy_node(0), PEAK_DATA_ADDR, value);
+      ring_write(copy_node(copy), PEAK_INDEX_ADDR, 32'(entry));
+      ring_read(copy_node(copy), PEAK_DATA_ADDR, value);
       if (entry < peak_count && value !== {4'd0, case_peaks[entry][27:0]}) begin
-        fail($sformatf("copy 0 peak %0d is %h, expected %h", entry, value, case_peaks[entry][27:0]));
+        fail($sformatf("copy %0d peak %0d is %h, expected %h", copy, entry, value, case_peaks[entry][27:0]));
       end
       if (entry == peak_count && value !== 32'd0) begin
-        fail($sformatf("copy 0 PEAK_DATA past the count is %h", value));
+        fail($sformatf("copy %0d PEAK_DATA past the count is %h", copy, value));
+      end
+    end
+    ring_write(copy_node(copy), PEAK_INDEX_ADDR, 32'd0);
+  endtask
+
+  // Head of a copy's peak list, read twice at PEAK_INDEX 0: it must agree with the count, the window
+  // and the threshold, since a peak's metric is L6 of a mag2 at or above PEAK_THRESHOLD
+  task automatic check_peak_head(input int copy, input int count);
+    logic [31:0] first;
+    logic [31:0] second;
+    ring_read(copy_node(copy), PEAK_DATA_ADDR, first);
+    ring_read(copy_node(copy), PEAK_DATA_ADDR, second);
+    if (second !== first) begin
+      fail($sformatf("copy %0d PEAK_DATA reads %h, then %h", copy, first, second));
+    end
+    if (count == 0 && first !== 32'd0) begin
+      fail($sformatf("copy %0d PEAK_DATA %h with an empty list", copy, first));
+    end
+    else if (count != 0) begin
+      if (first[31:28] !== 4'd0 || first[4:3] > 2'd2 || (first[2:0] > 3'd2 && first[2:0] < 3'd6)) begin
+        fail($sformatf("copy %0d PEAK_DATA %h is not a peak-list entry", copy, first));
+      end
+      if (first[27:22] < ssb_pkg::log_metric6(case_params[4]) || int'(first[21:5]) >= 256 * window_blocks) begin
+        fail($sformatf("copy %0d PEAK_DATA %h lies below the threshold or outside the window", copy, first));
       end
     end
   endtask
@@ -1185,13 +1289,33 @@ module ssb_top_tb;
     $display("FIGURE sss_lanes %0d", lanes);
   endtask
 
+  // The request goes to a copy of the second half of the row. With automatic captures off and every
+  // copy on copy 0's step, that copy's table then holds what copy 0's would, under its own part_id.
+  localparam int REQUEST_COPY = 4;
+
   task automatic test_capture();
+    logic [2:0] request_copy;
+    logic [63:0] request_words [0:MAX_WORDS-1];
+    logic [31:0] value;
     load_case();
     if (capture_sample < 0) begin
       fail($sformatf("case %s has no capture request", case_name));
       return;
     end
+    shared_step = case_params[5] == 32'hFFFF_FFFF;
+    request_copy = shared_step ? 3'(REQUEST_COPY) : capture_entry[8:6];
+    request_words = case_request;
+    for (int i = 0; i < request_length; i++) begin
+      if (request_words[i][14:12] == capture_entry[8:6]) begin
+        request_words[i][14:12] = request_copy;
+      end
+    end
     configure_case(1'b0);
+
+    // A window of 0 blocks counts as 1
+    if (window_blocks == 1) begin
+      ring_write(TOP_NODE, SEQ_CONTROL_ADDR, 32'd0);
+    end
     extend_deadline(2.0 * case_time_ns());
     drive_samples(0, start_sample);
     expect_report(case_report, report_length);
@@ -1202,10 +1326,12 @@ module ssb_top_tb;
     drive_samples(start_sample, capture_sample);
     wait_report(4.0e5 * clk_period_ns + 1.0e5);
     check_seq_idle(1, 1);
-    check_peaks();
+    for (int copy = 0; copy < (shared_step ? 8 : 1); copy++) begin
+      check_peaks(copy);
+    end
 
-    expect_report(case_request, request_length);
-    seq_command({21'd0, capture_entry[5:0], capture_entry[8:6], 2'b10});
+    expect_report(request_words, request_length);
+    seq_command({21'd0, capture_entry[5:0], request_copy, 2'b10});
     stop_at_report_end = 1'b1;
     drive_samples(capture_sample, sample_count);
     stop_at_report_end = 1'b0;
@@ -1213,6 +1339,15 @@ module ssb_top_tb;
     check_seq_idle(-1, 1);
     for (int copy = 0; copy < 8; copy++) begin
       ring_check(copy_node(copy), IGNORED_ADDR, 32'd0, "IGNORED");
+    end
+
+    // A request for an entry past the count sets STATUS.missed and offers the table as it stands
+    expect_report(request_words, request_length);
+    seq_command({21'd0, 6'd63, request_copy, 2'b10});
+    wait_report(1.0e5);
+    ring_read(copy_node(request_copy), STATUS_ADDR, value);
+    if (value[6] !== 1'b1 || value[0] !== 1'b0) begin
+      fail($sformatf("copy %0d STATUS %h after a request for entry 63, expected missed and idle", request_copy, value));
     end
   endtask
 
@@ -1263,6 +1398,7 @@ module ssb_top_tb;
 
   task automatic test_tap();
     logic [63:0] value;
+    logic [63:0] pattern;
     logic [48:0] status;
     logic unused;
     extend_deadline(1.0e6);
@@ -1279,6 +1415,21 @@ module ssb_top_tb;
         default: tap_check_bypass(4'(code));
       endcase
     end
+
+    // Paused scans: IDCODE loaded in two halves and read out in two halves, and BYPASS the same way
+    tap_ir_paused(IR_IDCODE);
+    tap_dr_paused(32, {32'd0, random_main()}, value);
+    if (value[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %h through Pause-DR, expected %h", value[31:0], IDCODE_VALUE));
+    end
+    tap_ir_paused(IR_BYPASS);
+    pattern = {32'd0, random_main()};
+    tap_dr_paused(9, pattern, value);
+    if (value[8:0] !== {pattern[7:0], 1'b0}) begin
+      fail($sformatf("BYPASS through Pause-DR gave %h for %h", value[8:0], pattern[8:0]));
+    end
+    tap_skip_shifts();
+    tap_check_idcode("after an instruction scan with no shift");
 
     // Five TMS=1 clocks from inside Shift-DR and Shift-IR
     tap_ir(IR_BYPASS);
@@ -1380,6 +1531,13 @@ module ssb_top_tb;
       wait_clk(random_range(1, 60));
     end
 
+    // rst_n straight from its pin in test_mode, which bypasses the synchronizer
+    ring_write(TOP_NODE, SEQ_CONTROL_ADDR, 32'd55);
+    test_mode = 1'b1;
+    pulse_rst();
+    test_mode = 1'b0;
+    ring_check(TOP_NODE, SEQ_CONTROL_ADDR, SEQ_CONTROL_RESET, "SEQ_CONTROL after rst_n in test_mode");
+
     // All three together, with traffic on every port
     llr_density = 90;
     fork
@@ -1411,7 +1569,9 @@ module ssb_top_tb;
     middle = start_sample + 1024 * (window_blocks + 1);
     extend_deadline(2.0 * case_time_ns());
 
-    // rst_n alone in mid-search, with a START waiting in the top's node across it
+    // rst_n alone in mid-search, with a START waiting in the top's node across it. The interrupted
+    // window asks for 511 blocks, which the copies take as 300.
+    ring_write(TOP_NODE, SEQ_CONTROL_ADDR, 32'd511);
     drive_samples(0, start_sample);
     seq_command(32'h1);
     drive_samples(start_sample, start_sample + interrupt_samples);
