@@ -4,10 +4,12 @@ Layout runs
 Each run of the layout flow that decided something is listed here, with the
 figures of the last stage it reached. All runs are at the SS corner with the
 941 ps clock; hold is at the FF corner once the trees are built, and with ideal
-clocks before that. Overflow is global placement's final density overflow.
-No run is routed yet, so there is no DRC count. Area is the standard-cell area
-(logic, scan, clock and repair cells) with the utilization of the core, macros
-and taps included.
+clocks before that. Overflow is global placement's final density overflow,
+and for a routed run the global router's overflow in tracks. For a routed run,
+WNS and hold are on extracted parasitics, and DRC counts the router checker's
+markers on the final layout. Area is the standard-cell area (logic, scan,
+clock and repair cells) with the utilization of the core, macros and taps
+included, before the fillers.
 
 Each run has a short record, linked from the table. The runs marked "+ flow"
 were made from the flow as edited on top of that commit, before the edits were
@@ -107,6 +109,29 @@ being written in the working tree.
      - not routed
      - 2263.0, 73.21 %
      - 8b9df6a + flow
+   * - `part_route_1 <part_route_1.rst>`_
+     - ssb_part
+     - routing
+     - +18.3
+     - 0
+     - +9.4
+     - 0 tracks
+     - 2
+     - 6070.7, 60.77 %
+     - 416822c + flow
+   * - `part_route_2 <part_route_1.rst>`_
+     - ssb_part
+     - routing
+     - +23.0
+     - 0
+     - +7.2
+     - 0 tracks
+     - 2
+     - 6064.4, 60.73 %
+     - 416822c + flow
+
+part_route_1 went through the first whole sign-off, `part_signoff_1
+<part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
 
 The partition runs part_place_1 and part_cts_1 had 16 scan chains and 16 SSS
 lanes; the later ones have 18 chains of 405 or 406 flops and 14 lanes, as the

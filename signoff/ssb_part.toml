@@ -3,7 +3,8 @@ design = "designs/ssb_part.json"
 
 [files]
 synth = "build/ssb_part/synth/ssb_part.v"
-def = "build/ssb_part/4_cts.def"
+def = "build/ssb_part/6_final.def"
+gds = "build/ssb_part/6_final.gds"
 
 # Port budgets of the partition, derived in the specification ("Port budgets"): every clk port is
 # registered at its pin in both levels, so each side takes 400 ps of the 941 ps period. The ring
@@ -41,6 +42,46 @@ model = ["rtl/sram_models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/sram_models/fakeram7_64x28.sv"]
+
+# Scan is stitched after global placement: the RTL ties scan_out low and leaves scan_in unread
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the layout flow after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch on the launching clock where a scan chain passes from ring_clk flops to clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the reset synchronizers that test_mode bypasses are at the top; the partition only carries the pin"
+
+# Crossings of the ring node's handshake between ring_clk and clk, and the copy number
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ack", "u_ring_node.request"]
+reason = "four-phase request and acknowledge, each into a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_data"]
+to = ["u_ring_node.ring_out_data"]
+reason = "held by the clk side while ack is high, and taken by the ring side only once the synchronized ack is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame"]
+to = ["u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_ring_node.reg_write"]
+reason = "stable while request is high, and copied by the clk side only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["part_id"]
+reason = "tied to the copy's number at the top and never changes"
 
 [[mode]]
 name = "func"

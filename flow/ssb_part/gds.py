@@ -1,0 +1,60 @@
+"""Stream a routed DEF to GDS, with the kit's cell layouts placed as instances."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tech", required=True, help="KLayout technology file, for its layer map")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' LEFs")
+    parser.add_argument("--gds", nargs="+", required=True, help="cell libraries")
+    parser.add_argument("--allow-empty", default="^$", help="cells that may have no layout")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # The technology file names its LEF relative to the DEF's folder, and a DEF read from
+    # elsewhere then loses its vias with only a warning, so the LEFs are given in full here.
+    # The cells' LEFs give only their sizes, which a flipped placement needs (mode 2 draws no
+    # LEF geometry): without them every FS row comes out one row off.
+    tech = db.Technology()
+    tech.load(args.tech)
+    options = tech.load_layout_options
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.read_lef_with_def = False
+    options.lefdef_config.macro_resolution_mode = 2
+    options.lefdef_config.produce_placement_blockages = False
+    options.lefdef_config.produce_regions = False
+
+    # Components come in as empty cells named after their masters, and the libraries fill them
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"gds: no cell {args.top} in {args.def_file}")
+    masters = {layout.cell(index).name for index in top.called_cells()}
+    for library in args.gds:
+        layout.read(library)
+
+    # Only the design's own tree is written
+    result = db.Layout()
+    result.dbu = layout.dbu
+    result.create_cell(args.top).copy_tree(top)
+    allowed = re.compile(args.allow_empty)
+    empty = sorted(cell.name for cell in result.each_cell()
+                   if cell.name in masters and cell.is_empty() and not allowed.search(cell.name))
+    if empty:
+        sys.exit(f"gds: {len(empty)} cells have no layout: {' '.join(empty[:10])}")
+    pins = sum(1 for index in result.layer_indexes() if result.get_info(index).datatype == 251
+               for _ in result.cell(args.top).shapes(index).each())
+    result.write(args.out)
+    print(f"gds: {args.out}, {len(masters)} masters, {pins} pin shapes, dbu {result.dbu} um")
+
+
+if __name__ == "__main__":
+    main()
