@@ -191,3 +191,20 @@ Findings during implementation
        largest value, which searches every start and only fills the peak
        list, and then request captures by entry
      - not covered yet: a top bench case with two cells at that spacing
+   * - I-3
+     - A unit starts on a pulse that also opens its clock gate. The kit's
+       gate passes the first edge in silicon, but the simulator that runs
+       the benches misses it, so a back-to-back SSS search started on stale
+       lane state.
+     - minor
+     - clock-gate enables come from flops only, and no gated flop needs the
+       cycle in which its gate opens
+     - the partition bench's back-to-back captures, in the simulator and in
+       the four-state simulator
+   * - I-4
+     - The two FFT banks were stacked with no gap, so a bank pin sits 48 nm
+       from the other bank's obstruction and their M4 supply bars are too
+       close; the router keeps one marker.
+     - minor
+     - a gap of a few rows between the banks in the floorplan
+     - the partition's routing and its sign-off routing check
