@@ -129,10 +129,52 @@ being written in the working tree.
      - 2
      - 6064.4, 60.73 %
      - 416822c + flow
+   * - `top_place_4 <top_cts_2.rst>`_
+     - ssb_top
+     - placement
+     - -50.9
+     - -902.6
+     - -9.8 (ideal)
+     - 0.099
+     - not routed
+     - 1843.2, 72.97 %
+     - 2d7e47f + flow
+   * - `top_cts_2 <top_cts_2.rst>`_
+     - ssb_top
+     - clock tree
+     - 0.0
+     - 0
+     - +10.1
+     - 0.099
+     - not routed
+     - 2083.4, 73.11 %
+     - 2d7e47f + flow
+   * - `top_route_1 <top_route_1.rst>`_
+     - ssb_top
+     - routing
+     - 0.0
+     - 0
+     - +4.3
+     - 0 tracks
+     - 0
+     - 2137.6, 73.14 %
+     - 2d7e47f + flow
+   * - `top_flat_1 <top_flat_1.rst>`_
+     - chip, flat
+     - flat timing, func
+     - -6.5
+     - -6.5
+     - -11.9 (-25.7 at SS)
+     - as top_route_1
+     - as top_route_1
+     - as top_route_1
+     - 2d7e47f + flow
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
 
 The partition runs part_place_1 and part_cts_1 had 16 scan chains and 16 SSS
 lanes; the later ones have 18 chains of 405 or 406 flops and 14 lanes, as the
-package now sets them. The top runs before top_place_3 had 128 chains.
+package now sets them. The top runs before top_place_3 had 128 chains. The
+top runs from top_place_4 on read the partition's abstract of its clock tree;
+top_flat_1 times the routed top flat, with the routed partition in every copy.

@@ -1,16 +1,65 @@
-# Top clock trees: a trunk to the copies' clock pins, balanced against the copies' own trees, and
-# the top's registers; then setup repair at the slow corner and hold repair at the fast one
+# Top clock trees: an H-tree to the copies' clock pins, the registers' tree behind a delay line
+# that meets the copies' registers, then setup repair at the slow corner and hold repair at the fast one
 set corners {slow SS fast FF}
 source flow/ssb_top/setup.tcl
 
 load_stage $build_dir 3_place $sdc_file $platform_dir
 
+# Trunk
+# The copies come off the port before the tree is built and get an H-tree of their own, so that
+# they see the edge early. The registers' tree then balances the top's registers alone, and the
+# delay line below brings them to the copies' registers (pin plus insertion).
+set block [ord::get_db_block]
+set copies [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "ssb_part" ? [$inst getName] : [continue]}
+}]]
+set copy_loads [detach_copy_clocks clk $copies [scan_chain_count ssb_part]]
+
 # Trees
-# The copies' views carry their insertion delay (clock tree paths), which the tree builder
-# balances against, so the top's registers are clocked about as late as the copies' own.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+build_copy_trunk clk $copy_loads $trunk_buffer $trunk_step $trunk_y
+split_register_branch clk $clock_root_buffer
+detailed_placement
+global_connect
+
+# Delay line
+# Sized at the slow corner so that the top's registers meet the copies' (pin plus insertion),
+# less register_lead: the paths from the copies into the top's registers have less hold slack
+# than those the other way. The first try takes an estimate of a buffer's delay, the second
+# the measured one, and the count is rounded down.
+set clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set insertion [dict get [block_insertion $part_dir/abstract/ssb_part_slow.lib] clk]
+set copy_pins [get_pins [lmap name $copies { string cat $name /clk }]]
+set copies_at [expr {[mean_pin_arrival $copy_pins clk slow] + $insertion}]
+set registers_at [mean_clock_arrival clk slow]
+set needed [expr {$copies_at - $register_lead - $registers_at}]
+set count [expr {max(0, int($needed / $delay_estimate))}]
+foreach try {1 2} {
+  set_delay_line clk $count $delay_buffer
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  set delayed_at [mean_clock_arrival clk slow]
+  puts [format "clock: delay line of %d, registers at %.1f ps, copies' registers at %.1f ps" $count $delayed_at $copies_at]
+  if {$count == 0 || $try == 2} break
+  set step [expr {($delayed_at - $registers_at) / $count}]
+  set count [expr {max(0, int($needed / $step))}]
+}
+
+# Exit latches
+# scan_out's hold budget counts from a register near the mean arrival, and the derates on the
+# latch's and that register's branches take 40 to 60 ps at the fast corner. The latches see the
+# edge later instead, behind buffers of their own on their leaves; the port's setup keeps some
+# 200 ps.
+delay_leaf_pins {^scan_lockup_out_[0-9]+$} $exit_delay_stages $delay_buffer clk_exit
+detailed_placement
+global_connect
+keep_trunk
 
 # Constraints again
 set clock_tree_built 1
@@ -21,7 +70,11 @@ report_stage $build_dir 4_1_tree
 
 # Repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair may take the delay cells, which give more delay for their area than buffers. Ends
+# are padded up to the margin and no further: a plain hold repair also pads
+# ends that already meet it, some 400 buffers more here.
+unset_dont_use [get_lib_cells $hold_cells]
+layout_repair_hold_missed $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose

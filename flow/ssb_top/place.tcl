@@ -3,6 +3,11 @@ source flow/ssb_top/setup.tcl
 
 load_stage $build_dir 2_2_pdn $sdc_file $platform_dir
 
+# Repair buffers nets only for the limits that sign-off checks. Without this it also buffers
+# nets into and between the copies against crosstalk (some 3,000 at global route), which no
+# limit asks for. The setting is kept in the database for the later stages.
+layout_repair_for_signoff_limits_only
+
 swap_scan_flops $scan_cells $scan_exclude scan_en
 global_connect
 save_stage $build_dir 3_1_scan
@@ -20,14 +25,28 @@ if {[scan_chain_count] != [llength $copies] * $chains_per_copy} {
 }
 # clk flops lead each segment, since scan_in is timed on clk and the bound into ring_clk
 # registers does not take off the tree's latency that its input delay counts from
-stitch_top_segments [lsort -dictionary $copies] $chains_per_copy {clk ring_clk} $lockup_cell
+stitch_segments [lsort -dictionary $copies] $chains_per_copy {clk ring_clk} $lockup_cell $scan_band
+place_segment_ports [scan_chain_count] M5 0.048 0.012
 global_connect
 save_stage $build_dir 3_3_stitched
 
 estimate_parasitics -placement
+# test_mode is held by case analysis in every mode, and repair leaves such a net alone: off for
+# the repair, so that its net (8 copies and the top's logic, 2 ns of edge unbuffered) gets a tree
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
+
+# The copies' lockup latches stay at the copies' pins: improve_placement would pull each one
+# halfway to its segment, which puts the segment's wire on the latch's half-cycle side
+set pinned {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^scan_lockup_(in|out)_[0-9]+$} [$inst getName]]} { lappend pinned $inst }
+}
+foreach inst $pinned { $inst setPlacementStatus LOCKED }
 improve_placement
+foreach inst $pinned { $inst setPlacementStatus PLACED }
 global_connect
 check_placement -verbose
 

@@ -8,6 +8,9 @@ set sdc_file constraints/ssb_top_func.sdc
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
+source flow/ssb_top/segments.tcl
+source flow/ssb_top/trunk.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count 6
 
 # Floorplan
@@ -28,6 +31,7 @@ set supply_pin_layer M9
 set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude {u_tap.*}
 set lockup_cell DLLx1_ASAP7_75t_R
+set scan_band 3.0
 
 # Placement
 set place_density 0.70
@@ -36,8 +40,17 @@ set place_density 0.70
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew 30
+set trunk_buffer BUFx12_ASAP7_75t_R
+set trunk_step 170.0
+set trunk_y 26.0
+set delay_buffer BUFx4_ASAP7_75t_R
+set delay_estimate 25.0
+set register_lead 10.0
+set exit_delay_stages 2
 set setup_margin 10
 set hold_margin 10
+set route_hold_margin 10
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # Corners: the slow one alone, unless the stage sets others before this file
 if {![info exists corners]} { set corners {slow SS} }

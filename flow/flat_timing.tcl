@@ -1,0 +1,111 @@
+# Flat timing of the chip: the top's routed netlist linked with each copy's, every level with its
+# own SPEF, in one mode at one corner a session
+# Needs MODE, CORNER, TOP_NETLIST, TOP_SPEF, PART_NETLIST, PART_SPEF and REPORT
+source flow/lib/common.tcl
+set_thread_count 6
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set skew_limit 100.0
+
+set results {}
+proc check {ok text} {
+  global results
+  lappend results "[expr {$ok ? "PASS" : "FAIL"}] $text"
+}
+
+foreach name {TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF} {
+  if {![file readable $::env($name)]} { error "flat timing: $name $::env($name) is not readable" }
+}
+
+# Netlists
+read_libraries $platform_dir {} [list $corner [dict get {slow SS typical TT fast FF} $corner]]
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design ssb_top
+set copies [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ssb_part"] { get_full_name $cell }]]
+if {[llength $copies] != 8} { error "flat timing: expected eight copies of ssb_part, found [llength $copies]" }
+
+# Parasitics
+# A copy's SPEF names its nets from the partition's top, so each copy reads it under its path
+read_spef $::env(TOP_SPEF)
+foreach copy $copies {
+  read_spef -path $copy $::env(PART_SPEF)
+}
+
+# Constraints, with the clocks propagated through both levels
+set clock_tree_built 1
+read_sdc constraints/ssb_top_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Annotation: every driver with a load must take its net from a SPEF. Outputs that drive
+# nothing (an adder's unused carry) have no wire to annotate.
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]} {
+  error "flat timing: no count of unannotated drivers in the annotation report"
+}
+set unannotated {}
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] || [llength $ports]} { lappend unannotated $name }
+}
+check [expr {[llength $unannotated] == 0}] "every loaded net annotated from a SPEF ([llength $unannotated] without, [lrange $unannotated 0 4]; $listed drivers listed in all)"
+
+# Slack
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+check [expr {$setup_wns >= 0}] [format "setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
+check [expr {$hold_wns >= 0}] [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
+
+# Skew of clk over every register of both levels: the spread of the arrival of the rising edge
+# at their clock pins, midway between early and late
+set top_times {}
+set copy_times {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {[get_property [$pin instance] is_macro]} continue
+  sta::with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} continue
+  set time [expr {($early + $late) / 2}]
+  if {[string match u_part_*/* [get_full_name $pin]]} {
+    lappend copy_times $time
+  } else {
+    lappend top_times $time
+  }
+}
+set all_times [concat $top_times $copy_times]
+if {[llength $top_times] && [llength $copy_times]} {
+  set low [tcl::mathfunc::min {*}$all_times]
+  set high [tcl::mathfunc::max {*}$all_times]
+  set skew [expr {$high - $low}]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+  set copy_mean [expr {[tcl::mathop::+ {*}$copy_times] / [llength $copy_times]}]
+  check [expr {$skew < $skew_limit}] [format "clk skew %.1f ps over %d registers (%.1f to %.1f ps; top mean %.1f ps over %d, copies' mean %.1f ps over %d), under %.0f ps" \
+    $skew [llength $all_times] $low $high $top_mean [llength $top_times] $copy_mean [llength $copy_times] $skew_limit]
+} else {
+  check 0 "clk skew: registers found at the top ([llength $top_times]) and in the copies ([llength $copy_times])"
+}
+
+set file [open $::env(REPORT) w]
+puts $file "flat timing, mode $mode, corner $corner"
+puts $file [join $results \n]
+puts $file ""
+close $file
+report_checks -path_delay max -group_path_count 3 -format end >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 3 -format end >> $::env(REPORT)
+report_checks -path_delay max -digits 1 >> $::env(REPORT)
+report_checks -path_delay min -digits 1 >> $::env(REPORT)
+
+puts "flat timing $mode $corner"
+puts [join $results \n]
+set failures [llength [lsearch -all $results FAIL*]]
+puts "flat timing $mode $corner: $failures failures"
+exit [expr {$failures > 0}]
