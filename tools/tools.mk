@@ -7,6 +7,8 @@ SYNTH = gatesyn tools/synth.tcl
 # Place and route: laypnr runs OpenROAD's Tcl, one stage a session
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 LAYOUT = laypnr -exit
+# Tool commands beyond OpenROAD's, which the flow scripts call by neutral names
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Constraint checks: OpenSTA
 STA_VERSION := $(shell sta -version 2>/dev/null | head -1)
