@@ -33,11 +33,9 @@ Findings on the first plan
        ``rpt_last``.
      - top bench ``+test=tap +case=top_empty`` (every copy empty),
        ``+test=capture +case=top_request`` (one copy with results),
-       ``+test=resets +case=top_lists`` (``rpt_ready`` held low while peaks
-       arrive, and copies with and without results); each checks order,
-       completeness and a single end. Within the bench's time the top cases
-       give each copy one result at most, so lists of two or more words are
-       merged only in the partition's request case, which is a gap
+       ``+test=resets +case=top_lists`` (lists of zero, one and two words,
+       ``rpt_ready`` held low while peaks arrive); each checks order,
+       completeness and a single end
    * - DR2
      - A result needs 33 bits before any metric, more than a 28-bit
        peak-list word, and a cell with 8 SSBs a burst gives 72 peaks in

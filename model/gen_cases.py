@@ -168,9 +168,14 @@ def build(case, root=CASES_DIR):
     ]
     if case.top:
         params += case.steps
+        params += [len(outcome.peaks) for outcome in outcomes]
     write_hex(folder / "params.hex", hex_lines(params, 8))
     write_hex(folder / "iq.hex", hex_lines(signal.words(iq_all), 8))
-    write_hex(folder / "peaks.hex", hex_lines(first.peaks, 7))
+    if case.top:
+        for part_id, outcome in enumerate(outcomes):
+            write_hex(folder / f"peaks_{part_id}.hex", hex_lines(outcome.peaks, 7))
+    else:
+        write_hex(folder / "peaks.hex", hex_lines(first.peaks, 7))
     if case.top:
         write_hex(folder / "report.hex", hex_lines(report, 16))
         if request_report is not None:
@@ -209,8 +214,9 @@ def build(case, root=CASES_DIR):
     print(f"  FIGURE sss_cycles {1008 * 127 // model.SSS_LANES}, "
           f"FIGURE sss_lanes {model.SSS_LANES}")
     expected = [(cell.nid, cell.t, cell.cfo_bin) for cell in case.cells]
+    peaks = " ".join(str(len(outcome.peaks)) for outcome in outcomes)
     return {"name": case.name, "text": case.text, "samples": length, "window": case.window_blocks,
-            "words": len(report), "peaks": len(first.peaks), "expected": expected}
+            "words": len(report), "peaks": peaks, "expected": expected}
 
 
 def partition_cases():
@@ -257,17 +263,21 @@ def top_cases():
         Case("top_one", "one cell at copy 3's raster",
              [Cell(612, 350, raster=TOP_RASTERS[3], ibar=2, seed=41)], 4, steps=steps),
     ]
-    level = -17.0
     # A copy can take a second result only in a block after its ring has restarted,
-    # which needs six blocks, so each of five copies in both halves of the row takes
-    # one result in a short window.
+    # so copy 6 needs the six blocks to find its second cell. Copy 5's cell is 6.5 dB
+    # stronger, so its peak metric reaches 44. Its correlation sidelobes then come
+    # near the usual peak threshold, which we raise to 0x48000 to keep them 1.4 dB clear.
+    level = -17.0
     lists = [Cell(44, 40, raster=TOP_RASTERS[1], ibar=0, level_dbfs=level, seed=42),
              Cell(45, 300, raster=TOP_RASTERS[2], ibar=1, level_dbfs=level, seed=43),
              Cell(700, 500, raster=TOP_RASTERS[4], cfo_bin=1, ibar=4, level_dbfs=level, seed=44),
+             Cell(808, 700, raster=TOP_RASTERS[5], ibar=3, level_dbfs=-10.5, seed=49),
              Cell(1001, 20, raster=TOP_RASTERS[6], cfo_bin=-1, ibar=7, level_dbfs=level, seed=45),
+             Cell(333, 1300, raster=TOP_RASTERS[6], ibar=2, level_dbfs=level, seed=48),
              Cell(1002, 280, raster=TOP_RASTERS[7], ibar=5, level_dbfs=level, seed=46)]
-    cases.append(Case("top_lists", "copies 1, 2, 4, 6 and 7 with one result each, others empty",
-                      lists, 3, level_dbfs=level, steps=steps))
+    cases.append(Case("top_lists",
+                      "copies 1, 2, 4, 5 and 7 with one result each, copy 6 with two, others empty",
+                      lists, 6, level_dbfs=level, peak_threshold=0x48000, steps=steps))
 
     # One block of peaks, and the request soon after its end, so that the stream stays short
     cases.append(Case("top_request",
@@ -313,7 +323,7 @@ def write_readme(summaries, root=CASES_DIR):
         "PEAK_THRESHOLD",
         "CAPTURE_THRESHOLD",
         "result words R of the window's offer (results.hex, or report.hex at the top)",
-        "peak-list entries K after the window (peaks.hex, copy 0 at the top)",
+        "peak-list entries after the window (peaks.hex, copy 0's at the top)",
         "input sample s before which START is issued",
         "PERIOD",
         "CAPTURE entry, or ffff for none",
@@ -321,9 +331,10 @@ def write_readme(summaries, root=CASES_DIR):
         "result words after the capture request (results_req.hex, report_req.hex)",
         "upper bound of PSS_CYCLES",
         "RASTER_STEP of copies 0 to 7 (top cases only)",
+        "peak-list entries of copies 0 to 7 (top cases only)",
     ]
-    for index, row in enumerate(rows):
-        label = "14-21" if index == 14 else str(index)
+    labels = [str(index) for index in range(14)] + ["14-21", "22-29"]
+    for label, row in zip(labels, rows):
         lines += [f"   * - {label}", f"     - {row}"]
     lines += [
         "",
@@ -331,6 +342,11 @@ def write_readme(summaries, root=CASES_DIR):
         "line s come before START and must be ignored. Result words are 16 digits and",
         "peak-list entries 7 digits, in the order of the offer and of the list. At the",
         "top a CAPTURE goes to copy 0 and REPORT to the others.",
+        "",
+        "The partition cases hold their peak list in ``peaks.hex``. A top case holds",
+        "one list for each copy, built on that copy's own RASTER_STEP, in",
+        "``peaks_0.hex`` to ``peaks_7.hex``. The column K below gives the number of",
+        "entries of each list, copy 0 first.",
         "",
         ".. list-table:: Cases",
         "   :header-rows: 1",

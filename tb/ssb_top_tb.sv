@@ -858,7 +858,8 @@ module ssb_top_tb;
   logic [31:0] case_iq [0:MAX_SAMPLES-1];
   logic [63:0] case_report [0:MAX_WORDS-1];
   logic [63:0] case_request [0:MAX_WORDS-1];
-  logic [31:0] case_peaks [0:63];
+  logic [31:0] case_peaks [0:7][0:63];
+  logic [31:0] peaks_file [0:63];
   int sample_count;
   int sample_gap;
   int window_blocks;
@@ -867,7 +868,7 @@ module ssb_top_tb;
   logic [31:0] capture_entry;
   int report_length;
   int request_length;
-  int peak_count;
+  int peak_counts [0:7];
   logic [31:0] pss_cycles_bound;
   bit case_loaded = 1'b0;
 
@@ -894,18 +895,14 @@ module ssb_top_tb;
       case_report[i] = NO_WORD;
       case_request[i] = NO_WORD;
     end
-    for (int i = 0; i < 64; i++) begin
-      case_peaks[i] = NO_VALUE;
-    end
     $readmemh({path, "params.hex"}, case_params);
-    if (case_params[0] === NO_VALUE || case_params[21] === NO_VALUE) begin
-      fail($sformatf("case %s: params.hex is missing or has fewer than 22 entries", case_name));
+    if (case_params[0] === NO_VALUE || case_params[29] === NO_VALUE) begin
+      fail($sformatf("case %s: params.hex is missing or has fewer than 30 entries", case_name));
       finish_run();
     end
     sample_count = int'(case_params[0]);
     sample_gap = int'(case_params[1]);
     window_blocks = int'(case_params[2]);
-    peak_count = int'(case_params[7]);
     start_sample = int'(case_params[8]);
     capture_entry = case_params[10];
     capture_sample = (case_params[11] === NO_VALUE) ? -1 : int'(case_params[11]);
@@ -933,12 +930,29 @@ module ssb_top_tb;
         finish_run();
       end
     end
-    if (peak_count > 0) begin
-      $readmemh({path, "peaks.hex"}, case_peaks);
-      if (peak_count > 64 || case_peaks[peak_count-1] === NO_VALUE) begin
-        fail($sformatf("case %s: peaks.hex has fewer than %0d entries", case_name, peak_count));
+
+    // Peak lists, one for each copy on its own step
+    for (int copy = 0; copy < 8; copy++) begin
+      peak_counts[copy] = int'(case_params[22 + copy]);
+      if (peak_counts[copy] > 64) begin
+        fail($sformatf("case %s: copy %0d has %0d peaks", case_name, copy, peak_counts[copy]));
         finish_run();
       end
+      for (int i = 0; i < 64; i++) begin
+        peaks_file[i] = NO_VALUE;
+      end
+      if (peak_counts[copy] > 0) begin
+        $readmemh({path, $sformatf("peaks_%0d.hex", copy)}, peaks_file);
+        if (peaks_file[peak_counts[copy]-1] === NO_VALUE) begin
+          fail($sformatf("case %s: peaks_%0d.hex has fewer than %0d entries", case_name, copy, peak_counts[copy]));
+          finish_run();
+        end
+      end
+      case_peaks[copy] = peaks_file;
+    end
+    if (peak_counts[0] != int'(case_params[7])) begin
+      fail($sformatf("case %s: params.hex gives copy 0 %0d and %0d peaks", case_name, case_params[7], peak_counts[0]));
+      finish_run();
     end
     case_loaded = 1'b1;
     $display("case %s: %0d samples every %0d cycles, W %0d, START before %0d, %0d report words",
@@ -1073,27 +1087,35 @@ module ssb_top_tb;
     end
   endtask
 
-  // Peak list of one copy against peaks.hex, which holds copy 0's; PEAK_INDEX is left at 0
-  task automatic check_peaks(input int copy = 0);
+  // Peak list of one copy against its peaks_<copy>.hex, or copy 0's under shared_step; PEAK_INDEX
+  // is left at 0
+  task automatic check_peaks(input int copy);
     logic [31:0] value;
-    if (peak_count == 0) begin
-      return;
-    end
+    int list;
+    int count;
+    list = shared_step ? 0 : copy;
+    count = peak_counts[list];
     ring_read(copy_node(copy), STATUS_ADDR, value);
-    if (value[14:8] !== 7'(peak_count)) begin
-      fail($sformatf("copy %0d STATUS counts %0d peaks, expected %0d", copy, value[14:8], peak_count));
+    if (value[14:8] !== 7'(count)) begin
+      fail($sformatf("copy %0d STATUS counts %0d peaks, expected %0d", copy, value[14:8], count));
     end
-    for (int entry = 0; entry <= peak_count && entry < 64; entry++) begin
+    for (int entry = 0; entry <= count && entry < 64; entry++) begin
       ring_write(copy_node(copy), PEAK_INDEX_ADDR, 32'(entry));
       ring_read(copy_node(copy), PEAK_DATA_ADDR, value);
-      if (entry < peak_count && value !== {4'd0, case_peaks[entry][27:0]}) begin
-        fail($sformatf("copy %0d peak %0d is %h, expected %h", copy, entry, value, case_peaks[entry][27:0]));
+      if (entry < count && value !== {4'd0, case_peaks[list][entry][27:0]}) begin
+        fail($sformatf("copy %0d peak %0d is %h, expected %h", copy, entry, value, case_peaks[list][entry][27:0]));
       end
-      if (entry == peak_count && value !== 32'd0) begin
+      if (entry == count && value !== 32'd0) begin
         fail($sformatf("copy %0d PEAK_DATA past the count is %h", copy, value));
       end
     end
     ring_write(copy_node(copy), PEAK_INDEX_ADDR, 32'd0);
+  endtask
+
+  task automatic check_all_peaks();
+    for (int copy = 0; copy < 8; copy++) begin
+      check_peaks(copy);
+    end
   endtask
 
   // Head of a copy's peak list, read twice at PEAK_INDEX 0: it must agree with the count, the window
@@ -1244,7 +1266,7 @@ module ssb_top_tb;
     run_window(stall_samples);
     check_seq_idle(1, 0);
     check_copies_idle();
-    check_peaks();
+    check_all_peaks();
   endtask
 
   task automatic test_workload();
@@ -1257,6 +1279,7 @@ module ssb_top_tb;
     run_window(0);
     check_seq_idle(1, 0);
     check_copies_idle();
+    check_all_peaks();
 
     pss_cycles = 0;
     sss_cycles = 0;
@@ -1326,9 +1349,7 @@ module ssb_top_tb;
     drive_samples(start_sample, capture_sample);
     wait_report(4.0e5 * clk_period_ns + 1.0e5);
     check_seq_idle(1, 1);
-    for (int copy = 0; copy < (shared_step ? 8 : 1); copy++) begin
-      check_peaks(copy);
-    end
+    check_all_peaks();
 
     expect_report(request_words, request_length);
     seq_command({21'd0, capture_entry[5:0], request_copy, 2'b10});
@@ -1480,7 +1501,7 @@ module ssb_top_tb;
     $display("FIGURE bist_cycles %0d", bist_cycles);
     load_case();
     continuous_windows();
-    check_peaks();
+    check_all_peaks();
   endtask
 
   task automatic test_llr();
@@ -1629,7 +1650,7 @@ module ssb_top_tb;
     wait_report(4.0e5 * clk_period_ns + 1.0e5);
     check_seq_idle(1, 0);
     check_copies_idle();
-    check_peaks();
+    check_all_peaks();
   endtask
 
   // rst_n swept over a ring write, one clk cycle at a time. A write whose frame left after rst_n was
