@@ -169,9 +169,21 @@ being written in the working tree.
      - as top_route_1
      - as top_route_1
      - 2d7e47f + flow
+   * - `part_route_3 <part_signoff_2.rst>`_
+     - ssb_part
+     - routing
+     - +19.1
+     - 0
+     - +9.3
+     - 0 tracks
+     - 0
+     - 6110.0, 61.04 %
+     - 57bdf98 + flow
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
+part_route_3 went through the second, `part_signoff_2 <part_signoff_2.rst>`_
+(excerpt in ``part_signoff_2.txt``).
 
 The partition runs part_place_1 and part_cts_1 had 16 scan chains and 16 SSS
 lanes; the later ones have 18 chains of 405 or 406 flops and 14 lanes, as the

@@ -20,6 +20,22 @@ set_propagated_clock [all_clocks]
 
 attach_to_leaves $sram_clock_pins
 
+# Each SRAM's clock pin lies 12 to 32 um from the leaf buffer it joins, which left that leaf
+# (a BUFx8) at 60.2 ps of slew at TT against the 60 allowed. Those leaves get the largest buffer.
+set block [ord::get_db_block]
+foreach item $sram_clock_pins {
+  lassign $item name pin
+  set net [[[$block findInst $name] findITerm $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] getName] ne $clock_root_buffer} {
+      puts "clock: [$driver getName] [[$driver getMaster] getName] to $clock_root_buffer for $name/$pin"
+      replace_cell [$driver getName] $clock_root_buffer
+    }
+  }
+}
+
 # Constraints again
 # The port budgets count from the registers' mean clock arrival once the tree is built
 set clock_tree_built 1

@@ -25,8 +25,8 @@ proc marker_nets {report} {
 }
 
 # Slew on extracted wires, fillers out and back in
-# The scan enable tree is under case analysis in every mode, so this repair never sees its slew,
-# which sign-off judges all the same.
+# Every mode holds scan_en by case analysis, which gives its tree no slew at all, while sign-off
+# judges that slew. The case is lifted for this repair and put back after it.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_1_slew.spef
 foreach corner {slow fast} {
@@ -34,7 +34,9 @@ foreach corner {slow fast} {
 }
 remove_fillers
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/6_1_slew.drc.rpt
@@ -77,3 +79,9 @@ foreach corner {slow fast} {
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
 report_checks -path_delay min -group_path_count 3 -format end -corner fast > $build_dir/reports/6_final.hold.txt
+
+# Slew at SS with scan_en free, so that its tree is judged as sign-off judges it
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -corner slow > $build_dir/reports/6_final.slew.txt
+report_check_types -max_slew -violators -corner slow >> $build_dir/reports/6_final.slew.txt
+set_case_analysis 0 [get_ports scan_en]

@@ -81,12 +81,19 @@ if {[llength $banks] != 2 || [llength $grid] != 1 || [llength $peaks] != 1} {
 
 set bank_height 42.0
 set grid_height 84.0
-set stack_y0 [on_rows [expr {($middle_y0 + $middle_y1 - 2 * $bank_height) / 2}]]
-if {$stack_y0 < $middle_y0 - 0.001 || $stack_y0 + 2 * $bank_height > $middle_y1 + 0.001} {
+
+# The banks abut their M4 supply bars and pin shapes when stacked with no gap, which the router
+# could not space. Their keep-outs meet across a gap of two halos, rounded up to whole rows.
+set bank_gap [expr {ceil(2 * $macro_halo / $row_height - 0.001) * $row_height}]
+set stack_height [expr {2 * $bank_height + $bank_gap}]
+set stack_y0 [on_rows [expr {($middle_y0 + $middle_y1 - $stack_height) / 2}]]
+if {$stack_y0 < $middle_y0 - 0.001 || $stack_y0 + $stack_height > $middle_y1 + 0.001} {
   error "floorplan: the middle band ($middle_y0 to $middle_y1 um) is too short for the bank stack"
 }
+puts [format "floorplan: banks %.2f um apart (%d rows), stack %.2f um in a middle band of %.2f um" \
+  $bank_gap [expr {round($bank_gap / $row_height)}] $stack_height [expr {$middle_y1 - $middle_y0}]]
 place_macro -macro_name [lindex $banks 0] -location [list $core_x0 $stack_y0] -orientation MY
-place_macro -macro_name [lindex $banks 1] -location [list $core_x0 [expr {$stack_y0 + $bank_height}]] -orientation MY
+place_macro -macro_name [lindex $banks 1] -location [list $core_x0 [expr {$stack_y0 + $bank_height + $bank_gap}]] -orientation MY
 set grid_x0 [expr {$core_x1 - 16.72}]
 place_macro -macro_name [lindex $grid 0] -location [list $grid_x0 $stack_y0] -orientation R0
 place_macro -macro_name [lindex $peaks 0] -location [list [expr {$core_x1 - 14.63}] $core_y0] -orientation R0

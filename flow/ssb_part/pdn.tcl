@@ -19,9 +19,18 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The macros' supply pins are M4 bars along their width; the M5 straps above reach them
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128 fakeram7_64x28} \
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# The peak list is 6 um high, so only one pair of M6 straps crosses it, and the core's M5 straps
+# gave its bars three vias each. It dropped 1.4 %, against 0.3 % elsewhere. Its own M5 straps at a
+# fifth of the core pitch carry it to the M6 straps.
+define_pdn_grid -name peaks -voltage_domains CORE -macro -cells {fakeram7_64x28} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid peaks -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid peaks -layers {M4 M5}
+add_pdn_connect -grid peaks -layers {M5 M6}
 
 pdngen
 

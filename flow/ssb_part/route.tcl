@@ -49,7 +49,10 @@ report_corners $build_dir 5_1_grt_before_repair
 # Repair on the global routes
 global_route -start_incremental
 
+# scan_en is freed from its case analysis here, so that its tree is repaired too
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 
 # Port buffers
@@ -60,6 +63,17 @@ foreach port [buffer_bare_inputs BUFx2_ASAP7_75t_R] {
   puts "port buffer on $port"
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# bist_en is a clk input only in shift and capture; the other modes hold it by case analysis, so
+# the repair above never sees the hold of its pin register. It is freed and timed here with the
+# test modes' budget, 40 ps early, because sign-off counts from another register at the clk tree's
+# mean, which stood 22 ps earlier than the flow's in part_signoff_1.
+unset_case_analysis [get_ports bist_en]
+set_input_delay {*}$::clk_outside -max 400 [get_ports bist_en]
+set_input_delay {*}$::clk_outside -min -40 [get_ports bist_en]
+repair_timing -hold -hold_margin $hold_margin
+report_checks -path_delay min -from [get_ports bist_en] -format end > $build_dir/reports/5_1_grt.bist_en.txt
+set_case_analysis 0 [get_ports bist_en]
 detailed_placement
 global_route -end_incremental
 global_connect
