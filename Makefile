@@ -295,3 +295,55 @@ metrics-top:
 	BUILD_DIR=$(PART) STAGE=$$stage NETLIST_OUT=$(METRICS)/ssb_top/ssb_part.v $(LAYOUT) flow/metrics/netlist.tcl \
 	  > $(METRICS)/ssb_top/netlist_part.log 2>&1; true
 	$(call level_metrics,$(TOP),ssb_top,top,PART_CHAINS=$(PART)/handoff/chains.txt,$(METRICS)/ssb_top/ssb_part.v)
+
+# Gate-level TAP and BIST run on the newest routed stage of each level, in
+# build/ssb_top/reports/bist_netlist.txt. bist-netlist-fault builds the same bench with a stuck
+# cell in copy 5's bank B, and passes only if the run then fails on exactly that copy's bank B bit.
+.PHONY: bist-netlist bist-netlist-fault
+BIST := $(BUILD)/bist
+BIST_SIM := tools/bist_sim.sh
+BIST_STAGES := 5_3_fill 6_final
+BIST_FAULT_MODELS := rtl/sram_models/fakeram_256x128.sv rtl/sram_models/fakeram7_64x28.sv \
+  tb/netlist/faulty_sram/fakeram_256x64.sv
+BIST_FAULT_FAIL := 00200000
+BIST_LINES := '^(bist_tap_tb|fakeram|FIGURE|PASS|FAIL)'
+routed_stage = $(basename $(notdir $(lastword $(wildcard $(BIST_STAGES:%=$(1)/%.odb)))))
+
+# Arguments: work folder, report, SRAM models (the project's when empty)
+define bist_build
+	@part=$(call routed_stage,$(PART)); top=$(call routed_stage,$(TOP)); \
+	mkdir -p $(1) $(TOP)/reports; \
+	if [ -z "$$part" ] || [ -z "$$top" ]; then echo "FAIL bist_tap: no routed stage" | tee $(2); exit 1; fi; \
+	echo "bist-netlist: ssb_part at $$part, ssb_top at $$top" | tee $(2); \
+	rm -f $(1)/ssb_part.v $(1)/ssb_top.v; \
+	BUILD_DIR=$(PART) STAGE=$$part NETLIST_OUT=$(1)/ssb_part.v $(LAYOUT) flow/metrics/netlist.tcl > $(1)/netlist_part.log 2>&1; \
+	BUILD_DIR=$(TOP) STAGE=$$top NETLIST_OUT=$(1)/ssb_top.v $(LAYOUT) flow/metrics/netlist.tcl > $(1)/netlist_top.log 2>&1; \
+	grep -h '^wrote' $(1)/netlist_part.log $(1)/netlist_top.log >> $(2); \
+	$(BIST_SIM) build $(1) $(1)/ssb_top.v $(1)/ssb_part.v $(3) 2>&1 | tee -a $(2); \
+	exit $${PIPESTATUS[0]}
+endef
+
+bist-netlist: SHELL := /bin/bash
+bist-netlist:
+	$(call bist_build,$(BIST)/pass,$(TOP)/reports/bist_netlist.txt,)
+	@report=$(TOP)/reports/bist_netlist.txt; status=0; \
+	$(BIST_SIM) run $(BIST)/pass > $(BIST)/pass/run.log 2>&1 || status=1; \
+	grep -E $(BIST_LINES) $(BIST)/pass/run.log >> $$report; \
+	grep -q '^PASS bist_tap' $(BIST)/pass/run.log || status=1; \
+	grep -E '^(FIGURE|PASS|FAIL)' $$report; exit $$status
+
+bist-netlist-fault: SHELL := /bin/bash
+bist-netlist-fault:
+	$(call bist_build,$(BIST)/fault,$(TOP)/reports/bist_netlist_fault.txt,$(BIST_FAULT_MODELS))
+	@report=$(TOP)/reports/bist_netlist_fault.txt; status=0; \
+	$(BIST_SIM) run $(BIST)/fault > $(BIST)/fault/run_clean.log 2>&1; \
+	echo "run expecting no fail bits" >> $$report; \
+	grep -E $(BIST_LINES) $(BIST)/fault/run_clean.log >> $$report; \
+	grep -q '^FAIL bist_tap' $(BIST)/fault/run_clean.log || status=1; \
+	$(BIST_SIM) run $(BIST)/fault +expect_fail=$(BIST_FAULT_FAIL) > $(BIST)/fault/run_expected.log 2>&1; \
+	echo "run expecting fail bits $(BIST_FAULT_FAIL)" >> $$report; \
+	grep -E $(BIST_LINES) $(BIST)/fault/run_expected.log >> $$report; \
+	grep -q '^PASS bist_tap' $(BIST)/fault/run_expected.log || status=1; \
+	if [ $$status -eq 0 ]; then echo "PASS bist fault: only fail bits $(BIST_FAULT_FAIL) were reported"; \
+	else echo "FAIL bist fault: the stuck cell was not reported as fail bits $(BIST_FAULT_FAIL) alone"; fi | tee -a $$report; \
+	exit $$status
