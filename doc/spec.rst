@@ -732,6 +732,12 @@ The four macros cover ``2 x 16.72 x 42.0 + 16.72 x 84.0 + 14.63 x 6.0`` =
 127 um by 165 um at 1.3:1. The first synthesis replaces the planned cell area
 by the measured one, and the flow derives the outline from it.
 
+The RTL is frozen at the commit named in the README. At freeze the partition
+synthesizes to 34,780 cells (6,110 um2 placed with scan, tree and repair
+cells), and its outline is a die of 108.00 um by 139.86 um (15,105 um2) with
+a core of 106.92 um by 138.78 um (14,838 um2), 54% utilized at the floorplan
+and 61% once routed. The outline is held from here on.
+
 .. list-table::
    :header-rows: 1
 
