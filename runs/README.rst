@@ -184,6 +184,9 @@ part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
 part_route_3 went through the second, `part_signoff_2 <part_signoff_2.rst>`_
 (excerpt in ``part_signoff_2.txt``).
+The same layout then signed off, `part_signoff_3 <part_signoff_3.rst>`_
+(excerpt in ``part_signoff_3.txt``), once the pending rows that the second run
+had closed were removed.
 
 The partition runs part_place_1 and part_cts_1 had 16 scan chains and 16 SSS
 lanes; the later ones have 18 chains of 405 or 406 flops and 14 lanes, as the
