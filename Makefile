@@ -111,13 +111,13 @@ eco-part: $(PART)/6_final.odb
 $(PART)/6_final.odb: $(PART)/5_3_fill.odb flow/ssb_part/eco.tcl
 	BUILD_DIR=$(PART) $(LAYOUT) flow/ssb_part/eco.tcl > $(PART)/eco.log 2>&1 || (tail -20 $(PART)/eco.log; exit 1)
 	@grep -E "^(eco|slow|fast|utilization)" $(PART)/eco.log
-$(PART)/6_final.def: $(PART)/6_final.odb
+$(PART)/6_final.def $(PART)/6_final.spef: $(PART)/6_final.odb
 
 # The layout with the kit's cells as instances, pins on the kit's pin datatype
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 gds-part: $(PART)/6_final.gds
-$(PART)/6_final.gds: $(PART)/6_final.def flow/ssb_part/gds.py
-	$(PYTHON) flow/ssb_part/gds.py --def $< --top ssb_part --tech $(ASAP7)/KLayout/asap7.lyt \
+$(PART)/6_final.gds: $(PART)/6_final.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top ssb_part --tech $(ASAP7)/KLayout/asap7.lyt \
 	  --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach sram,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(ASAP7)/lef/$(sram).lef) \
 	  --gds $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
@@ -125,7 +125,7 @@ $(PART)/6_final.gds: $(PART)/6_final.def flow/ssb_part/gds.py
 	@tail -1 $(PART)/gds.log
 
 # Timing views one corner a session; the LEF comes with the slow one
-$(PART)/abstract/ssb_part_%.lib: $(PART)/4_cts.odb flow/ssb_part/abstract.tcl $(PART_SETUP) $(PART_SDC)
+$(PART)/abstract/ssb_part_%.lib: $(PART)/6_final.odb $(PART)/6_final.spef flow/ssb_part/abstract.tcl $(PART_SETUP) $(PART_SDC)
 	BUILD_DIR=$(PART) CORNER=$* $(LAYOUT) flow/ssb_part/abstract.tcl > $(PART)/abstract_$*.log 2>&1 || (tail -20 $(PART)/abstract_$*.log; exit 1)
 $(PART)/abstract/ssb_part.lef: $(PART)/abstract/ssb_part_slow.lib
 

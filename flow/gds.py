@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file, for its layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="cell libraries")
+    parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks' own GDS")
     parser.add_argument("--allow-empty", default="^$", help="cells that may have no layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -40,6 +41,13 @@ def main():
     masters = {layout.cell(index).name for index in top.called_cells()}
     for library in args.gds:
         layout.read(library)
+
+    # A block's GDS holds the kit's cells again, so its cells replace those of the same name
+    # rather than add their shapes a second time
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for block in args.blocks:
+        layout.read(block, block_options)
 
     # Only the design's own tree is written
     result = db.Layout()

@@ -1,0 +1,83 @@
+# Top ECO on the routed layout: slew and timing on extracted wires, then the router's last markers
+set corners {slow SS fast FF}
+source flow/ssb_top/setup.tcl
+
+load_stage $build_dir 5_3_fill $sdc_file $platform_dir 1
+
+proc corner_slacks {} {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  return [join $lines \n]
+}
+
+proc read_extracted {build_dir name platform_dir} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+
+# Extracted timing before any change
+read_extracted $build_dir 6_1_eco $platform_dir
+puts "eco: before\n[corner_slacks]"
+
+# Repair
+# scan_en is held by case analysis in every mode, which leaves its tree without slew, so the case
+# is lifted for the slew repair. Only ends that miss the margins are touched.
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5
+unset_dont_use [get_lib_cells $hold_cells]
+layout_repair_hold_missed 5
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/6_1_eco.drc.rpt
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+global_connect
+
+# Markers
+# Each net named in a marker loses its wires and is routed again on fresh guides; supply nets
+# belong to the grid and are left to it.
+drt::check_drc -output_file $build_dir/reports/6_final.before.drc.rpt
+set file [open $build_dir/reports/6_final.before.drc.rpt]
+set text [read $file]
+close $file
+set nets {}
+foreach name [lsort -unique [regexp -all -inline -line {net:[^ ]+} $text]] {
+  set net [[ord::get_db_block] findNet [string range $name 4 end]]
+  if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+}
+puts "eco: [regexp -all -line {^violation type:} $text] markers before, [llength $nets] signal nets in them"
+if {[llength $nets]} {
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/6_final.reroute.drc.rpt
+}
+drt::check_drc -output_file $build_dir/reports/6_final.drc.rpt
+set file [open $build_dir/reports/6_final.drc.rpt]
+puts "eco: [regexp -all -line {^violation type:} [read $file]] markers after"
+close $file
+global_connect
+check_placement -verbose
+save_stage $build_dir 6_final
+
+# Timing, the netlist and the SPEF of the final layout
+write_verilog $build_dir/6_final.v
+read_extracted $build_dir 6_final $platform_dir
+report_stage $build_dir 6_final
+puts "eco: after\n[corner_slacks]"
+report_checks -path_delay min -group_path_count 3 -format end -corner fast > $build_dir/reports/6_final.hold.txt
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators -corner slow > $build_dir/reports/6_final.slew.txt
+set_case_analysis 0 [get_ports scan_en]
