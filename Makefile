@@ -13,13 +13,13 @@ PART_RTL := $(COMMON_RTL) rtl/part/ssb_rom_pkg.sv $(filter-out rtl/part/ssb_rom_
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 PART_SDC := constraints/ssb_part_common.sdc $(MODES:%=constraints/ssb_part_%.sdc)
-TOP_SDC := constraints/ssb_top_common.sdc $(MODES:%=constraints/ssb_top_%.sdc)
+TOP_SDC := constraints/ssb_top_common.sdc constraints/ssb_ring_node_test.sdc $(MODES:%=constraints/ssb_top_%.sdc)
 PART_SETUP := flow/ssb_part/setup.tcl $(FLOW_LIB)
 TOP_SETUP := flow/ssb_top/setup.tcl flow/ssb_top/segments.tcl flow/ssb_top/trunk.tcl tools/layout_hooks.tcl $(FLOW_LIB)
 
 .PHONY: all synth-part floorplan-part place-part cts-part check-sdc-part check-floorplan-part abstract-part \
         route-part eco-part gds-part \
-        synth-top check-sdc-top floorplan-top place-top check-floorplan-top cts-top route-top flat-timing \
+        synth-top check-sdc-top floorplan-top place-top check-floorplan-top cts-top route-top eco-top gds-top bumps-top flat-timing \
         image-part ci-flow FORCE
 .DELETE_ON_ERROR:
 # One stage at a time: each tool already takes six threads
@@ -191,6 +191,61 @@ $(TOP)/5_3_fill.odb: $(TOP)/route.sha
 	BUILD_DIR=$(TOP) PART_DIR=$(PART) $(LAYOUT) flow/ssb_top/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
 	@grep -E "^(slow|fast|utilization|worst|total)" $(TOP)/route.log
 $(TOP)/5_3_fill.spef $(TOP)/5_3_fill.v: $(TOP)/5_3_fill.odb
+
+eco-top: $(TOP)/6_final.odb
+$(TOP)/6_final.odb: $(TOP)/5_3_fill.odb flow/ssb_top/eco.tcl
+	BUILD_DIR=$(TOP) PART_DIR=$(PART) $(LAYOUT) flow/ssb_top/eco.tcl > $(TOP)/eco.log 2>&1 || (tail -20 $(TOP)/eco.log; exit 1)
+	@grep -E "^(eco|slow|fast|utilization)" $(TOP)/eco.log
+$(TOP)/6_final.def $(TOP)/6_final.spef $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+# Bump sites as sign-off's supply sources, from the top's final grid
+bumps-top: signoff/ssb_top.bumps.toml
+signoff/ssb_top.bumps.toml: $(TOP)/6_final.odb flow/ssb_top/bumps.tcl
+	BUILD_DIR=$(TOP) STAGE=6_final OUT=$@ $(LAYOUT) flow/ssb_top/bumps.tcl > $(TOP)/bumps.log 2>&1 || (tail -20 $(TOP)/bumps.log; exit 1)
+	@grep "^bumps" $(TOP)/bumps.log
+
+# The top's layout with the copies' own GDS in place of their abstracts
+gds-top: $(TOP)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top ssb_top --tech $(ASAP7)/KLayout/asap7.lyt \
+	  --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PART)/abstract/ssb_part.lef \
+	  --gds $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --blocks $(PART)/6_final.gds \
+	  --allow-empty '^fakeram' --out $@ > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+	@tail -1 $(TOP)/gds.log
+
+# Hand-off views of both levels in build/handoff/<level>: GDS, LEF, Liberty at each corner,
+# netlist, SPEF and the SDC of each mode, with the chain definitions and a checksum list
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff handoff-part handoff-top
+
+# Arguments: design, level folder, its GDS, environment of the chain trace
+define level_handoff
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	@for corner in $(CORNERS); do \
+	  DESIGN=$(1) BUILD_DIR=$(2) PART_DIR=$(PART) CORNER=$$corner OUT_DIR=$(HANDOFF)/$(1) \
+	    $(LAYOUT) flow/views.tcl > $(HANDOFF)/$(1)/views_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/$(1)/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(MODES); do \
+	  DESIGN=$(1) BUILD_DIR=$(2) PART_DIR=$(PART) MODE=$$mode OUT_DIR=$(HANDOFF)/$(1) \
+	    $(LAYOUT) flow/views.tcl > $(HANDOFF)/$(1)/views_$$mode.log 2>&1 || { tail -5 $(HANDOFF)/$(1)/views_$$mode.log; exit 1; }; \
+	done
+	@mkdir -p $(2)/handoff
+	BUILD_DIR=$(2) STAGE=6_final $(4) $(LAYOUT) flow/metrics/chains.tcl > $(HANDOFF)/$(1)/chains.log 2>&1 || { tail -5 $(HANDOFF)/$(1)/chains.log; exit 1; }
+	cp $(2)/handoff/chains.txt $(HANDOFF)/$(1)/$(1)_chains.txt
+	cp $(3) $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	@rm $(HANDOFF)/$(1)/*.log
+	@cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS && ls
+endef
+
+handoff: handoff-part handoff-top
+handoff-part: $(PART)/6_final.gds $(PART)/6_final.spef flow/views.tcl
+	$(call level_handoff,ssb_part,$(PART),$(PART)/6_final.gds,)
+handoff-top: $(TOP)/6_final.gds $(TOP)/6_final.spef flow/views.tcl handoff-part
+	$(call level_handoff,ssb_top,$(TOP),$(TOP)/6_final.gds,PART_CHAINS=$(HANDOFF)/ssb_part/ssb_part_chains.txt)
+	cp $(TOP)/reports/bist_netlist.txt $(HANDOFF)/ssb_top/ssb_top_bist_netlist.txt
+	@cd $(HANDOFF)/ssb_top && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 
 # Flat timing of the routed top with the partition's newest routed netlist and SPEF in every copy,
 # one mode and corner a session. The partition's files are copied first, so that a layout

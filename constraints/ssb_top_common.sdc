@@ -57,8 +57,10 @@ switch $ssb_mode {
   }
 }
 
-# Port drivers and loads, as locked
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Port drivers and loads, as locked (the drivers left out for the top's own timing views)
+if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets against the mean clock arrival at the registers
@@ -116,6 +118,9 @@ if {$ssb_mode in {func bist}} {
   set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
   set_input_delay {*}$ring_outside -max 4000 [get_ports ring_rst_n]
   set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+  # The synchronizers are bypassed and not scanned, so their state is never read in these modes
+  set_false_path -from [get_ports rst_n] -to [get_cells {u_rst_sync.u_stage*}]
+  set_false_path -from [get_ports ring_rst_n] -to [get_cells {u_ring_rst_sync.u_stage*}]
 }
 # trst_n clears the TAP asynchronously in every mode; its release is bounded like a crossing
 set_max_delay 941 -ignore_clock_latency -from [get_ports trst_n]
@@ -135,3 +140,9 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks c
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# The top's own ring node in the test modes, as in each copy
+if {$ssb_mode in {shift capture}} {
+  source constraints/ssb_ring_node_test.sdc
+  ring_node_test_crossings ""
+}

@@ -38,6 +38,13 @@ set clock_tree_built 1
 read_sdc constraints/ssb_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Each copy's ring node takes the exceptions of the partition's own test modes
+if {$mode in {shift capture}} {
+  foreach copy $copies {
+    ring_node_test_crossings "$copy/"
+  }
+}
+
 # Annotation: every driver with a load must take its net from a SPEF. Outputs that drive
 # nothing (an adder's unused carry) have no wire to annotate.
 sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -59,12 +66,33 @@ foreach line [lrange [split $annotation \n] 1 end] {
 check [expr {[llength $unannotated] == 0}] "every loaded net annotated from a SPEF ([llength $unannotated] without, [lrange $unannotated 0 4]; $listed drivers listed in all)"
 
 # Slack
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-check [expr {$setup_wns >= 0}] [format "setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
-check [expr {$hold_wns >= 0}] [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
+# The top's port budgets count from a register near the mean clock arrival, and with the copies'
+# registers in the mean that is a copy's register here, not a top register as at the top's own
+# sign-off. Paths from and to the top's ports are therefore a group of their own, reported but
+# judged by the top's sign-off run; every other path is judged here.
+group_path -name top_ports -from [all_inputs]
+group_path -name top_ports -to [all_outputs]
+proc group_slacks {side} {
+  sta::with_output_to_variable text [list report_checks -path_delay $side -format slack_only]
+  set slacks {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s*$} $line -> group slack]} { dict set slacks $group $slack }
+  }
+  if {![dict size $slacks]} { error "flat timing: no group slack in report_checks -format slack_only" }
+  return $slacks
+}
+foreach side {max min} name {setup hold} {
+  set slacks [group_slacks $side]
+  set inside {}
+  dict for {group slack} $slacks {
+    if {$group ne "top_ports"} { lappend inside $slack }
+  }
+  if {![llength $inside]} { error "flat timing: no $name path outside the port group" }
+  set worst [tcl::mathfunc::min {*}$inside]
+  set ports [expr {[dict exists $slacks top_ports] ? [dict get $slacks top_ports] : "none"}]
+  check [expr {$worst >= 0}] [format "%s WNS %.1f ps inside and between the levels (top ports %s ps, judged at the top's run; all paths TNS %.1f ps)" \
+    $name $worst $ports [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+}
 
 # Skew of clk over every register of both levels: the spread of the arrival of the rising edge
 # at their clock pins, midway between early and late

@@ -1,9 +1,10 @@
-include = "signoff/ssb_top.limits.toml"
+include = ["signoff/ssb_top.limits.toml", "signoff/ssb_top.bumps.toml"]
 design = "designs/ssb_top.json"
 
 [files]
 synth = "build/ssb_top/synth/ssb_top.v"
-def = "build/ssb_top/4_cts.def"
+def = "build/ssb_top/6_final.def"
+gds = "build/ssb_top/6_final.gds"
 
 # Port budgets beyond the locked ones: every port's driver and load; the locked IQ, report and
 # LLR budgets held in the test modes as well; scan ports at the partition's clk budget in func and
@@ -48,6 +49,105 @@ name = "*rst_n"
 modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 
+# Scan is stitched by the layout flow after global placement. The RTL joins each copy's scan pins
+# straight to the top's ports, and the layout puts a top segment ahead of each copy's chain. With
+# scan_en at 0 a copy's scan_in pins reach only deselected SI pins inside it, so the comparison
+# holds them at 0 in both netlists.
+[[inserted]]
+hold = { scan_en = 0, "ssb_part/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the layout flow after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a chain enters a copy, leaves it, or passes between ring_clk and clk flops"
+
+# Crossings of the top's own ring node, the same handshake as in each copy
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ack", "u_ring_node.request"]
+reason = "four-phase request and acknowledge, each into a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_data"]
+to = ["u_ring_node.ring_out_data"]
+reason = "held by the clk side while ack is high, and taken by the ring side only once the synchronized ack is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame"]
+to = ["u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_ring_node.reg_write"]
+reason = "stable while request is high, and copied by the clk side only once the synchronized request is seen"
+
+# BIST between the TAP (tck) and the controller (clk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_select", "u_tap.bist_launch", "u_bist_ctrl.done"]
+reason = "the BIST select and the launch toggle enter the clk synchronizer, done enters the tck one"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.cycles", "u_bist_ctrl.fail"]
+to = ["u_tap.dr_shift"]
+reason = "held from the end of a run until the next launch, and captured by the TAP only once the synchronized done is seen"
+
+# Resets. Each synchronizer asserts its output at once through the second stage's set and releases
+# it two edges after the pin. The registers behind it reset synchronously, so an assertion can meet
+# an edge at any time; the reset is then held for its minimum length (16 clk or 8 ring_clk cycles),
+# and every later edge takes it cleanly. In the test modes test_mode bypasses the synchronizers and
+# the tester drives the resets in step with the clocks.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.u_stage1", "u_rst_sync.u_stage2"]
+modes = ["func", "bist"]
+reason = "two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.u_stage1", "u_ring_rst_sync.u_stage2"]
+modes = ["func", "bist"]
+reason = "two-flop reset synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion through the synchronizer's set, held for the reset's minimum length, with a synchronous release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_rst_sync.u_stage1", "u_rst_sync.u_stage2", "u_ring_rst_sync.u_stage1", "u_ring_rst_sync.u_stage2"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the synchronizers, which are not scanned, so their state is never read in the test modes"
+
+# trst_n clears every TAP flop directly, as IEEE 1149.1 allows, and its release meets tck with TMS
+# high, so the controller stays in Test-Logic-Reset for that edge
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap.u_done_sync.stage1", "u_tap.u_done_sync.sync_out"]
+reason = "clears the done synchronizer on tck"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "asynchronous TAP reset on flops with an asynchronous clear, released while TMS is high"
+
+# A copy's chain can begin on ring_clk flops behind the top's entry latch on clk. Its scan_in pin
+# feeds only SI pins inside the copy, which scan_en deselects in every mode but shift, and in shift
+# the two clocks are in phase and the latch holds the bit for half a period.
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_in_*"]
+to = ["u_part_*.scan_in"]
+reason = "scan path into a copy through a lockup latch; functional only in shift, where the clocks are in phase"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/sram_models/fakeram_256x64.sv"]
@@ -60,10 +160,13 @@ model = ["rtl/sram_models/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/sram_models/fakeram7_64x28.sv"]
 
-# The partition as hardened, with its views from the layout after its clock tree; gds still to come
+# The partition as hardened: its routed layout and the views written from it, one corner a session
 [[macro]]
 name = "ssb_part"
 lef = "build/ssb_part/abstract/ssb_part.lef"
+gds = "build/ssb_part/6_final.gds"
+# The partition's own whole sign-off run (make signoff writes it there)
+report = "build/signoff/ssb_part/report.json"
 lib = { slow = "build/ssb_part/abstract/ssb_part_slow.lib", typical = "build/ssb_part/abstract/ssb_part_typical.lib", fast = "build/ssb_part/abstract/ssb_part_fast.lib" }
 
 [[mode]]

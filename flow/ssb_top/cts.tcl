@@ -52,11 +52,12 @@ foreach try {1 2} {
 }
 
 # Exit latches
-# scan_out's hold budget counts from a register near the mean arrival, and the derates on the
-# latch's and that register's branches take 40 to 60 ps at the fast corner. The latches see the
-# edge later instead, behind buffers of their own on their leaves; the port's setup keeps some
-# 200 ps.
-delay_leaf_pins {^scan_lockup_out_[0-9]+$} $exit_delay_stages $delay_buffer clk_exit
+# The tree leaves the latches at the copies' scan_out pins on late branches (86 ps behind the mean
+# at SS in top_signoff_1), while sign-off holds every port register within 5 % of the period of
+# the mean (47 ps). Each latch moves to the nearby leaf that sees the edge nearest 25 ps after the
+# mean, late enough to save the scan_out paths some hold buffers and early enough for that limit.
+estimate_parasitics -placement
+hang_on_mean_leaf {^scan_lockup_out_[0-9]+$} clk 40.0 25.0
 detailed_placement
 global_connect
 keep_trunk

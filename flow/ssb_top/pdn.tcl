@@ -1,5 +1,5 @@
 # Top power grid: rails and M5/M6 straps in the strip, M7 straps over the row onto the copies'
-# M6 pins, and M8/M9 from the bumps on a 50 um grid
+# M6 pins, and M8/M9 under the bumps on their 50 um grid
 source flow/ssb_top/setup.tcl
 
 read_db $build_dir/2_1_floorplan.odb
@@ -15,9 +15,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 50.0 -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 50.0 -offset 10.0
+# M7 to M9 have 0.4 ohm a square at sign-off, and the deck allows M8 and M9 no wider than 2 um
+# and M7 no wider than 0.64 um. So the bumps' current spreads over M8 and M9 straps at the widest
+# width and a 6 um pitch (two thirds of each layer), and M7 takes a strap pair every 5.4 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -25,10 +25,28 @@ if {[scan_chain_count] != [llength $copies] * $chains_per_copy} {
 }
 # clk flops lead each segment, since scan_in is timed on clk and the bound into ring_clk
 # registers does not take off the tree's latency that its input delay counts from
-stitch_segments [lsort -dictionary $copies] $chains_per_copy {clk ring_clk} $lockup_cell $scan_band
+stitch_segments [lsort -dictionary $copies] $chains_per_copy {clk ring_clk} $lockup_cell $scan_band $scan_no_end
 place_segment_ports [scan_chain_count] M5 0.048 0.012
 global_connect
 save_stage $build_dir 3_3_stitched
+
+# Port buffers
+# buffer_ports leaves out the clocks and the inputs under case analysis (test_mode, scan_en), so
+# any port whose net still meets a cell other than a buffer gets one by insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set clock_ports {clk ring_clk tck}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+    puts "port buffer on [$bterm getName]"
+  }
+}
 
 estimate_parasitics -placement
 # test_mode is held by case analysis in every mode, and repair leaves such a net alone: off for

@@ -28,7 +28,15 @@ estimate_parasitics -global_routing
 report_corners $build_dir 5_1_grt_before_repair
 
 # Repair on the global routes
+# The tree stage's hold buffers go first. They were sized on placement estimates, and this repair
+# padded on top of them ends that they had covered already (2,266 buffers in all, against 1,536
+# when this repair alone pads every end).
 global_route -start_incremental
+set hold_names [lmap inst [[ord::get_db_block] getInsts] { expr {[regexp {^hold[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]} }]
+if {[llength $hold_names]} {
+  remove_buffers {*}[get_cells $hold_names]
+  puts "route: [llength $hold_names] hold buffers of the tree stage taken out"
+}
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 # Only ends that miss the margin are padded. A plain hold repair also pads ends

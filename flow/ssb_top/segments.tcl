@@ -65,10 +65,31 @@ proc segment_order {members clock_order pin_x pin_y} {
   lreverse $walk
 }
 
+# A flop that matches a pattern of no_end (a synchronizer's first stage) must feed only flops of
+# its own clock, so it never stands last in a clock's run of a segment, where a lockup latch follows
+proc keep_off_clock_ends {members no_end} {
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    set inst [lindex $members $index]
+    set clock [clock_root [$inst findITerm CLK]]
+    set last [expr {$index == [llength $members] - 1 ||
+                    [clock_root [[lindex $members [expr {$index + 1}]] findITerm CLK]] ne $clock}]
+    if {!$last} continue
+    set before [lindex $members [expr {$index - 1}]]
+    if {[clock_root [$before findITerm CLK]] ne $clock} continue
+    foreach pattern $no_end {
+      if {[string match $pattern [$inst getName]]} {
+        set members [lreplace $members [expr {$index - 1}] $index $inst $before]
+        break
+      }
+    }
+  }
+  return $members
+}
+
 # Top segments, cut from the top's scan flops along top_scan_path, one for each chain of the chip.
 # Chain j runs scan_in[j], segment j, a lockup latch, the copy's chain, a lockup latch at the
 # copy's scan_out, and scan_out[j]; copies hold chains_per_copy chains each, west to east.
-proc stitch_segments {copies chains_per_copy clock_order lockup_cell band} {
+proc stitch_segments {copies chains_per_copy clock_order lockup_cell band {no_end {}}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -115,6 +136,7 @@ proc stitch_segments {copies chains_per_copy clock_order lockup_cell band} {
     set part [dict get $part_of $chain]
     set members [lrange $ordered [expr {$part * $total / $chains}] [expr {($part + 1) * $total / $chains - 1}]]
     set members [segment_order $members $clock_order [$pin_box xCenter] [$pin_box yCenter]]
+    set members [keep_off_clock_ends $members $no_end]
     lappend lengths [llength $members]
 
     # Segment from scan_in[j]; a repeater that placement put in front of the copy's pin goes

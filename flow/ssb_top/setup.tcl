@@ -32,6 +32,7 @@ set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude {u_tap.*}
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_band 3.0
+set scan_no_end {*stage1*}
 
 # Placement
 set place_density 0.70
@@ -46,7 +47,6 @@ set trunk_y 26.0
 set delay_buffer BUFx4_ASAP7_75t_R
 set delay_estimate 25.0
 set register_lead 10.0
-set exit_delay_stages 2
 set setup_margin 10
 set hold_margin 10
 set route_hold_margin 10

@@ -148,31 +148,38 @@ proc keep_trunk {} {
   }
 }
 
-# The clock pins of the instances named by pattern move behind count buffers of their own on each
-# leaf net that they hang on, so that they see the edge that much later than the leaf's registers
-proc delay_leaf_pins {pattern count master prefix} {
+# The clock pins of the instances named by pattern move to the leaf net within reach (um) whose
+# driver sees the rising edge nearest the mean arrival of the clock's registers plus lag (ps), at
+# the slow corner
+proc hang_on_mean_leaf {pattern clock reach lag} {
   set block [ord::get_db_block]
-  set groups {}
+  set mean [mean_clock_arrival $clock slow]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    # Leaves of the other clocks' trees see no edge of this one
+    if {[catch {mean_pin_arrival [get_pins [$inst getName]/Y] $clock slow} at]} continue
+    set box [$inst getBBox]
+    lappend leaves [list [$output getNet] [um [$box xCenter]] [um [$box yCenter]] [expr {abs($at - $mean - $lag)}]]
+  }
+  set moved 0
   foreach inst [$block getInsts] {
     if {![regexp $pattern [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
-    dict lappend groups [[$clock_pin getNet] getName] $clock_pin
-  }
-  set index 0
-  dict for {name pins} $groups {
-    set xs [lmap pin $pins { um [[$pin getBBox] xCenter] }]
-    set ys [lmap pin $pins { um [[$pin getBBox] yCenter] }]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set net [$block findNet $name]
-    incr index
-    for {set stage 1} {$stage <= $count} {incr stage} {
-      set net [trunk_buffer $master ${prefix}_${index}_$stage $x $y $net]
+    set box [$inst getBBox]
+    set x [um [$box xCenter]]
+    set y [um [$box yCenter]]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y off
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
+      if {$best eq "" || $off < [lindex $best 1]} { set best [list $net $off] }
     }
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $net
-    }
+    if {$best eq "" || [lindex $best 0] eq [$clock_pin getNet]} continue
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 0]
+    incr moved
   }
-  puts "clock: [llength [concat {*}[dict values $groups]]] clock pins behind $count buffers on [dict size $groups] leaves"
+  puts [format "clock: %d clock pins moved to the leaves nearest %.1f ps, the mean and %.0f ps" $moved [expr {$mean + $lag}] $lag]
 }
