@@ -90,24 +90,210 @@ proc swap_scan_flops {pairs exclude scan_enable} {
   return $count
 }
 
-# Scan flops in a snake over bands of the core, one clock after the other
-proc scan_order {flops clock_order band} {
-  set keyed {}
+# Chain ordering
+# A stitch from flop a to flop b costs what b's SI pin adds to the half perimeter of a's QN net,
+# which already reaches a's own logic. A first path is improved by segment reversals (2-opt) and
+# single-flop moves (or-opt), each taken only where it lowers that cost. The flops of a clock
+# stay together, in the order of clock_order.
+proc scan_points {flops clock_order} {
+  global scan_point
+  array unset scan_point
+  set index 0
   foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set x [um $x]
-    set y [um $y]
     set clock [clock_root [$inst findITerm CLK]]
     set rank [lsearch $clock_order $clock]
     if {$rank < 0} { error "scan: [$inst getName] is clocked by '$clock'" }
-    set row [expr {int($y / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $rank $row $along $inst]
+    lassign [[$inst findITerm SI] getAvgXY] ok x y
+    if {!$ok} {
+      set box [$inst getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    set xs {}
+    set ys {}
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        if {!$ok} {
+          set box [[$iterm getInst] getBBox]
+          set pin_x [$box xCenter]
+          set pin_y [$box yCenter]
+        }
+        lappend xs $pin_x
+        lappend ys $pin_y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+    }
+    if {![llength $xs]} {
+      lassign [[$inst findITerm QN] getAvgXY] ok pin_x pin_y
+      set xs [list $pin_x]
+      set ys [list $pin_y]
+    }
+    set scan_point($index) [list $inst $rank $x $y [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+      [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+    incr index
   }
-  set sorted [lsort -real -index 2 $keyed]
-  set sorted [lsort -integer -index 1 $sorted]
-  set sorted [lsort -integer -index 0 $sorted]
-  lmap item $sorted { lindex $item 3 }
+  return $index
+}
+
+# Cost of the stitch from point a to point b (dbu); in and out are the chain's two ends. An end
+# without x is a port that moves along the edge to below its stage, so only its height counts.
+proc stitch_cost {a b} {
+  global scan_point scan_end
+  if {$a eq "in"} {
+    lassign $scan_end(in) x y
+    lassign $scan_point($b) - - bx by
+    if {$x eq ""} { return [expr {abs($by - $y)}] }
+    return [expr {abs($bx - $x) + abs($by - $y)}]
+  }
+  if {$b eq "out"} {
+    lassign $scan_end(out) x y
+    lassign $scan_point($a) - - ax ay
+    return [expr {abs($ax - $x) + abs($ay - $y)}]
+  }
+  lassign $scan_point($a) - - - - x0 x1 y0 y1
+  lassign $scan_point($b) - - x y
+  expr {max(0, $x - $x1) + max(0, $x0 - $x) + max(0, $y - $y1) + max(0, $y0 - $y)}
+}
+
+proc point_rank {point} {
+  global scan_point
+  if {$point eq "in"} { return -1 }
+  if {$point eq "out"} { return 1000 }
+  lindex $scan_point($point) 1
+}
+
+# Stitch costs along a tour, summed from its start forward and, for reversals, backward
+proc path_sums {tour forward_name backward_name position_name} {
+  upvar $forward_name forward $backward_name backward $position_name position
+  set forward {0.0}
+  set backward {0.0}
+  set sum_forward 0.0
+  set sum_backward 0.0
+  set a [lindex $tour 0]
+  set position($a) 0
+  set k 1
+  foreach b [lrange $tour 1 end] {
+    set sum_forward [expr {$sum_forward + [stitch_cost $a $b]}]
+    if {$a ne "in" && $b ne "out"} { set sum_backward [expr {$sum_backward + [stitch_cost $b $a]}] }
+    lappend forward $sum_forward
+    lappend backward $sum_backward
+    set position($b) $k
+    incr k
+    set a $b
+  }
+}
+
+# Up the west half of a column and down the east half, one clock after the other
+proc column_path {points x0 x1} {
+  global scan_point
+  set middle [expr {($x0 + $x1) / 2.0}]
+  set by_rank {}
+  foreach point $points { dict lappend by_rank [point_rank $point] $point }
+  set path {}
+  foreach rank [lsort -integer [dict keys $by_rank]] {
+    set up {}
+    set down {}
+    foreach point [dict get $by_rank $rank] {
+      lassign $scan_point($point) - - x y
+      if {$x < $middle} { lappend up [list $y $point] } else { lappend down [list $y $point] }
+    }
+    foreach item [concat [lsort -integer -index 0 $up] [lsort -integer -decreasing -index 0 $down]] {
+      lappend path [lindex $item 1]
+    }
+  }
+  return $path
+}
+
+# Improve a path over points (ranks in order) from the end at start to the end at finish
+# ({x y} in dbu each)
+proc scan_path {path start finish {neighbours 12}} {
+  global scan_point scan_end
+  set scan_end(in) $start
+  set scan_end(out) $finish
+  set points $path
+
+  # Candidates: the cheapest successors and predecessors of each point
+  foreach a $points {
+    set successors {}
+    set predecessors {}
+    lassign $scan_point($a) - - ax ay
+    foreach b $points {
+      if {$b == $a} continue
+      lassign $scan_point($b) - - bx by
+      set near [expr {0.01 * (abs($ax - $bx) + abs($ay - $by))}]
+      lappend successors [list [expr {[stitch_cost $a $b] + $near}] $b]
+      lappend predecessors [list [expr {[stitch_cost $b $a] + $near}] $b]
+    }
+    set after($a) [lmap item [lrange [lsort -real -index 0 $successors] 0 [expr {$neighbours - 1}]] { lindex $item 1 }]
+    set before($a) [lmap item [lrange [lsort -real -index 0 $predecessors] 0 [expr {$neighbours - 1}]] { lindex $item 1 }]
+  }
+  set from_start [lmap point $points { list [stitch_cost in $point] $point }]
+  set after(in) [lmap item [lrange [lsort -real -index 0 $from_start] 0 [expr {$neighbours - 1}]] { lindex $item 1 }]
+
+  # Local search on the path between its two ends, in sweeps until no move pays
+  set tour [concat in $path out]
+  set length [llength $tour]
+  for {set sweep 0} {$sweep < 50} {incr sweep} {
+    set moves 0
+    path_sums $tour forward backward position
+
+    # 2-opt: reverse tour(i+1..j) so that a = tour(i) is followed by c = tour(j)
+    for {set i 0} {$i < $length - 2} {incr i} {
+      set a [lindex $tour $i]
+      set b [lindex $tour [expr {$i + 1}]]
+      foreach c $after($a) {
+        set j $position($c)
+        if {$j <= $i + 1} continue
+        if {[point_rank $b] != [point_rank $c]} continue
+        set d [lindex $tour [expr {$j + 1}]]
+        set old [expr {[stitch_cost $a $b] + [lindex $forward $j] - [lindex $forward [expr {$i + 1}]] + [stitch_cost $c $d]}]
+        set new [expr {[stitch_cost $a $c] + [lindex $backward $j] - [lindex $backward [expr {$i + 1}]] + [stitch_cost $b $d]}]
+        if {$new < $old - 0.5} {
+          set tour [concat [lrange $tour 0 $i] [lreverse [lrange $tour [expr {$i + 1}] $j]] [lrange $tour [expr {$j + 1}] end]]
+          path_sums $tour forward backward position
+          incr moves
+          break
+        }
+      }
+    }
+
+    # or-opt: move v = tour(k) to just after one of its cheapest predecessors or just before one
+    # of its cheapest successors
+    for {set k 1} {$k < $length - 1} {incr k} {
+      set v [lindex $tour $k]
+      set p [lindex $tour [expr {$k - 1}]]
+      set n [lindex $tour [expr {$k + 1}]]
+      set removed [expr {[stitch_cost $p $v] + [stitch_cost $v $n] - [stitch_cost $p $n]}]
+      if {$removed < 0.5} continue
+      set rank [point_rank $v]
+      set places {}
+      foreach u $before($v) { lappend places $position($u) }
+      foreach w $after($v) { lappend places [expr {$position($w) - 1}] }
+      foreach i $places {
+        if {$i == $k || $i == $k - 1} continue
+        set u [lindex $tour $i]
+        set w [lindex $tour [expr {$i + 1}]]
+        if {[point_rank $u] > $rank || [point_rank $w] < $rank} continue
+        set added [expr {[stitch_cost $u $v] + [stitch_cost $v $w] - [stitch_cost $u $w]}]
+        if {$added < $removed - 0.5} {
+          set tour [lreplace $tour $k $k]
+          if {$i > $k} { incr i -1 }
+          set tour [linsert $tour [expr {$i + 1}] $v]
+          path_sums $tour forward backward position
+          incr moves
+          break
+        }
+      }
+    }
+    if {!$moves} break
+  }
+  lrange $tour 1 end-1
 }
 
 proc place_beside {inst other} {
@@ -156,24 +342,39 @@ proc add_lockup {cell name data_net clock_net} {
   return $latch
 }
 
-# Stitch the scan flops into chains of equal length, scan_in[i] to scan_out[i]. A lockup latch on
+# Stitch the scan flops into chains of equal length, scan_in[i] to scan_out[i]. Each chain takes
+# a column of the core with an equal share of the flops, west to east, and runs up it and back
+# down, so that both of its ports sit on the south edge right below its ends. A lockup latch on
 # the launching clock sits where a chain passes from one clock to another. The lockup latch at a
 # copy's scan_out belongs to the top, so that the port is timed from a flop in every mode.
 # A chain never ends on a flop that matches no_end (a synchronizer's first stage).
-proc stitch_scan_chains {chains clock_order band lockup_cell out_buffer {no_end {}}} {
+proc stitch_scan_chains {chains clock_order lockup_cell out_buffer {no_end {}}} {
+  global scan_point
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
   }
-  set ordered [scan_order $flops $clock_order $band]
-  set total [llength $ordered]
+  set total [scan_points $flops $clock_order]
+  set by_x {}
+  for {set point 0} {$point < $total} {incr point} {
+    lappend by_x [list [lindex $scan_point($point) 2] $point]
+  }
+  set by_x [lmap item [lsort -integer -index 0 $by_x] { lindex $item 1 }]
+  set edge_y [[$block getDieArea] yMin]
+
   set latches 0
   set lengths {}
+  set cost 0.0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
-    set members [lrange $ordered $first $last]
+    set points [lrange $by_x $first $last]
+    set x0 [lindex $scan_point([lindex $points 0]) 2]
+    set x1 [lindex $scan_point([lindex $points end]) 2]
+    set points [scan_path [column_path $points $x0 $x1] [list $x0 $edge_y] [list $x1 $edge_y]]
+    set cost [expr {$cost + [path_cost $points]}]
+    set members [lmap point $points { lindex $scan_point($point) 0 }]
     foreach pattern $no_end {
       if {[string match $pattern [[lindex $members end] getName]]} {
         set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
@@ -212,88 +413,58 @@ proc stitch_scan_chains {chains clock_order band lockup_cell out_buffer {no_end 
     place_beside $buffer $previous
   }
   puts "scan: $total flops in $chains chains of [lsort -unique -integer $lengths] flops, $latches lockup latches"
+  puts [format "scan: stitches add %.0f um of half perimeter, ports included" [um $cost]]
   return $lengths
 }
 
-# Top segments: the top's scan flops in x order, cut into one segment for each chain of the chip.
-# Chain j runs scan_in[j], segment j, a lockup latch, the copy's chain, a lockup latch at the
-# copy's scan_out, and scan_out[j]; copies hold chains_per_copy chains each, west to east.
-proc stitch_top_segments {copies chains_per_copy clock_order lockup_cell} {
+proc path_cost {points} {
+  set cost [stitch_cost in [lindex $points 0]]
+  set a [lindex $points 0]
+  foreach b [lrange $points 1 end] {
+    set cost [expr {$cost + [stitch_cost $a $b]}]
+    set a $b
+  }
+  expr {$cost + [stitch_cost $a out]}
+}
+
+# Each named port moves along the south edge to below the cell pin on its net (a load for an
+# input, the driver for an output), on the nearest free track of layer, two tracks clear of
+# every other pin
+proc place_ports_below {names layer pitch offset} {
   set block [ord::get_db_block]
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $names || [$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    if {[$box yMin] > 0} continue
+    dict set taken [expr {round(([um [$box xCenter]] - $offset) / $pitch)}] 1
   }
-  set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set rank [lsearch $clock_order [clock_root [$inst findITerm CLK]]]
-    if {$rank < 0} { error "scan: [$inst getName] has no clock of $clock_order" }
-    lappend keyed [list $x $rank $inst]
-  }
-  set ordered [lsort -integer -index 0 $keyed]
-  set chains [expr {[llength $copies] * $chains_per_copy}]
-  set total [llength $ordered]
-  set latches 0
-  set lengths {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set copy [$block findInst [lindex $copies [expr {$chain / $chains_per_copy}]]]
-    set pin [expr {$chain % $chains_per_copy}]
-    # Within a segment one clock follows the other, so it needs one lockup latch at most
-    set members [lrange $ordered [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-    set members [lmap item [lsort -integer -index 1 $members] { lindex $item 2 }]
-    lappend lengths [llength $members]
-
-    # Segment from scan_in[j]
-    set copy_in [$copy findITerm "scan_in\[$pin\]"]
-    set net [port_net "scan_in\[$chain\]"]
-    $copy_in disconnect
-
-    # scan_in is timed on the first clock of the order; a segment that holds only flops of
-    # another clock is entered through a lockup latch on that first clock
-    set lead_clock [lindex $clock_order 0]
-    if {[llength $members] && [clock_root [[lindex $members 0] findITerm CLK]] ne $lead_clock} {
-      set latch [add_lockup $lockup_cell "scan_lockup_head_$chain" $net [[$block findBTerm $lead_clock] getNet]]
-      incr latches
-      place_beside $latch [lindex $members 0]
-      set net [output_net [$latch findITerm Q]]
+  set die_x1 [um [[$block getDieArea] xMax]]
+  set moved 0.0
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set pin ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal] == $output} { set pin $iterm }
     }
-    set clock ""
-    set previous ""
-    foreach inst $members {
-      set inst_clock [clock_root [$inst findITerm CLK]]
-      if {$previous ne "" && $inst_clock ne $clock} {
-        set latch [add_lockup $lockup_cell "scan_lockup_top_${chain}_[incr latches]" $net [[$previous findITerm CLK] getNet]]
-        place_beside $latch $inst
-        set net [output_net [$latch findITerm Q]]
+    if {$pin eq ""} { error "scan: no cell pin on the net of $name" }
+    set want [expr {round(([um [[$pin getBBox] xCenter]] - $offset) / $pitch)}]
+    set track ""
+    for {set step 0} {$step < 2000 && $track eq ""} {incr step} {
+      foreach candidate [list [expr {$want + $step}] [expr {$want - $step}]] {
+        if {$track ne "" || $candidate < 2 || $offset + ($candidate + 2) * $pitch > $die_x1} continue
+        if {![dict exists $taken [expr {$candidate - 1}]] && ![dict exists $taken $candidate] &&
+            ![dict exists $taken [expr {$candidate + 1}]]} {
+          set track $candidate
+        }
       }
-      [$inst findITerm SI] connect $net
-      set net [output_net [$inst findITerm QN]]
-      set clock $inst_clock
-      set previous $inst
     }
-
-    # Into the copy through a lockup latch on the segment's clock
-    set copy_clock [[$copy findITerm clk] getNet]
-    set entry_clock [expr {$previous eq "" ? $copy_clock : [[$previous findITerm CLK] getNet]}]
-    set latch [add_lockup $lockup_cell "scan_lockup_in_$chain" $net $entry_clock]
-    incr latches
-    # At the copy's pin, so that the half cycle from the latch to the copy is not spent on wire
-    place_at_pin $latch $copy_in
-    $copy_in connect [output_net [$latch findITerm Q]]
-
-    # Out of the copy through a lockup latch on the copy's clock
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set copy_out [$copy findITerm "scan_out\[$pin\]"]
-    set out_net [$out_port getNet]
-    $copy_out disconnect
-    set from_copy [odb::dbNet_create $block "scan_from_copy_$chain"]
-    $copy_out connect $from_copy
-    set latch [add_lockup $lockup_cell "scan_lockup_out_$chain" $from_copy $copy_clock]
-    incr latches
-    [$latch findITerm Q] connect $out_net
-    place_at_pin $latch $copy_out
+    if {$track eq ""} { error "scan: no free track for $name" }
+    dict set taken $track 1
+    set x [expr {$offset + $track * $pitch}]
+    set moved [expr {$moved + abs($x - [um [[$bterm getBBox] xCenter]])}]
+    place_pin -pin_name $name -layer $layer -location [list [format %.3f $x] 0] -pin_size {0.024 0.192} -force_to_die_boundary
   }
-  puts "scan: $total top flops in $chains segments of [lsort -unique -integer $lengths] flops, $latches lockup latches"
-  return $lengths
+  puts [format "scan: %d ports moved below their cells, %.0f um in all" [llength $names] $moved]
 }

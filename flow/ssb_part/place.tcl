@@ -14,10 +14,15 @@ save_stage $build_dir 3_1_scan
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 save_stage $build_dir 3_2_global
 
-# Chains by location: ring_clk flops first, then clk flops, each in a snake over 10 um bands
+# Chains by location, one column of the core each, ring_clk flops ahead of clk flops
 # The chain count follows the netlist's scan_in bus, which the package sizes
 set scan_chains [scan_chain_count]
-stitch_scan_chains $scan_chains {ring_clk clk} 10.0 $lockup_cell $scan_out_buffer $scan_no_end
+stitch_scan_chains $scan_chains {ring_clk clk} $lockup_cell $scan_out_buffer $scan_no_end
+
+# Scan ports below the chains' ends
+set scan_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]" }
+place_ports_below $scan_ports M5 0.048 0.012
 global_connect
 save_stage $build_dir 3_3_stitched
 if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "stitch"} { exit }

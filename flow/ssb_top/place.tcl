@@ -26,7 +26,11 @@ if {[scan_chain_count] != [llength $copies] * $chains_per_copy} {
 # clk flops lead each segment, since scan_in is timed on clk and the bound into ring_clk
 # registers does not take off the tree's latency that its input delay counts from
 stitch_segments [lsort -dictionary $copies] $chains_per_copy {clk ring_clk} $lockup_cell $scan_band $scan_no_end
-place_segment_ports [scan_chain_count] M5 0.048 0.012
+
+# Scan ports below the segments' first stages and the latches at the copies' scan_out pins
+set scan_ports {}
+for {set chain 0} {$chain < [scan_chain_count]} {incr chain} { lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]" }
+place_ports_below $scan_ports M5 0.048 0.012
 global_connect
 save_stage $build_dir 3_3_stitched
 

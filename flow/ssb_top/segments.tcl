@@ -90,6 +90,7 @@ proc keep_off_clock_ends {members no_end} {
 # Chain j runs scan_in[j], segment j, a lockup latch, the copy's chain, a lockup latch at the
 # copy's scan_out, and scan_out[j]; copies hold chains_per_copy chains each, west to east.
 proc stitch_segments {copies chains_per_copy clock_order lockup_cell band {no_end {}}} {
+  global scan_point
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -109,6 +110,10 @@ proc stitch_segments {copies chains_per_copy clock_order lockup_cell band {no_en
   set ordered [top_scan_path $flops $row_x0 $row_x1 $band]
   set chains [expr {[llength $copies] * $chains_per_copy}]
   set total [llength $ordered]
+  scan_points $flops $clock_order
+  set point_of {}
+  foreach point [array names scan_point] { dict set point_of [lindex $scan_point($point) 0] $point }
+  set edge_y [[$block getDieArea] yMin]
 
   # A copy's scan_in pins lie at both of its ends: its parts of the path go to them in x order
   set part_of {}
@@ -136,6 +141,12 @@ proc stitch_segments {copies chains_per_copy clock_order lockup_cell band {no_en
     set part [dict get $part_of $chain]
     set members [lrange $ordered [expr {$part * $total / $chains}] [expr {($part + 1) * $total / $chains - 1}]]
     set members [segment_order $members $clock_order [$pin_box xCenter] [$pin_box yCenter]]
+
+    # The segment ends at the latch beside the copy's pin, and its port moves below its start
+    set latch_y [expr {[$pin_box yMin] - [dbu 2.0]}]
+    set points [lmap inst $members { dict get $point_of $inst }]
+    set points [scan_path $points [list {} $edge_y] [list [$pin_box xCenter] $latch_y]]
+    set members [lmap point $points { lindex $scan_point($point) 0 }]
     set members [keep_off_clock_ends $members $no_end]
     lappend lengths [llength $members]
 
@@ -206,47 +217,4 @@ proc stitch_segments {copies chains_per_copy clock_order lockup_cell band {no_en
   }
   puts "scan: $total top flops in $chains segments of [lsort -unique -integer $lengths] flops, $latches lockup latches"
   return $lengths
-}
-
-# Each scan_in port moves along the south edge to below the first stage that it feeds, on the
-# nearest free M5 track, two tracks clear of every other pin
-proc place_segment_ports {chains layer pitch offset} {
-  set block [ord::get_db_block]
-  set moving {}
-  for {set chain 0} {$chain < $chains} {incr chain} { lappend moving "scan_in\[$chain\]" }
-  set taken {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in $moving || [$bterm getSigType] in {POWER GROUND}} continue
-    set box [$bterm getBBox]
-    if {[$box yMin] > 0} continue
-    dict set taken [expr {round(([um [$box xCenter]] - $offset) / $pitch)}] 1
-  }
-  set die_x1 [um [[$block getDieArea] xMax]]
-  set moved 0.0
-  foreach name $moving {
-    set bterm [$block findBTerm $name]
-    set first ""
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {![$iterm isOutputSignal]} { set first $iterm }
-    }
-    if {$first eq ""} { error "scan: $name feeds nothing" }
-    set want [expr {round(([um [[$first getBBox] xCenter]] - $offset) / $pitch)}]
-    set track ""
-    for {set step 0} {$step < 2000} {incr step} {
-      foreach candidate [list [expr {$want + $step}] [expr {$want - $step}]] {
-        if {$track ne "" || $candidate < 2 || $offset + ($candidate + 2) * $pitch > $die_x1} continue
-        if {![dict exists $taken [expr {$candidate - 1}]] && ![dict exists $taken $candidate] &&
-            ![dict exists $taken [expr {$candidate + 1}]]} {
-          set track $candidate
-        }
-      }
-      if {$track ne ""} break
-    }
-    if {$track eq ""} { error "scan: no free track for $name" }
-    dict set taken $track 1
-    set x [expr {$offset + $track * $pitch}]
-    set moved [expr {$moved + abs($x - [um [[$bterm getBBox] xCenter]])}]
-    place_pin -pin_name $name -layer $layer -location [list [format %.3f $x] 0] -pin_size {0.024 0.192} -force_to_die_boundary
-  }
-  puts [format "scan: %d scan_in ports moved below their segments, %.0f um in all" [llength $moving] $moved]
 }
