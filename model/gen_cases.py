@@ -43,7 +43,7 @@ class Case:
     def __init__(self, name, text, cells, window_blocks, level_dbfs=-12.0, noise_dbfs=-30.0,
                  peak_threshold=None, capture_threshold=None, period=model.PERIOD_SAMPLES,
                  capture_entry=None, capture_at=None, capture_copy=0, steps=None, seed=1,
-                 last_sample=None):
+                 last_sample=None, threshold_on_peak=None):
         self.name = name
         self.text = text
         self.cells = cells
@@ -59,6 +59,7 @@ class Case:
         self.steps = steps
         self.seed = seed
         self.last_sample = last_sample
+        self.threshold_on_peak = threshold_on_peak
 
     @property
     def top(self):
@@ -114,6 +115,20 @@ def check_margins(case, iq, outcomes):
     return {key: round(10 * value, 1) for key, value in ratios.items()}
 
 
+def peak_mag2(case, iq, outcome, copy, entry):
+    """mag2 of the correlation maximum behind entry `entry` of a copy's peak list."""
+    fields = model.peak_fields(outcome.peaks[entry])
+    step = case.steps[copy] if case.top else (case.cells[0].step() if case.cells else 0)
+    dec_re, dec_im = model.front(iq, step)
+    block = fields["t"] // 256
+    start = 256 * block
+    _, _, maxima = model.pss_block(dec_re[start:start + 512], dec_im[start:start + 512], 0, block)
+    for mag2, t, u, c in maxima:
+        if (t, u, c) == (fields["t"], fields["u"], fields["c"]):
+            return mag2
+    raise RuntimeError(f"{case.name}: no maximum behind entry {entry} of copy {copy}")
+
+
 def hex_lines(values, digits):
     return [f"{value & ((1 << (4 * digits)) - 1):0{digits}x}" for value in values]
 
@@ -128,6 +143,12 @@ def build(case, root=CASES_DIR):
     iq_all = signal.stream(length, case.cells, start=START_SAMPLE, noise_dbfs=case.noise_dbfs,
                            seed=case.seed)
     iq = iq_all[START_SAMPLE:]
+
+    # A threshold placed exactly on a listed peak's mag2, which must stay in the list
+    if case.threshold_on_peak is not None:
+        copy, entry = case.threshold_on_peak
+        _, _, outcomes = run_copies(case, iq, "skip")
+        case.peak_threshold = peak_mag2(case, iq, outcomes[copy], copy, entry)
 
     # Both choices for blocks near a ring restart must agree, or the case depends on RTL timing
     report, request_report, outcomes = run_copies(case, iq, "skip")
@@ -279,12 +300,16 @@ def top_cases():
                       "copies 1, 2, 4, 5 and 7 with one result each, copy 6 with two, others empty",
                       lists, 6, level_dbfs=level, peak_threshold=0x48000, steps=steps))
 
-    # One block of peaks, and the request soon after its end, so that the stream stays short
+    # One block of peaks, and the request soon after its end, so that the stream stays short.
+    # PEAK_THRESHOLD is copy 0's second peak exactly, so a peak at the threshold is tested and
+    # every bit of that mag2 down to bit 0 decides whether it is listed. The bench runs this
+    # case with every copy on copy 0's step, so each copy sees it.
     cases.append(Case("top_request",
-                      "peaks only, then CAPTURE of copy 0's entry 0 with PERIOD 512",
+                      "peaks only, then CAPTURE of copy 0's entry 0 with PERIOD 512, "
+                      "PEAK_THRESHOLD equal to entry 1's mag2",
                       [Cell(530, 120 + 512 * j, raster=TOP_RASTERS[0], cfo_bin=2, ibar=6, seed=47)
                        for j in range(2)], 1, capture_threshold=0xFFFFFFFF, period=512,
-                      capture_entry=0, capture_at=520, steps=steps))
+                      capture_entry=0, capture_at=520, steps=steps, threshold_on_peak=(0, 1)))
 
     # Every copy searches all four blocks and then captures in the last one, so
     # the SSS searches of all copies overlap.

@@ -1696,6 +1696,41 @@ module ssb_top_tb;
     $display("rst_n swept over %0d cycles of node %0d's access", count, node);
   endtask
 
+  // rst_n swept over a ring read of a written register. The read gives the written value when its access
+  // came before rst_n and the reset value when it waited across it. A node that went on reading after its
+  // access, or after rst_n had cleared its copy of the frame, would answer with another value.
+  task automatic sweep_rst_read(input logic [3:0] node, input logic [7:0] address, input logic [31:0] reset_value,
+                                input int first, input int last, input int step);
+    logic [31:0] value;
+    logic [31:0] written;
+    int count;
+    int kept;
+    count = 0;
+    kept = 0;
+    for (int offset = first; offset <= last; offset += step) begin
+      written = reset_value ^ 32'(offset + 1);
+      ring_write(node, address, written);
+      @(negedge ring_clk);
+      fork
+        begin
+          wait_clk(offset);
+          @(negedge clk);
+          pulse_rst();
+        end
+        ring_read(node, address, value);
+      join
+      if (value === written) begin
+        kept++;
+      end
+      else if (value !== reset_value) begin
+        fail($sformatf("node %0d read across rst_n at cycle %0d gave %h, expected %h or %h", node, offset, value,
+                       written, reset_value));
+      end
+      count++;
+    end
+    $display("rst_n swept over %0d cycles of node %0d's read, %0d read before the reset", count, node, kept);
+  endtask
+
   // ring_rst_n swept over a ring access, one ring cycle at a time
   task automatic sweep_ring_rst(input logic [3:0] node, input logic [7:0] address, input int last);
     logic [31:0] value;
@@ -1743,6 +1778,10 @@ module ssb_top_tb;
     // Last copy, whose handshake ends the trip, more coarsely
     sweep_rst(copy_node(7), PERIOD_ADDR, PERIOD_RESET, round_trip - handshake - RST_CYCLES - 8, round_trip + 2,
               sweep_step);
+
+    // A read of copy 6 over the same span
+    sweep_rst_read(copy_node(6), PEAK_THRESHOLD_ADDR, PEAK_THRESHOLD_RESET, round_trip - handshake - RST_CYCLES - 8,
+                   round_trip + 2, (sweep_step + 1) / 2);
 
     ring_write(TOP_NODE, SEQ_CONTROL_ADDR, 32'd99);
     sweep_ring_rst(TOP_NODE, SEQ_CONTROL_ADDR, round_trip / 10 + 3);
