@@ -104,27 +104,8 @@ if {$ssb_mode in {func bist}} {
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 }
 
+# The ring node's own crossings in the test modes follow the capture rule
 if {$ssb_mode in {shift capture}} {
-  # The tester drives clk and ring_clk in phase here, but a capture cycle pulses only one of them
-  # (specification, "Levels and clocks", the capture rule) and shift never uses the functional D
-  # inputs. So the ring node's functional crossings get the func bound with no hold check, named
-  # by the synchronizers' first stages and the held words. The chains' crossings through the
-  # lockup latches stay timed.
-
-  # request into the clk synchronizer
-  set_max_delay 941 -ignore_clock_latency -from [get_cells {u_ring_node.request$*}] -to [get_pins {u_ring_node.u_request_sync.stage1*/D}]
-  set_false_path -hold -from [get_cells {u_ring_node.request$*}] -to [get_pins {u_ring_node.u_request_sync.stage1*/D}]
-
-  # ack into the ring_clk synchronizer
-  set_max_delay 941 -ignore_clock_latency -from [get_cells {u_ring_node.ack$*}] -to [get_pins {u_ring_node.u_ack_sync.stage1*/D}]
-  set_false_path -hold -from [get_cells {u_ring_node.ack$*}] -to [get_pins {u_ring_node.u_ack_sync.stage1*/D}]
-
-  # held frame, copied on the clk side
-  set frame_copies [get_pins {u_ring_node.reg_addr*/D u_ring_node.reg_wdata*/D u_ring_node.reg_write*/D}]
-  set_max_delay 941 -ignore_clock_latency -from [get_cells {u_ring_node.frame*}] -to $frame_copies
-  set_false_path -hold -from [get_cells {u_ring_node.frame*}] -to $frame_copies
-
-  # held read value, taken into the ring hop register
-  set_max_delay 941 -ignore_clock_latency -from [get_cells {u_ring_node.read_data*}] -to [get_pins {u_ring_node.ring_out_data*/D}]
-  set_false_path -hold -from [get_cells {u_ring_node.read_data*}] -to [get_pins {u_ring_node.ring_out_data*/D}]
+  source constraints/ssb_ring_node_test.sdc
+  ring_node_test_crossings ""
 }

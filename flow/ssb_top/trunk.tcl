@@ -148,22 +148,33 @@ proc keep_trunk {} {
   }
 }
 
-# The clock pins of the instances named by pattern move to the leaf net within reach (um) whose
-# driver sees the rising edge nearest the mean arrival of the clock's registers plus lag (ps), at
-# the slow corner
-proc hang_on_mean_leaf {pattern clock reach lag} {
-  set block [ord::get_db_block]
-  set mean [mean_clock_arrival $clock slow]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    # Leaves of the other clocks' trees see no edge of this one
-    if {[catch {mean_pin_arrival [get_pins [$inst getName]/Y] $clock slow} at]} continue
-    set box [$inst getBBox]
-    lappend leaves [list [$output getNet] [um [$box xCenter]] [um [$box yCenter]] [expr {abs($at - $mean - $lag)}]]
+# Latency of the rising or falling edge at a pin at the slow corner, midway between early and late
+proc edge_latency {pin clock edge} {
+  sta::with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {$edge eq "rise"} {
+    set found [regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]
+    set offset 0.0
+  } else {
+    set found [regexp "\\($clock v\\) r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]
+    set offset [expr {[get_property [get_clocks $clock] period] / 2.0}]
   }
-  set moved 0
+  if {!$found} { return "" }
+  expr {($early + $late) / 2.0 - $offset}
+}
+
+# The clock pins of the instances named by pattern move to the net of the clock's tree, within
+# reach (um), whose driver sees the given edge nearest target (ps, slow corner)
+proc hang_clock_pins {pattern clock reach edge target} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set at [edge_latency [get_pins [$inst getName]/Y] $clock $edge]
+    if {$at eq ""} continue
+    set box [$inst getBBox]
+    lappend drivers [list [[$inst findITerm Y] getNet] [um [$box xCenter]] [um [$box yCenter]] $at]
+  }
+  set moved {}
   foreach inst [$block getInsts] {
     if {![regexp $pattern [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
@@ -171,15 +182,17 @@ proc hang_on_mean_leaf {pattern clock reach lag} {
     set x [um [$box xCenter]]
     set y [um [$box yCenter]]
     set best ""
-    foreach leaf $leaves {
-      lassign $leaf net leaf_x leaf_y off
-      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
-      if {$best eq "" || $off < [lindex $best 1]} { set best [list $net $off] }
+    foreach driver $drivers {
+      lassign $driver net driver_x driver_y at
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+      set off [expr {abs($at - $target)}]
+      if {$best eq "" || $off < [lindex $best 1]} { set best [list $net $off $at] }
     }
     if {$best eq "" || [lindex $best 0] eq [$clock_pin getNet]} continue
     $clock_pin disconnect
     $clock_pin connect [lindex $best 0]
-    incr moved
+    lappend moved [format %.0f [lindex $best 2]]
   }
-  puts [format "clock: %d clock pins moved to the leaves nearest %.1f ps, the mean and %.0f ps" $moved [expr {$mean + $lag}] $lag]
+  puts [format "clock: %d clock pins of %s moved for %s at %.1f ps, drivers at %s ps" \
+    [llength $moved] $pattern $edge $target [lsort -unique -integer $moved]]
 }
