@@ -20,18 +20,20 @@ if {[llength $sram_cells]} {
   set_timing_derate -late 1.10 -cell_delay $sram_cells
 }
 
-# BIST select: the TAP's register and its copy behind the clk synchronizer, which drives
-# every partition's bist_en. Both hold still through a run. The netlist keeps only QN of a flop,
-# so the value there is inverted.
+# BIST select: the TAP's register, its copy behind the clk synchronizer and the two registers
+# that carry it to the halves of the row, which drive every partition's bist_en. All of them hold
+# still through a run. The netlist keeps only QN of a flop, so the value there is inverted.
 proc hold_register {cells value} {
   foreach cell $cells {
     foreach pin [get_pins -of_objects $cell -filter {direction == output}] {
       set level [expr {[get_property $pin name] eq "QN" ? !$value : $value}]
+      # The BIST select is static in func and bist
       set_case_analysis $level $pin
     }
   }
 }
-set bist_select_registers [concat [get_cells {u_tap.bist_select*}] [get_cells {u_bist_ctrl.u_tck_sync.sync_out[0]*}]]
+set bist_select_registers [concat [get_cells {u_tap.bist_select*}] [get_cells {u_bist_ctrl.u_tck_sync.sync_out[0]*}] \
+                             [get_cells {bist_en_half*}]]
 
 # Mode
 switch $ssb_mode {

@@ -55,17 +55,18 @@ foreach try {1 2} {
 # Sign-off holds every port register within 5 % of the period (47 ps) of the mean arrival of the
 # clock's registers, counted at each one's active edge. The exit latches at the copies' scan_out
 # pins open on the falling edge, which reaches them some 50 ps later than the rising one on the
-# same branch, and the east LLR stage sits at the far end of the tree (48 ps late at SS in
-# top_signoff_2). Both move to the nearby net of the tree that comes nearest the mean, the
-# latches 15 ps behind it to spare the scan_out paths some hold buffers. The routed tree reaches
-# the east end some 25 ps later than the estimate here, so the gate aims that much earlier.
+# same branch, and the east LLR stage sits at the far end of the tree (48 ps late at SS, see
+# runs/top_route_2.rst). Both move to a net of the tree close by that comes nearer the mean. The latches
+# aim 20 ps behind it, which spares the paths into and out of them some hold buffers. The routed
+# tree reaches the east end some 30 ps later than this estimate, and the east stage's launch from
+# the last copy needs hold buffers the earlier it is clocked, so its gate aims 5 ps ahead.
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
-hang_clock_pins {^scan_lockup_out_[0-9]+$} clk 40.0 fall [expr {$mean + 15.0}]
+hang_clock_pins {^scan_lockup_out_[0-9]+$} clk 100.0 fall [expr {$mean + 20.0}]
 set gate u_llr_east.u_data_gate.u_icg
 set gate_at [edge_latency [get_pins $gate/CLK] clk rise]
 set stage_at [mean_pin_arrival [get_pins {u_llr_east.llr_out_data*/CLK}] clk slow]
-hang_clock_pins "^[string map {. \\.} $gate]\$" clk 120.0 rise [expr {$gate_at - ($stage_at - $mean) - 25.0}]
+hang_clock_pins "^[string map {. \\.} $gate]\$" clk 120.0 rise [expr {$gate_at - ($stage_at - $mean) - 5.0}]
 detailed_placement
 global_connect
 keep_trunk

@@ -86,6 +86,40 @@ proc keep_off_clock_ends {members no_end} {
   return $members
 }
 
+# A no_end flop that would be the only flop of its clock in its slice of the path trades places
+# with a flop of that clock in the next or the previous slice, so that keep_off_clock_ends can
+# put a flop of its own clock behind it
+proc share_clock_runs {ordered chains no_end} {
+  set total [llength $ordered]
+  for {set part 0} {$part < $chains} {incr part} {
+    set first [expr {$part * $total / $chains}]
+    set last [expr {($part + 1) * $total / $chains - 1}]
+    for {set index $first} {$index <= $last} {incr index} {
+      set inst [lindex $ordered $index]
+      set matched 0
+      foreach pattern $no_end { if {[string match $pattern [$inst getName]]} { set matched 1 } }
+      if {!$matched} continue
+      set clock [clock_root [$inst findITerm CLK]]
+      set alike [llength [lsearch -all [lmap other [lrange $ordered $first $last] { clock_root [$other findITerm CLK] }] $clock]]
+      if {$alike > 1} continue
+      foreach other [concat [range_of $ordered [expr {$last + 1}] [expr {min($total - 1, $last + 40)}]] \
+                            [lreverse [range_of $ordered [expr {max(0, $first - 40)}] [expr {$first - 1}]]]] {
+        if {[clock_root [[lindex $ordered $other] findITerm CLK]] ne $clock} continue
+        set ordered [lreplace $ordered $index $index [lindex $ordered $other]]
+        set ordered [lreplace $ordered $other $other $inst]
+        break
+      }
+    }
+  }
+  return $ordered
+}
+
+proc range_of {items from to} {
+  set indices {}
+  for {set index $from} {$index <= $to} {incr index} { lappend indices $index }
+  return $indices
+}
+
 # Top segments, cut from the top's scan flops along top_scan_path, one for each chain of the chip.
 # Chain j runs scan_in[j], segment j, a lockup latch, the copy's chain, a lockup latch at the
 # copy's scan_out, and scan_out[j]; copies hold chains_per_copy chains each, west to east.
@@ -110,6 +144,7 @@ proc stitch_segments {copies chains_per_copy clock_order lockup_cell band {no_en
   set ordered [top_scan_path $flops $row_x0 $row_x1 $band]
   set chains [expr {[llength $copies] * $chains_per_copy}]
   set total [llength $ordered]
+  set ordered [share_clock_runs $ordered $chains $no_end]
   scan_points $flops $clock_order
   set point_of {}
   foreach point [array names scan_point] { dict set point_of [lindex $scan_point($point) 0] $point }

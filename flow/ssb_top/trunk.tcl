@@ -168,7 +168,8 @@ proc hang_clock_pins {pattern clock reach edge target} {
   set block [ord::get_db_block]
   set drivers {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    # The tree's own buffers only: those behind a clock gate carry the gate's net in their name
+    if {![regexp "^clkbuf_.*_$clock\$" [$inst getName]]} continue
     set at [edge_latency [get_pins [$inst getName]/Y] $clock $edge]
     if {$at eq ""} continue
     set box [$inst getBBox]
