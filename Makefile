@@ -272,6 +272,21 @@ flat-timing: $(TOP)/6_final.odb flow/flat_timing.tcl $(TOP_SDC)
 	done; done; \
 	cat $(FLAT)/summary.txt; exit $$status
 
+# Whole sign-off: both levels rebuilt to GDS, each signed off whole (the partition first, since the
+# top's levels check reads its run), then the project's own scripts. Every step runs; the target
+# fails if any of them failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) eco-part gds-part abstract-part || status=1; \
+	signoff run signoff/ssb_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ssb_part || status=1; \
+	$(MAKE) eco-top gds-top bumps-top || status=1; \
+	signoff run signoff/ssb_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ssb_top || status=1; \
+	for target in metrics-part metrics-top flat-timing bist-netlist bist-netlist-fault handoff; do \
+	  $(MAKE) $$target || { echo "signoff: make $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # Continuous integration: sign-off of the benches, the partition through global placement, its
 # equivalence with the RTL, early sign-off of both levels and the floorplan check
 include tools/eqcheck.mk
