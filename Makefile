@@ -192,10 +192,17 @@ $(TOP)/5_3_fill.odb: $(TOP)/route.sha
 	@grep -E "^(slow|fast|utilization|worst|total)" $(TOP)/route.log
 $(TOP)/5_3_fill.spef $(TOP)/5_3_fill.v: $(TOP)/5_3_fill.odb
 
+# ECO in func, then hold in shift and in capture, each mode in a session of its own
 eco-top: $(TOP)/6_final.odb
-$(TOP)/6_final.odb: $(TOP)/5_3_fill.odb flow/ssb_top/eco.tcl
-	BUILD_DIR=$(TOP) PART_DIR=$(PART) $(LAYOUT) flow/ssb_top/eco.tcl > $(TOP)/eco.log 2>&1 || (tail -20 $(TOP)/eco.log; exit 1)
-	@grep -E "^(eco|slow|fast|utilization)" $(TOP)/eco.log
+$(TOP)/6_1_func.odb: $(TOP)/5_3_fill.odb flow/ssb_top/eco.tcl $(TOP_SDC)
+	BUILD_DIR=$(TOP) PART_DIR=$(PART) ECO_MODE=func ECO_FROM=5_3_fill ECO_TO=6_1_func $(LAYOUT) flow/ssb_top/eco.tcl > $(TOP)/eco_func.log 2>&1 || (tail -20 $(TOP)/eco_func.log; exit 1)
+	@grep -E "^(eco|slow|fast)" $(TOP)/eco_func.log
+$(TOP)/6_2_shift.odb: $(TOP)/6_1_func.odb
+	BUILD_DIR=$(TOP) PART_DIR=$(PART) ECO_MODE=shift ECO_FROM=6_1_func ECO_TO=6_2_shift $(LAYOUT) flow/ssb_top/eco.tcl > $(TOP)/eco_shift.log 2>&1 || (tail -20 $(TOP)/eco_shift.log; exit 1)
+	@grep -E "^(eco|slow|fast)" $(TOP)/eco_shift.log
+$(TOP)/6_final.odb: $(TOP)/6_2_shift.odb
+	BUILD_DIR=$(TOP) PART_DIR=$(PART) ECO_MODE=capture ECO_FROM=6_2_shift ECO_TO=6_final $(LAYOUT) flow/ssb_top/eco.tcl > $(TOP)/eco_capture.log 2>&1 || (tail -20 $(TOP)/eco_capture.log; exit 1)
+	@grep -E "^(eco|slow|fast)" $(TOP)/eco_capture.log
 $(TOP)/6_final.def $(TOP)/6_final.spef $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 # Bump sites as sign-off's supply sources, from the top's final grid

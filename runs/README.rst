@@ -179,6 +179,36 @@ being written in the working tree.
      - 0
      - 6110.0, 61.04 %
      - 57bdf98 + flow
+   * - `part_route_4 <part_signoff_4.rst>`_
+     - ssb_part
+     - routing
+     - +33.1
+     - 0
+     - +10.3
+     - 0 tracks
+     - 0
+     - 6068.8, 60.76 %
+     - 945e77f
+   * - `top_route_2 <top_route_2.rst>`_
+     - ssb_top
+     - routing
+     - 0.0
+     - 0
+     - +5.6
+     - 0 tracks
+     - 0
+     - 2214.0, 73.19 %
+     - 945e77f
+   * - `top_flat_2 <top_flat_2.rst>`_
+     - chip, flat
+     - flat timing, all modes
+     - 0.0
+     - 0
+     - +7.7
+     - as top_route_2
+     - as top_route_2
+     - as top_route_2
+     - 945e77f
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
@@ -193,3 +223,8 @@ lanes; the later ones have 18 chains of 405 or 406 flops and 14 lanes, as the
 package now sets them. The top runs before top_place_3 had 128 chains. The
 top runs from top_place_4 on read the partition's abstract of its clock tree;
 top_flat_1 times the routed top flat, with the routed partition in every copy.
+
+part_route_4 (chains ordered by stitch cost) went through the fourth whole
+sign-off, `part_signoff_4 <part_signoff_4.rst>`_, and top_route_2 through the
+top's first, `top_signoff_1 <top_signoff_1.rst>`_. The top runs from
+top_route_2 on read the partition's abstract of its routed layout.

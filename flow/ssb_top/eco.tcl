@@ -1,8 +1,13 @@
-# Top ECO on the routed layout: slew and timing on extracted wires, then the router's last markers
+# Top ECO on the routed layout, one mode a session (ECO_MODE, from stage ECO_FROM to ECO_TO): slew,
+# setup and hold on extracted wires in func, hold alone in the test modes, then the router's markers
 set corners {slow SS fast FF}
 source flow/ssb_top/setup.tcl
+set mode $::env(ECO_MODE)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set mode_sdc constraints/ssb_top_$mode.sdc
 
-load_stage $build_dir 5_3_fill $sdc_file $platform_dir 1
+load_stage $build_dir $from $mode_sdc $platform_dir 1
 
 proc corner_slacks {} {
   set lines {}
@@ -23,31 +28,38 @@ proc read_extracted {build_dir name platform_dir} {
 }
 
 # Extracted timing before any change
-read_extracted $build_dir 6_1_eco $platform_dir
-puts "eco: before\n[corner_slacks]"
+# The port budgets count from a register that the SDC picks when it is read, so it is read again
+# on the extracted wires, as sign-off reads it
+read_extracted $build_dir ${to}_before $platform_dir
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+puts "eco: $mode before\n[corner_slacks]"
 
 # Repair
 # scan_en is held by case analysis in every mode, which leaves its tree without slew, so the case
-# is lifted for the slew repair. Only ends that miss the margins are touched.
+# is lifted for the slew repair. Only ends that miss the margins are touched. The test modes time
+# the resets as inputs and the scan ports at 10 ns, so their hold is repaired in sessions of their own.
 remove_fillers
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 5
+}
 unset_dont_use [get_lib_cells $hold_cells]
-layout_repair_hold_missed 5
+layout_repair_hold_missed $eco_hold_margin
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/6_1_eco.drc.rpt
+detailed_route -output_drc $build_dir/reports/$to.eco.drc.rpt
 filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 global_connect
 
 # Markers
 # Each net named in a marker loses its wires and is routed again on fresh guides; supply nets
 # belong to the grid and are left to it.
-drt::check_drc -output_file $build_dir/reports/6_final.before.drc.rpt
-set file [open $build_dir/reports/6_final.before.drc.rpt]
+drt::check_drc -output_file $build_dir/reports/$to.before.drc.rpt
+set file [open $build_dir/reports/$to.before.drc.rpt]
 set text [read $file]
 close $file
 set nets {}
@@ -62,22 +74,24 @@ if {[llength $nets]} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/6_final.reroute.drc.rpt
+  detailed_route -output_drc $build_dir/reports/$to.reroute.drc.rpt
 }
-drt::check_drc -output_file $build_dir/reports/6_final.drc.rpt
-set file [open $build_dir/reports/6_final.drc.rpt]
+drt::check_drc -output_file $build_dir/reports/$to.drc.rpt
+set file [open $build_dir/reports/$to.drc.rpt]
 puts "eco: [regexp -all -line {^violation type:} [read $file]] markers after"
 close $file
 global_connect
 check_placement -verbose
-save_stage $build_dir 6_final
+save_stage $build_dir $to
 
-# Timing, the netlist and the SPEF of the final layout
-write_verilog $build_dir/6_final.v
-read_extracted $build_dir 6_final $platform_dir
-report_stage $build_dir 6_final
-puts "eco: after\n[corner_slacks]"
-report_checks -path_delay min -group_path_count 3 -format end -corner fast > $build_dir/reports/6_final.hold.txt
-unset_case_analysis [get_ports scan_en]
-report_check_types -max_slew -max_capacitance -violators -corner slow > $build_dir/reports/6_final.slew.txt
-set_case_analysis 0 [get_ports scan_en]
+# Timing, the netlist and the SPEF of the stage
+write_verilog $build_dir/$to.v
+read_extracted $build_dir $to $platform_dir
+report_stage $build_dir $to
+puts "eco: $mode after\n[corner_slacks]"
+report_checks -path_delay min -group_path_count 3 -format end -corner fast > $build_dir/reports/$to.hold.txt
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -violators -corner slow > $build_dir/reports/$to.slew.txt
+  set_case_analysis 0 [get_ports scan_en]
+}
