@@ -51,22 +51,37 @@ foreach try {1 2} {
   set count [expr {max(0, int($needed / $step))}]
 }
 
-# Port registers
+# Exit latches
 # Sign-off holds every port register within 5 % of the period (47 ps) of the mean arrival of the
 # clock's registers, counted at each one's active edge. The exit latches at the copies' scan_out
-# pins open on the falling edge, which reaches them some 50 ps later than the rising one on the
-# same branch, and the east LLR stage sits at the far end of the tree (48 ps late at SS, see
-# runs/top_route_2.rst). Both move to a net of the tree close by that comes nearer the mean. The latches
-# aim 20 ps behind it, which spares the paths into and out of them some hold buffers. The routed
-# tree reaches the east end some 30 ps later than this estimate, and the east stage's launch from
-# the last copy needs hold buffers the earlier it is clocked, so its gate aims 5 ps ahead.
-estimate_parasitics -placement
+# pins open on the falling edge, which reaches them some 50 ps after the rising edge on the same
+# branch, and the top's tree has no leaf early enough for that near the ends of the row (see
+# runs/top_route_2.rst). So each copy's 18 latches hang on a line of buffers off the copy's own
+# tap, sized at the slow corner so that their falling edge meets the mean. As for the delay line,
+# the first try takes an estimate of a buffer's delay and the second the measured one.
+proc exit_fall_latency {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^scan_lockup_out_[0-9]+$} [$inst getName]]} {
+      lappend times [edge_latency [get_pins [$inst getName]/CLK] clk fall]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
 set mean [mean_clock_arrival clk slow]
-hang_clock_pins {^scan_lockup_out_[0-9]+$} clk 100.0 fall [expr {$mean + 20.0}]
-set gate u_llr_east.u_data_gate.u_icg
-set gate_at [edge_latency [get_pins $gate/CLK] clk rise]
-set stage_at [mean_pin_arrival [get_pins {u_llr_east.llr_out_data*/CLK}] clk slow]
-hang_clock_pins "^[string map {. \\.} $gate]\$" clk 120.0 rise [expr {$gate_at - ($stage_at - $mean) - 5.0}]
+set tap_at [mean_pin_arrival $copy_pins clk slow]
+set count [expr {max(0, round(($mean - 50.0 - $tap_at) / $delay_estimate))}]
+foreach try {1 2} {
+  set_exit_lines $copies [scan_chain_count ssb_part] $count $delay_buffer
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  set exit_at [exit_fall_latency]
+  puts [format "clock: exit lines of %d, latches' falling edge at %.1f ps, registers' mean %.1f ps" $count $exit_at $mean]
+  if {$count == 0 || $try == 2} break
+  set step [expr {($exit_at - $tap_at - 50.0) / $count}]
+  set count [expr {max(0, round(($mean - 50.0 - $tap_at) / $step))}]
+}
 detailed_placement
 global_connect
 keep_trunk

@@ -162,38 +162,36 @@ proc edge_latency {pin clock edge} {
   expr {($early + $late) / 2.0 - $offset}
 }
 
-# The clock pins of the instances named by pattern move to the net of the clock's tree, within
-# reach (um), whose driver sees the given edge nearest target (ps, slow corner)
-proc hang_clock_pins {pattern clock reach edge target} {
+# Each copy's exit latches (scan_lockup_out_j of its chains) move onto a line of count buffers
+# off the copy's own trunk tap, placed beside them; an earlier set of lines goes first
+proc set_exit_lines {copies chains_per_copy count master} {
   set block [ord::get_db_block]
-  set drivers {}
   foreach inst [$block getInsts] {
-    # The tree's own buffers only: those behind a clock gate carry the gate's net in their name
-    if {![regexp "^clkbuf_.*_$clock\$" [$inst getName]]} continue
-    set at [edge_latency [get_pins [$inst getName]/Y] $clock $edge]
-    if {$at eq ""} continue
-    set box [$inst getBBox]
-    lappend drivers [list [[$inst findITerm Y] getNet] [um [$box xCenter]] [um [$box yCenter]] $at]
+    if {![string match clk_exit_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
   }
-  set moved {}
-  foreach inst [$block getInsts] {
-    if {![regexp $pattern [$inst getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set box [$inst getBBox]
-    set x [um [$box xCenter]]
-    set y [um [$box yCenter]]
-    set best ""
-    foreach driver $drivers {
-      lassign $driver net driver_x driver_y at
-      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
-      set off [expr {abs($at - $target)}]
-      if {$best eq "" || $off < [lindex $best 1]} { set best [list $net $off $at] }
+  set index 0
+  foreach name $copies {
+    set tap [[[$block findInst $name] findITerm clk] getNet]
+    set pins {}
+    for {set chain [expr {$index * $chains_per_copy}]} {$chain < ($index + 1) * $chains_per_copy} {incr chain} {
+      lappend pins [[$block findInst scan_lockup_out_$chain] findITerm CLK]
     }
-    if {$best eq "" || [lindex $best 0] eq [$clock_pin getNet]} continue
-    $clock_pin disconnect
-    $clock_pin connect [lindex $best 0]
-    lappend moved [format %.0f [lindex $best 2]]
+    set xs [lmap pin $pins { um [[$pin getBBox] xCenter] }]
+    set ys [lmap pin $pins { um [[$pin getBBox] yCenter] }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set net $tap
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      set net [trunk_buffer $master clk_exit_${index}_$stage $x $y $net]
+    }
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    incr index
   }
-  puts [format "clock: %d clock pins of %s moved for %s at %.1f ps, drivers at %s ps" \
-    [llength $moved] $pattern $edge $target [lsort -unique -integer $moved]]
 }
