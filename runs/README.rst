@@ -194,11 +194,11 @@ being written in the working tree.
      - routing
      - 0.0
      - 0
-     - +5.6
+     - +8.5
      - 0 tracks
      - 0
-     - 2214.0, 73.19 %
-     - 945e77f
+     - 2237.1, 73.2 %
+     - 9899b8a
    * - `top_flat_2 <top_flat_2.rst>`_
      - chip, flat
      - flat timing, all modes
@@ -208,7 +208,7 @@ being written in the working tree.
      - as top_route_2
      - as top_route_2
      - as top_route_2
-     - 945e77f
+     - 9899b8a
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).

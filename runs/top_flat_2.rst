@@ -22,7 +22,7 @@ register and the synchronizer. Without that the flat session timed a
 -243.7 ps path from them into ``u_part_7/bist_en_q``, which is static in those
 modes.
 
-Results (``build/ssb_top/flat/summary.txt``, layouts of commit 945e77f)
+Results (``build/ssb_top/flat/summary.txt``, layouts of commit 9899b8a)
 ----------------------------------------------------------------------
 
 .. list-table::
@@ -36,28 +36,30 @@ Results (``build/ssb_top/flat/summary.txt``, layouts of commit 945e77f)
    * - func, bist
      - slow
      - 0.0
-     - +27.9
-     - 71.2 (653.7 to 724.9)
+     - +26.5
+     - 60.3 (659.1 to 719.3)
    * - func, bist
      - fast
-     - +131.7
-     - +7.7
-     - 38.0
+     - +133.1
+     - +8.5
+     - 36.7
    * - shift, capture
      - slow
-     - +4381.1
-     - +27.9
-     - 71.2
+     - +4393.1
+     - +26.5
+     - 60.3
    * - shift, capture
      - fast
-     - +4661.2
-     - +7.7
-     - 38.0
+     - +4662.6
+     - +8.5
+     - 36.7
 
-Every loaded net was annotated from a SPEF. At the slow corner the top's
-registers sit at 683.6 ps on average and the copies' at 680.3 ps. The port
-group read -29.2 ps of hold at worst (shift, slow), against the top's own
-sign-off, which counts those budgets from a top register.
+Every loaded net was annotated from a SPEF and no path has negative slack. At
+the slow corner the top's registers sit at 675.8 ps on average and the
+copies' at 682.6 ps. The port group read +3.9 ps of hold at worst, so the
+top's ports also meet their budgets counted from a copy's register. An
+earlier layout of this session, before the ECO repaired hold in each mode,
+read -29.2 ps there.
 
 Bad input
 ---------

@@ -9,7 +9,7 @@ the partition's own GDS, and judged each layout with ``signoff run
 signoff/ssb_top.toml --only`` on every group except the function group, drc
 and lvs. The whole flow from synthesis to GDS takes about 80 s here, so each
 fix below was a full rebuild. Five such partial runs were made (A to E); the
-layout after them (below) went into the whole run `top_signoff_1 <top_signoff_1.rst>`_.
+final layout (below) went into the whole run `top_signoff_1 <top_signoff_1.rst>`_.
 
 Run A
 -----
@@ -91,18 +91,28 @@ after the rising edge on the same branch, and sign-off counts that edge for
 port skew. Moving them to earlier nets of the tree brought most of them within
 the limit, but the nets with a suitable estimate came out up to 25 ps later
 once routed and loaded, and near the ends of the row there is no such net
-within reach. After E the latches took nets within 100 um aimed 20 ps behind
-the mean, and the east stage's gate aimed 5 ps ahead of it (it found no
-better net and stayed). By the flow's own measure on the routed layout that
-left one latch 90 ps behind the mean and the others within 41 ps, with 8.19 %
-hold buffers. Two further settings (nets within 200 um aimed 5 ps behind,
-leaves only aimed at the mean) measured worse, 76 and 165 ps behind, with
-8.34 % and 9.65 % hold buffers, so the first was kept for the whole run.
+within reach. Three such settings were tried after E. By the flow's own
+measure the best left one latch 90 ps behind the mean, and the whole run made
+on it read 106 ps, with 98.5 ps of clock slew at TT on latches that hung on
+far nets. So the latches now take a line of buffers of their own off each
+copy's trunk tap, sized at SS like the delay line so that their falling edge
+meets the registers' mean (7 BUFx4, the latches within 12 ps of the mean by
+the flow's measure).
+
+The same whole run read -7.3 ps of hold at FF on 54 port paths where the flow
+had read +5.6 ps, and -6.0 ps at SS in shift on ``ring_rst_n``, which the flow
+had never repaired because func takes it for an asynchronous input. The port
+budgets count from a register that the SDC picks when it is read, and every
+stage read the SDC before its parasitics. The ECO stage now runs once for each
+of func, shift and capture, reads the SDC again on the extracted wires, and
+repairs hold to 8 ps in each mode. That run is not recorded further: its
+``power``, ``ir`` and ``levels`` checks could not read the partition's report,
+whose folder had been emptied by a partition run started by mistake.
 
 Figures of the final top layout
 -------------------------------
 
-From ``make eco-top`` and ``make metrics-top`` at commit 945e77f:
+From ``make eco-top`` and ``flow/metrics/shares.tcl`` at commit 9899b8a:
 
 .. list-table::
    :header-rows: 1
@@ -110,24 +120,24 @@ From ``make eco-top`` and ``make metrics-top`` at commit 945e77f:
    * - figure
      - top_route_1
      - top_route_2
-   * - setup WNS at SS, hold WNS at FF (extracted)
+   * - setup WNS at SS, hold WNS at FF (extracted, func)
      - 0.0, +4.3 ps
-     - 0.0, +5.6 ps
+     - 0.0, +8.5 ps
    * - router markers
      - 0
      - 0
    * - standard-cell area, utilization
      - 2137.6 um2, 73.14 %
-     - 2214.0 um2, 73.19 %
+     - 2237.1 um2, 73.2 %
    * - hold buffers, share of cell area
      - 7.82 %
-     - 2,004, 8.19 %
+     - 2,219, 8.83 %
    * - scan wiring share, routed
      - 9.42 %
-     - 8.68 %
+     - 8.69 %
    * - SLVT share
      - 5.2 %
-     - 6.3 %
+     - 4.1 %
 
 Not checked here: the function group, drc and lvs, which only the whole run
 `top_signoff_1 <top_signoff_1.rst>`_ ran.
