@@ -101,7 +101,10 @@ Findings on the first plan
      - moderate
      - the die reaches 20 um beyond each end of the row, and the end stages
        sit there beside the ``llr_`` ports
-     - the top's floorplan and placed timing of the ``llr_`` ports
+     - the top's floorplan check (``flow/check_floorplan_top.tcl``), and the
+       ``llr_`` ports' timing in every mode and corner in the top's sign-off
+       run (``runs/top_signoff_1.rst``) and in flat timing
+       (``runs/top_flat_2.rst``)
 
 Findings of the second review
 -----------------------------
