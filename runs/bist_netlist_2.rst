@@ -3,7 +3,7 @@ bist_netlist_2: TAP and BIST on the final netlists
 
 ``make bist-netlist`` ran the bench of `bist_netlist_1 <bist_netlist_1.rst>`_
 again on the final layouts of both levels (the top's 6_final of top_route_2
-and the partition's 6_final of part_route_4, commit 945e77f)::
+and the partition's 6_final of part_route_4, commit 9899b8a)::
 
     bist-netlist: ssb_part at 6_final, ssb_top at 6_final
     bist_tap_tb: IDCODE 155b0001 after trst_n
