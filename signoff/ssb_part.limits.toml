@@ -61,3 +61,9 @@ max = 1
 figure = "bench_bist_cycles"
 min = 1
 max = 40000
+
+# Outline at RTL freeze: 108.00 um by 139.86 um, 54% utilization at 1.3 to 1
+[[goal]]
+figure = "die_area_um2"
+min = 15090
+max = 15120
