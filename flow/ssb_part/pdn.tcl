@@ -25,10 +25,12 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 # The peak list is 6 um high, so only one pair of M6 straps crosses it, and the core's M5 straps
 # gave its bars three vias each. It dropped 1.4 %, against 0.3 % elsewhere. Its own M5 straps at a
-# fifth of the core pitch carry it to the M6 straps.
+# tenth of the core pitch carry it to the M6 straps.
+# The straps keep the core's 0.12 um width: on a wider strap the M4 part of the via fills the
+# whole 96 nm bar, an even multiple of M4's width, which the rule deck forbids (M4.W.3).
 define_pdn_grid -name peaks -voltage_domains CORE -macro -cells {fakeram7_64x28} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid peaks -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid peaks -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid peaks -layers {M4 M5}
 add_pdn_connect -grid peaks -layers {M5 M6}
 
