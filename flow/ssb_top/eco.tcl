@@ -42,6 +42,14 @@ puts "eco: $mode before\n[corner_slacks]"
 remove_fillers
 global_route -start_incremental
 if {$mode eq "func"} {
+  # The earlier stages padded hold on estimated wires, which put the clock's branches up to 35 ps
+  # apart from where extraction puts them, and left paths such as copy 7 into the east LLR stage
+  # 70 ps over the margin at FF. Their hold buffers go, and every mode pads again from here.
+  set hold_names [lmap inst [[ord::get_db_block] getInsts] { expr {[regexp {^hold[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]} }]
+  if {[llength $hold_names]} {
+    remove_buffers {*}[get_cells $hold_names]
+    puts "eco: [llength $hold_names] hold buffers of the earlier stages taken out"
+  }
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 5
   set_case_analysis 0 [get_ports scan_en]
