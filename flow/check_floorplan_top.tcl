@@ -115,14 +115,30 @@ for {set bit 0} {$bit < 257} {incr bit} {
 check [expr {[llength $misplaced] == 0}] "llr_in_ pins on the west edge and llr_out_ on the east edge ([lrange $misplaced 0 4])"
 check [expr {[llength $off_corridor] == 0}] "LLR pins at the height of the copies' LLR pins ([llength $off_corridor] differ)"
 
+# The scan inputs of the LLR stages' segments stand on the west and east edges beside the stages,
+# which lie in the corridor: no lower than 10 um below the copies' lowest LLR pin
+set llr_band_min 1e9
+foreach mterm [$master getMTerms] {
+  if {[string match llr_in* [$mterm getName]]} {
+    set llr_band_min [expr {min($llr_band_min, [um [[[lindex [$mterm getMPins] 0] getBBox] yCenter]] - 10.0)}]
+  }
+}
 set off_south {}
+set beside 0
+set off_stage {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND} || [string match llr_* $name]} continue
   lassign [pin_box $name] x0 y0 x1 y1
+  if {$y0 ne "" && [string match scan_in* $name] && ($x0 < 0.001 || abs($x1 - $die_x1) < 0.001)} {
+    incr beside
+    if {$y0 < $row_y0 + $llr_band_min} { lappend off_stage $name }
+    continue
+  }
   if {$y0 eq "" || $y0 > 0.001} { lappend off_south $name }
 }
 check [expr {[llength $off_south] == 0}] "all other pins on the south edge ([lrange $off_south 0 4])"
+check [expr {[llength $off_stage] == 0}] "$beside scan inputs on the west and east edges, all beside the LLR stages ([lrange $off_stage 0 4])"
 lassign [pin_box clk] x0 y0 x1 y1
 check [expr {$x0 ne "" && abs(($x0 + $x1) / 2 - $die_x1 / 2) < 0.1}] [format "clk at the middle of the south edge (%s of %.3f um)" [expr {$x0 eq "" ? "none" : ($x0 + $x1) / 2}] $die_x1]
 
@@ -248,7 +264,7 @@ if {$stitched && [llength $copies]} {
   check [expr {$chains == [llength $copies] * $per_copy}] "$chains top chains for [llength $copies] copies of $per_copy"
   check [expr {[llength $broken] == 0}] "every chain runs from scan_in through its segment, its copy and out to scan_out ([llength $broken] broken: [lrange $broken 0 4])"
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  check [expr {$spread <= 1}] "top segments of equal length ([lsort -unique -integer $lengths] flops)"
+  check [expr {$spread <= $scan_segment_spread}] "top segments within $scan_segment_spread flops of each other ([lsort -unique -integer $lengths] flops)"
 } else {
   puts "info chains not stitched yet at $::env(STAGE)"
 }

@@ -142,13 +142,15 @@ proc scan_points {flops clock_order} {
 }
 
 # Cost of the stitch from point a to point b (dbu); in and out are the chain's two ends. An end
-# without x is a port that moves along the edge to below its stage, so only its height counts.
+# without x is a port that moves along the south edge to below its stage, so only its height
+# counts; one without y moves along the west or east edge.
 proc stitch_cost {a b} {
   global scan_point scan_end
   if {$a eq "in"} {
     lassign $scan_end(in) x y
     lassign $scan_point($b) - - bx by
     if {$x eq ""} { return [expr {abs($by - $y)}] }
+    if {$y eq ""} { return [expr {abs($bx - $x)}] }
     return [expr {abs($bx - $x) + abs($by - $y)}]
   }
   if {$b eq "out"} {
@@ -467,4 +469,41 @@ proc place_ports_below {names layer pitch offset} {
     place_pin -pin_name $name -layer $layer -location [list [format %.3f $x] 0] -pin_size {0.024 0.192} -force_to_die_boundary
   }
   puts [format "scan: %d ports moved below their cells, %.0f um in all" [llength $names] $moved]
+}
+
+# Each named input port moves to the west or east edge, whichever is nearer its load, at the height
+# of the load's pin, on the nearest free track of a horizontal layer, two tracks clear of its others
+proc place_ports_beside {names layer pitch offset} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set taken {}
+  set moved 0.0
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    set pin ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { set pin $iterm }
+    }
+    if {$pin eq ""} { error "scan: no load on the net of $name" }
+    set box [$pin getBBox]
+    set west [expr {[$box xCenter] - [$die xMin] < [$die xMax] - [$box xCenter]}]
+    set edge_x [um [expr {$west ? [$die xMin] : [$die xMax]}]]
+    set want [expr {round(([um [$box yCenter]] - $offset) / $pitch)}]
+    set track ""
+    for {set step 0} {$step < 2000 && $track eq ""} {incr step} {
+      foreach candidate [list [expr {$want + $step}] [expr {$want - $step}]] {
+        if {$track ne "" || $candidate < 2} continue
+        if {![dict exists $taken $west,[expr {$candidate - 1}]] && ![dict exists $taken $west,$candidate] &&
+            ![dict exists $taken $west,[expr {$candidate + 1}]]} {
+          set track $candidate
+        }
+      }
+    }
+    if {$track eq ""} { error "scan: no free track for $name" }
+    dict set taken $west,$track 1
+    set y [expr {$offset + $track * $pitch}]
+    set moved [expr {$moved + abs($edge_x - [um [$box xCenter]]) + abs($y - [um [$box yCenter]])}]
+    place_pin -pin_name $name -layer $layer -location [list $edge_x [format %.3f $y]] -pin_size {0.192 0.032} -force_to_die_boundary
+  }
+  puts [format "scan: %d ports moved beside their loads on the west and east edges, %.0f um from them in all" [llength $names] $moved]
 }

@@ -36,9 +36,10 @@ set_propagated_clock [all_clocks]
 puts "eco: $mode before\n[corner_slacks]"
 
 # Repair
-# scan_en is held by case analysis in every mode, which leaves its tree without slew, so the case
-# is lifted for the slew repair. Only ends that miss the margins are touched. The test modes time
-# the resets as inputs and the scan ports at 10 ns, so their hold is repaired in sessions of their own.
+# scan_en and test_mode are held by case analysis in every mode, which leaves their trees without
+# slew, so the case is lifted for the slew repair. Only ends that miss the margins are touched.
+# The test modes time the resets as inputs and the scan ports at 10 ns, so their hold is
+# repaired in sessions of their own.
 remove_fillers
 global_route -start_incremental
 if {$mode eq "func"} {
@@ -50,9 +51,9 @@ if {$mode eq "func"} {
     remove_buffers {*}[get_cells $hold_names]
     puts "eco: [llength $hold_names] hold buffers of the earlier stages taken out"
   }
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 5
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 5
 }
 unset_dont_use [get_lib_cells $hold_cells]
@@ -99,7 +100,7 @@ report_stage $build_dir $to
 puts "eco: $mode after\n[corner_slacks]"
 report_checks -path_delay min -group_path_count 3 -format end -corner fast > $build_dir/reports/$to.hold.txt
 if {$mode eq "func"} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   report_check_types -max_slew -max_capacitance -violators -corner slow > $build_dir/reports/$to.slew.txt
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }

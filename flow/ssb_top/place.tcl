@@ -25,12 +25,18 @@ if {[scan_chain_count] != [llength $copies] * $chains_per_copy} {
 }
 # clk flops lead each segment, since scan_in is timed on clk and the bound into ring_clk
 # registers does not take off the tree's latency that its input delay counts from
-stitch_segments [lsort -dictionary $copies] $chains_per_copy {clk ring_clk} $lockup_cell $scan_band $scan_no_end
+set side_chains [stitch_segments [lsort -dictionary $copies] $chains_per_copy {clk ring_clk} $lockup_cell $scan_segment_spread $scan_no_end]
 
-# Scan ports below the segments' first stages and the latches at the copies' scan_out pins
-set scan_ports {}
-for {set chain 0} {$chain < [scan_chain_count]} {incr chain} { lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]" }
-place_ports_below $scan_ports M5 0.048 0.012
+# Scan ports: those of the LLR stages' segments beside their first flops on the west and east
+# edges, the others below the segments' first stages and the latches at the copies' scan_out pins
+set side_ports [lmap chain $side_chains { string cat "scan_in\[" $chain "\]" }]
+set south_ports {}
+for {set chain 0} {$chain < [scan_chain_count]} {incr chain} {
+  if {"scan_in\[$chain\]" ni $side_ports} { lappend south_ports "scan_in\[$chain\]" }
+  lappend south_ports "scan_out\[$chain\]"
+}
+place_ports_beside $side_ports M6 0.064 0.016
+place_ports_below $south_ports M5 0.048 0.012
 global_connect
 save_stage $build_dir 3_3_stitched
 

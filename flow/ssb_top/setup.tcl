@@ -16,7 +16,7 @@ set_thread_count 6
 # Floorplan
 set core_margin 0.54
 set channel 10.8
-set south_strip 30.0
+set south_strip 14.0
 set row_ends 20.0
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -31,8 +31,10 @@ set supply_pin_layer M9
 set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude {u_tap.*}
 set lockup_cell DLLx1_ASAP7_75t_R
-set scan_band 3.0
 set scan_no_end {*stage1*}
+# Top segments may differ by this many flops: with the copies' chains of 405 and 406 flops, the
+# chip's chains then stay within 1.7 % of each other, against the limit of 2 %
+set scan_segment_spread 6
 
 # Placement
 set place_density 0.70
@@ -43,14 +45,14 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew 30
 set trunk_buffer BUFx12_ASAP7_75t_R
 set trunk_step 170.0
-set trunk_y 26.0
+set trunk_y [expr {$south_strip - 4.0}]
 set delay_buffer BUFx4_ASAP7_75t_R
 set delay_estimate 25.0
 set register_lead 10.0
 set setup_margin 10
 set hold_margin 10
 set route_hold_margin 10
-set eco_hold_margin 8
+set eco_hold_margin 12
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # Corners: the slow one alone, unless the stage sets others before this file

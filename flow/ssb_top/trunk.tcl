@@ -163,8 +163,9 @@ proc edge_latency {pin clock edge} {
 }
 
 # Each copy's exit latches (scan_lockup_out_j of its chains) move onto a line of count buffers
-# off the copy's own trunk tap, placed beside them; an earlier set of lines goes first
-proc set_exit_lines {copies chains_per_copy count master} {
+# off the copy's own trunk tap, placed beside them, whose last stage fans out to groups of
+# latches; an earlier set of lines goes first
+proc set_exit_lines {copies chains_per_copy count master {group_size 6}} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {![string match clk_exit_* [$inst getName]]} continue
@@ -185,12 +186,26 @@ proc set_exit_lines {copies chains_per_copy count master} {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set net $tap
-    for {set stage 1} {$stage <= $count} {incr stage} {
+    for {set stage 1} {$stage < $count} {incr stage} {
       set net [trunk_buffer $master clk_exit_${index}_$stage $x $y $net]
     }
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $net
+    # The last stage is one buffer for each group of up to group_size latches in x order, beside
+    # them: one buffer for all of a copy's latches, across its width, gave 64 ps of clock slew at
+    # TT against the limit of 60 ps
+    set keyed [lsort -real -index 0 [lmap pin $pins { list [um [[$pin getBBox] xCenter]] $pin }]]
+    set groups [expr {$count > 0 ? int(ceil([llength $keyed] / double($group_size))) : 1}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $keyed [expr {$group * [llength $keyed] / $groups}] [expr {($group + 1) * [llength $keyed] / $groups - 1}]]
+      set leaf $net
+      if {$count > 0} {
+        set xs [lmap item $members { lindex $item 0 }]
+        set leaf [trunk_buffer $master clk_exit_${index}_${count}_$group [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $y $net]
+      }
+      foreach item $members {
+        set pin [lindex $item 1]
+        $pin disconnect
+        $pin connect $leaf
+      }
     }
     incr index
   }
