@@ -340,7 +340,7 @@ SCAN_SIM := tools/scan_sim.sh
 newest_stage = $(basename $(notdir $(lastword $(wildcard $(METRICS_STAGES:%=$(1)/%.odb)))))
 
 # Arguments: level folder, design, part or top, environment of the chain trace, netlists that
-# the level's own needs in simulation
+# the level's own needs in simulation, further arguments of collect.py
 define level_metrics
 	@stage=$(call newest_stage,$(1)); \
 	if [ -z "$$stage" ]; then echo "metrics: no placed stage in $(1)"; exit 1; fi; \
@@ -355,7 +355,7 @@ define level_metrics
 	  --stimulus $(METRICS)/$(2)/stimulus.txt --response $(METRICS)/$(2)/response.txt > $(1)/reports/scan_shift.txt; \
 	BUILD_DIR=$(1) STAGE=$$stage $(LAYOUT) flow/metrics/shares.tcl > $(1)/reports/cell_shares.txt 2>&1; \
 	python3 flow/metrics/collect.py --design $(2) --stage $$stage --chains $(1)/reports/scan_chains.txt \
-	  --shift $(1)/reports/scan_shift.txt --shares $(1)/reports/cell_shares.txt > $(1)/reports/metrics.txt; \
+	  --shift $(1)/reports/scan_shift.txt --shares $(1)/reports/cell_shares.txt $(6) > $(1)/reports/metrics.txt; \
 	status=$$?; sed -n '/^Targets/,$$p' $(1)/reports/metrics.txt; exit $$status
 endef
 
@@ -371,7 +371,7 @@ metrics-top:
 	BUILD_DIR=$(PART) STAGE=$$stage $(LAYOUT) flow/metrics/chains.tcl > $(PART)/reports/scan_chains.txt 2>&1; \
 	BUILD_DIR=$(PART) STAGE=$$stage NETLIST_OUT=$(METRICS)/ssb_top/ssb_part.v $(LAYOUT) flow/metrics/netlist.tcl \
 	  > $(METRICS)/ssb_top/netlist_part.log 2>&1; true
-	$(call level_metrics,$(TOP),ssb_top,top,PART_CHAINS=$(PART)/handoff/chains.txt,$(METRICS)/ssb_top/ssb_part.v)
+	$(call level_metrics,$(TOP),ssb_top,top,PART_CHAINS=$(PART)/handoff/chains.txt,$(METRICS)/ssb_top/ssb_part.v,--block-shares $(PART)/reports/cell_shares.txt --copies 8)
 
 # Gate-level TAP and BIST run on the newest routed stage of each level, in
 # build/ssb_top/reports/bist_netlist.txt. bist-netlist-fault builds the same bench with a stuck
