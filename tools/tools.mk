@@ -18,4 +18,7 @@ STA = sta -exit
 PICTURE = openroad -exit
 PYTHON = python3
 
+# Equivalence of a layout stage with the RTL (EQUIV, EQUIV_FILES)
+include tools/eqcheck.mk
+
 TOOL_VERSIONS = $(SYNTH_VERSION) $(LAYOUT_VERSION) $(STA_VERSION)
