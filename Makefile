@@ -286,9 +286,9 @@ flat-timing: $(TOP)/6_final.odb flow/flat_timing.tcl $(TOP_SDC)
 signoff:
 	@status=0; \
 	$(MAKE) eco-part gds-part abstract-part || status=1; \
-	signoff run signoff/ssb_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ssb_part || status=1; \
+	signoff run signoff/ssb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_part || status=1; \
 	$(MAKE) eco-top gds-top bumps-top || status=1; \
-	signoff run signoff/ssb_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ssb_top || status=1; \
+	signoff run signoff/ssb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_top || status=1; \
 	for target in metrics-part metrics-top flat-timing bist-netlist bist-netlist-fault handoff; do \
 	  $(MAKE) $$target || { echo "signoff: make $$target failed"; status=1; }; \
 	done; \
@@ -296,9 +296,10 @@ signoff:
 
 # Continuous integration: sign-off of the benches, the partition through global placement, its
 # equivalence with the RTL, early sign-off of both levels and the floorplan check
-include tools/eqcheck.mk
 
 SIGNOFF_JOBS ?= 8
+# Each whole run writes its figures to runs/signoff.csv
+SIGNOFF_RECORD ?= --record
 CI_PART_CHECKS := lock,design,bench,mutants
 CI_TOP_CHECKS := lock,design,bench,mutants
 
@@ -323,9 +324,9 @@ ci-signoff:
 	$(call ci_signoff,signoff/ssb_part.toml,$(BUILD)/signoff_ci/ssb_part,--only $(CI_PART_CHECKS))
 	$(call ci_signoff,signoff/ssb_top.toml,$(BUILD)/signoff_ci/ssb_top,--only $(CI_TOP_CHECKS))
 
-ci-equiv: $(PART)/eqcheck/verdict.txt
-$(PART)/eqcheck/verdict.txt: $(PART)/3_3_stitched.odb $(PART)/synth/ssb_part.v $(EQUIV_FILES)
-	$(EQUIV) ssb_part $(PART) 3_3_stitched $(PART)/eqcheck constraints/ssb_part_func.sdc $(PART_RTL)
+ci-equiv: $(PART)/equiv/verdict.txt
+$(PART)/equiv/verdict.txt: $(PART)/3_3_stitched.odb $(PART)/synth/ssb_part.v $(EQUIV_FILES)
+	$(EQUIV) ssb_part $(PART) 3_3_stitched $(PART)/equiv constraints/ssb_part_func.sdc $(PART_RTL)
 
 ci-early: $(PART)/3_place.odb abstract-part $(TOP)/synth/ssb_top.v
 	$(call ci_signoff,signoff/ssb_part.toml,$(BUILD)/signoff_ci/ssb_part_early,--early $(PART)/3_place.def)

@@ -21,7 +21,8 @@ Cause
 The path runs from ``u_merge_5.out_data[0]`` through about 40 cells, most of
 them ``OA332x1`` in a row: the 64-bit compare of the merge node was built as a
 ripple chain. Wire is a small share of it. Synthesis had reported the clock
-out of reach (FLOW-042) and then built for area. The same note went away in
+out of reach (its note is in ``tools/logs/top_place_synthesis.log``) and then
+built for area. The same note went away in
 top_place_3, on the same constraints, once the delay limits from the reset
 ports were left out of synthesis, and the compare then met the clock.
 

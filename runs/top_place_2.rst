@@ -8,11 +8,10 @@ by 455 ps; top_place_3 followed the fixes below.
 top_place_2
 -----------
 
-::
+Synthesis reported the clock out of reach and named the latest path from
+``u_merge_3.u_a_reg.out_data[2]`` to ``u_merge_3.out_last`` (its notes are in
+``tools/logs/top_place_synthesis.log``). After placement::
 
-    Note: [FLOW-042] the clock is out of reach, so gatesyn aims at what is in reach, ...
-    Note: [FLOW-046] the latest path runs from u_merge_3.u_a_reg.out_data[2]$_DFFE_PP_/QN
-          to u_merge_3.out_last$_DFFE_PP_/D
     u_merge_3.out_last$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  871.33 1325.94 -454.61 (VIOLATED)
 
 The path now starts at the node's own input register, and it is the same
@@ -54,10 +53,9 @@ Fixes
 top_place_3
 -----------
 
-Synthesis now meets the clock but for one estimate::
-
-    Note: [FLOW-040] 9298 cells, 2778 of them registers, area 71792.2; the clock of 941 ps is missed by 144 ps, at clk
-    Note: [FLOW-046] the latest path runs from scan_in[17] to u_part_0/scan_in[17]
+Synthesis now meets the clock but for one estimate: 9,298 cells, 2,778 of
+them registers, and the clock missed by 144 ps on the path from ``scan_in[17]``
+to ``u_part_0/scan_in[17]`` (``tools/logs/top_place_synthesis.log``).
 
 That path exists only before stitching, since the top segments later stand
 between the port and the copy. After placement the worst ends are the scan
