@@ -294,14 +294,15 @@ signoff:
 	done; \
 	exit $$status
 
-# Continuous integration: sign-off of the benches, the partition through global placement, its
-# equivalence with the RTL, early sign-off of both levels and the floorplan check
+# Continuous integration: sign-off of the benches with mutants and coverage, the partition through
+# global placement, its equivalence with the RTL, early sign-off of both levels and the floorplan
+# check. .ci/run takes two jobs, so that the benches run beside the partition's flow.
 
 SIGNOFF_JOBS ?= 8
 # Each whole run writes its figures to runs/signoff.csv
 SIGNOFF_RECORD ?= --record
-CI_PART_CHECKS := lock,design,bench,mutants
-CI_TOP_CHECKS := lock,design,bench,mutants
+CI_PART_CHECKS := lock,design,bench,mutants,coverage
+CI_TOP_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-signoff ci-equiv ci-early
 
