@@ -59,6 +59,11 @@ foreach try {1 2} {
 # runs/top_route_2.rst). So each copy's 18 latches hang on a line of buffers off the copy's own
 # tap, sized at the slow corner so that their falling edge meets the mean. As for the delay line,
 # the first try takes an estimate of a buffer's delay and the second the measured one.
+# The entry latches hang on the same lines. On the tap they opened 330 ps before the top's
+# registers launched, so the last top flop of a segment reached its latch after it had opened, and
+# the path borrowed up to 20 ps (0.0 ps of setup slack in func and bist, runs/top_setup_1.rst).
+# On the line they open about 210 ps later, which splits the half cycle between the path into the
+# latch and the path from it into the copy.
 proc exit_fall_latency {} {
   set times {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -61,9 +61,8 @@ proc detach_copy_clocks {port copies chains_per_copy} {
   return $loads
 }
 
-# The H-tree from the port to the copies, each copy's tap driving its clock pin and its entry
-# latches. A latch there opens some 350 ps before the copy's registers see the edge, so its
-# path into the copy is more than half a cycle.
+# The H-tree from the port to the copies, each copy's tap driving its clock pin and, until the
+# exit lines take them, its entry latches
 proc build_copy_trunk {port loads master step y} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
@@ -164,9 +163,26 @@ proc edge_latency {pin clock edge} {
 
 # Each copy's exit latches (scan_lockup_out_j of its chains) move onto a line of count buffers
 # off the copy's own trunk tap, placed beside them, whose last stage fans out to groups of
-# latches; an earlier set of lines goes first
+# latches; an earlier set of lines goes first. The copy's entry latches on clk (scan_lockup_in_j)
+# join the same groups.
 proc set_exit_lines {copies chains_per_copy count master {group_size 6}} {
   set block [ord::get_db_block]
+
+  # Entry latches on clk: on their copy's tap, or on an earlier line
+  set taps [lmap name $copies { [[[$block findInst $name] findITerm clk] getNet] getName }]
+  set entry_pins {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^scan_lockup_in_([0-9]+)$} [$inst getName] -> chain]} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    set on_line [expr {[$net getName] in $taps}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clk_exit_* [[$iterm getInst] getName]]} { set on_line 1 }
+    }
+    if {$on_line} { dict lappend entry_pins [expr {$chain / $chains_per_copy}] $pin }
+  }
+
   foreach inst [$block getInsts] {
     if {![string match clk_exit_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
@@ -181,6 +197,7 @@ proc set_exit_lines {copies chains_per_copy count master {group_size 6}} {
     for {set chain [expr {$index * $chains_per_copy}]} {$chain < ($index + 1) * $chains_per_copy} {incr chain} {
       lappend pins [[$block findInst scan_lockup_out_$chain] findITerm CLK]
     }
+    if {[dict exists $entry_pins $index]} { lappend pins {*}[dict get $entry_pins $index] }
     set xs [lmap pin $pins { um [[$pin getBBox] xCenter] }]
     set ys [lmap pin $pins { um [[$pin getBBox] yCenter] }]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
