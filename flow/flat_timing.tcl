@@ -127,8 +127,9 @@ puts $file "flat timing, mode $mode, corner $corner"
 puts $file [join $results \n]
 puts $file ""
 close $file
-report_checks -path_delay max -group_path_count 3 -format end >> $::env(REPORT)
-report_checks -path_delay min -group_path_count 3 -format end >> $::env(REPORT)
+# The ten worst ends of each path group, setup then hold
+report_checks -path_delay max -group_path_count 10 -format end >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORT)
 report_checks -path_delay max -digits 1 >> $::env(REPORT)
 report_checks -path_delay min -digits 1 >> $::env(REPORT)
 
