@@ -164,6 +164,88 @@ Findings of the second review
        test that it started have ended
      - partition bench ``+test=cases +cases=window_end``
 
+Findings on the top's clock and scan plan
+-----------------------------------------
+
+The plan of the top's lockup latches, trunk and scan segments changed after
+the top's first whole sign-off run (head latches taken out, exit lines ending
+in groups of six, segments drawn from the strip flops nearest each copy's
+pin, LLR-stage segments entered from the die's west and east edges, a 14 um
+strip). A reviewer with no part in the change worked these cases through it
+before its whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - Scan wiring. Before any stitch the plan needs 8,472 um from each
+       port to its copy's pin and from each ``scan_out`` pin to the edge
+       (2.85 % of 297,593 um), and the farthest flop of each segment lies
+       6,939 um in all from its pin, about 5.2 % together. No stitch order
+       reaches the 4 % target; the routed top reads 5.40 %.
+     - serious
+     - none inside this plan: the miss stays open with its figure and cause
+       after three recorded attempts
+     - ``make metrics-top`` (``runs/top_scan_1.rst``); listed in
+       ``signoff/pending``
+   * - R3-2
+     - The exit lines were described as aiming the latches' falling edge
+       50 ps before the registers' mean. With a limit of 47.05 ps every
+       exit latch would be 3 ps over before any variation.
+     - moderate
+     - the lines aim at the mean; the 50 ps is the fall-minus-rise offset
+       that the sizing subtracts, and the specification now says so
+     - the top's sign-off ``clocks`` check: 30.5 ps at SS
+       (``runs/top_clocks_1.rst``)
+   * - R3-3
+     - The flow sizes the lines against the mean of the rising-edge
+       registers, while sign-off also counts the entry latches on the taps,
+       275 ps early, which pulls its mean 14 ps earlier. With 20 ps of
+       rounding to whole stages and the 28 ps drift seen from estimated to
+       extracted wires, latches could end 62 ps off the mean.
+     - moderate
+     - the entry latches on ``clk`` moved onto the exit lines, where they
+       sit at the mean and no longer pull it; every top layout gets
+       sign-off's ``clocks`` check before its whole run
+     - ``runs/top_setup_1.rst`` and ``runs/top_clocks_1.rst`` (exit
+       latches 617.5 to 652.2 ps at SS against a mean of 640.9 ps)
+   * - R3-4
+     - In shift a copy's ``scan_in`` changes when its entry latch opens on
+       the falling edge, about 5 ns after the copy's clock, while the
+       specification gave ``scan_`` ports 4 ns.
+     - minor
+     - the specification's port budgets state it; the copy's internal path
+       is short and is timed in the top's and the flat runs
+     - the top's sign-off ``slack`` check in shift and ``make flat-timing``
+   * - R3-5
+     - The specification said that global routing takes the 14 um strip
+       without overflow, but the kept layout read one track over.
+     - minor
+     - the specification quotes the measured overflow (one track on one
+       gcell edge) and that detailed routing leaves no marker
+     - the router's marker count in the top's ECO stage and sign-off's
+       ``routing`` check
+   * - R3-6
+     - The entry latches see the rising edge about 325 ps before the top's
+       flops. If the 100 ps skew target counted every ``clk`` sink, the
+       plan would miss it.
+     - minor
+     - the specification states that the lockup latches are outside the
+       skew target, since each sits on a timed half-cycle path; since
+       top_setup_1 the entry latches sit at the registers' mean anyway
+     - ``make flat-timing`` (skew over the edge-triggered registers)
+
+The reviewer also worked the cases that held: chain lengths of 421 to 428
+flops (1.66 % apart), hold at both stitches in every mode, the symmetry of
+the H-tree's taps across the row, the leaves' slew, the pin counts on the
+south, west and east edges, and the strip's area.
+
 Findings during implementation
 ------------------------------
 

@@ -267,7 +267,8 @@ Top ports
      - in, out
      - 144 each
      - clk
-     - chains of the chip
+     - chains of the chip; the 24 ``scan_in`` of the LLR stages' segments
+       on the west and east edges, the rest on the south edge
 
 Handshakes
 ----------

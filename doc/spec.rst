@@ -136,7 +136,9 @@ tree's three node levels and the partition's result offer) needs fewer than
 8 more cycles. We round the sum up to 16. The ``ring_rst_n`` length counts
 the synchronizer (2), the partition's pin register (1) and the frame hop
 register behind it (1), doubled. ``trst_n`` acts asynchronously on every TAP
-flop, and two ``tck`` cycles leave margin for its removal.
+flop but the two flops that bring the BIST done flag into ``tck``, which
+clear on a ``tck`` edge while it is low. Two ``tck`` cycles clear them and
+leave margin for the removal of the others.
 
 A reset of one domain alone does the following.
 
@@ -687,7 +689,9 @@ boundary-scan register, since the block's ports are inside the modem.
      - 1 bit
 
 The instruction register captures ``0001``. Update-DR of BIST_CTRL sets the
-BIST select from bit 0, and a 1 in bit 1 launches a run. The select reaches
+BIST select from bit 0, and a 1 in bit 1 launches a run. A launch is taken
+only while the select is 1, so ``11`` (or ``01`` and then ``11``) starts a
+run and ``10`` is ignored. The select reaches
 the ``clk`` domain through a two-flop synchronizer and is static during a
 run (the ``bist`` mode holds it at 1 by case analysis). A launch toggles a
 request that the BIST controller synchronizes, and the controller sends a
@@ -704,15 +708,26 @@ Test structure
 --------------
 
 Every flop is a scan flop except the TAP's and the reset synchronizers'. Each
-copy has 18 chains (``SCAN_CHAINS``) of equal length, and the top has
-``8 x 18 = 144`` segments of equal length, with 144 scan inputs and outputs.
+copy has 18 chains (``SCAN_CHAINS``) of equal length (405 or 406 flops), and
+the top has ``8 x 18 = 144`` segments, with 144 scan inputs and outputs.
 Chain ``j`` of the chip enters at top ``scan_in[j]``, runs through top
 segment ``j``, a lockup latch, copy ``j / 18``'s chain ``j mod 18``, a lockup
-latch at that copy's ``scan_out``, and leaves at top ``scan_out[j]``. Every
-chain then has the same length to within a flop or two. A lockup latch also
-sits wherever a chain passes between ``clk`` and ``ring_clk`` flops. Chains
+latch at that copy's ``scan_out``, and leaves at top ``scan_out[j]``. A
+lockup latch also sits wherever a chain passes between ``clk`` and
+``ring_clk`` flops, and every top segment begins with a ``clk`` flop. Chains
 are stitched by placement after the first global placement. Clock gates
 take ``scan_en`` at their test enable, so gated flops shift.
+
+Top segments hold 16 to 22 flops, so the chip's chains stay within 2 % of
+each other (421 to 428 flops on the final layout). Each LLR stage is cut by
+height into 12 segments of 21 or 22 flops, which feed the end copy's 12
+``scan_in`` pins nearest the row's end. Their ``scan_in`` ports stand on the
+die's west or east edge beside the stage, so that each segment crosses the
+110 um between the corridor and the strip once. The other 120 segments take
+the strip's flops nearest their copy's pin in x, and their ports sit on the
+south edge below their first flop; every ``scan_out`` port sits below the
+lockup latch at its copy's pin. The chain file of the hand-off lists each
+chain's ports and cells in order.
 
 The number of chains is set from the first synthesis so that no chain
 exceeds 500 flops: with ``F_p`` flops in a copy and ``F_t`` at the top, a
@@ -763,8 +778,12 @@ on the south edge. The partition routes on M1 to M6, with its supply pins on
 M6.
 
 The top die holds the row of eight copies along its north side with channels
-of at most 12 um, a south strip of about 30 um for the top's logic, and 20 um
+of at most 12 um, a south strip of 14 um for the top's logic, and 20 um
 beyond each end of the row for the top's LLR stages at the corridor's height.
+The strip was planned at 30 um. The top's cells fill 6 % of that area, and
+every chain crosses the strip twice, so it was cut to 14 um. Global routing
+of the final top ends with one track over on one gcell edge, and detailed
+routing leaves no marker (``runs/top_scan_1.rst``).
 Top signals route up to M7. M8 and M9 carry the supply from bumps on a 50 um
 grid, and M7 straps join the partitions' M6 pins.
 
@@ -778,6 +797,18 @@ along the south strip and delays its own flops by the partition's insertion
 delay, so that skew across the hierarchy stays under 100 ps, measured by
 flat timing. ``ring_clk`` has a small tree of its own in each level.
 
+The lockup latches at the copies' scan pins open on the falling edge. Each
+copy's entry and exit latches on ``clk`` hang on a short line of buffers off
+the copy's own trunk tap, whose last stage has one buffer for each group of
+up to six latches. The line is sized at the slow corner so that the latches'
+falling edge arrives at the mean rising arrival of the top's registers,
+because sign-off holds every port register within 5 % of the period of that
+mean at its active edge. A latch on the line opens half a cycle after the top
+launches into it and passes its bit on half a cycle before the copy takes it.
+The latches are outside the 100 ps skew target, since each sits on a timed
+half-cycle path, and the target is measured over the edge-triggered
+registers of both levels.
+
 Port budgets
 ------------
 
@@ -790,8 +821,12 @@ the uncertainty and a margin for skew between the levels:
 outputs have an external delay of 400 ps. The LLR ports between neighbors
 cross a channel of at most 12 um, and use the same 400 ps. ``ring_`` ports
 have 4 ns of the 10 ns ring period and ``scan_`` ports 4 ns of the 10 ns
-shift period. ``rst_n`` and ``ring_rst_n`` are synchronous inputs at the
-partition with the same budgets as data.
+shift period. A copy's ``scan_in`` is driven by an entry latch that opens on
+the falling edge, so in shift its data arrives about 5 ns after the copy's
+clock, beyond that budget. The copy's path from ``scan_in`` to its first flop
+is short, and the top's and the flat timing see the real arcs, which meet
+the period with margin. ``rst_n`` and ``ring_rst_n`` are synchronous inputs
+at the partition with the same budgets as data.
 
 Figures measured by the benches
 -------------------------------
