@@ -209,6 +209,46 @@ being written in the working tree.
      - as top_route_2
      - as top_route_2
      - 9899b8a
+   * - `part_route_5 <part_signoff_5.rst>`_
+     - ssb_part
+     - routing
+     - +40.5
+     - 0
+     - +7.5
+     - 0 tracks
+     - 0
+     - 6069.0, 60.76 %
+     - 22afe54
+   * - `top_route_3 <top_scan_1.rst>`_
+     - ssb_top
+     - routing
+     - 0.0
+     - 0
+     - +12.2
+     - 1 track
+     - 0
+     - not recorded
+     - dfca660
+   * - `top_route_4 <top_setup_1.rst>`_
+     - ssb_top
+     - routing
+     - +86.8
+     - 0
+     - +11.6
+     - 1 track
+     - 0
+     - 2142.0, 81.30 %
+     - 3b52b80
+   * - `top_flat_3 <top_signoff_2.rst>`_
+     - chip, flat
+     - flat timing, all modes
+     - +40.5
+     - 0
+     - +10.2
+     - as top_route_4
+     - as top_route_4
+     - as top_route_4
+     - 3b52b80
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
@@ -228,3 +268,16 @@ part_route_4 (chains ordered by stitch cost) went through the fourth whole
 sign-off, `part_signoff_4 <part_signoff_4.rst>`_, and top_route_2 through the
 top's first, `top_signoff_1 <top_signoff_1.rst>`_. The top runs from
 top_route_2 on read the partition's abstract of its routed layout.
+
+part_route_5 (the peak list's grid at the core's strap width) went through
+the fifth whole sign-off, `part_signoff_5 <part_signoff_5.rst>`_, and the
+same layout, rebuilt from an empty build folder on another machine, through
+the sixth (part_signoff_6, excerpt in ``part_signoff_6.txt``), whose figures
+stand in ``signoff.csv``. top_route_3 is the top of the new scan plan
+(`top_scan_1 <top_scan_1.rst>`_) with the hold re-pad of
+`top_hold_1 <top_hold_1.rst>`_ and the latch clocks of
+`top_clocks_1 <top_clocks_1.rst>`_. top_route_4 adds the entry latches'
+move onto the exit lines (`top_setup_1 <top_setup_1.rst>`_) and went through
+the top's second whole sign-off, `top_signoff_2 <top_signoff_2.rst>`_
+(SIGNOFF PASS), with top_flat_3 on the same layouts. The top's utilization
+counts the copies as macros.
