@@ -3,6 +3,8 @@
 # Synthesis: gatesyn with the script in this folder
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 SYNTH = gatesyn tools/synth.tcl
+# Lines of the synthesis log that sum up a run
+SYNTH_SUMMARY := FLOW-040|^cells|^registers|^area|^worst
 
 # Place and route: laypnr runs OpenROAD's Tcl, one stage a session
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
