@@ -48,7 +48,7 @@ $(PART)/synth/inputs.sha: $(PART_RTL) tools/synth.tcl $(PART_SDC) FORCE
 	$(content_stamp)
 $(PART)/synth/ssb_part.v: $(PART)/synth/inputs.sha
 	$(SYNTH) ssb_part $(@D) constraints/ssb_part_func.sdc $(PART_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	@grep -E "FLOW-040|^cells|^registers|^area|^worst" $(@D)/synth.log
+	@grep -E "$(SYNTH_SUMMARY)" $(@D)/synth.log
 
 $(PART)/synth/check_sdc_%.log: $(PART)/synth/ssb_part.v $(PART_SDC) flow/check_sdc.tcl $(FLOW_LIB)
 	NETLIST=$< DESIGN=ssb_part MODE=$* $(STA) flow/check_sdc.tcl > $@.tmp 2>&1 || (grep -E "FAIL|Error" $@.tmp; exit 1)
@@ -155,7 +155,7 @@ $(TOP)/synth/inputs.sha: $(TOP_RTL) rtl/part/ssb_part.sv $(PART)/abstract/ssb_pa
 	$(content_stamp)
 $(TOP)/synth/ssb_top.v: $(TOP)/synth/inputs.sha
 	$(SYNTH) ssb_top $(@D) constraints/ssb_top_func.sdc -block $(PART)/abstract/ssb_part_slow.lib $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	@grep -E "FLOW-040|^cells|^registers|^area|^worst" $(@D)/synth.log
+	@grep -E "$(SYNTH_SUMMARY)" $(@D)/synth.log
 
 $(TOP)/synth/check_sdc_%.log: $(TOP)/synth/ssb_top.v $(TOP_SDC) flow/check_sdc.tcl $(FLOW_LIB)
 	NETLIST=$< DESIGN=ssb_top MODE=$* BLOCK_LIBS=$(PART)/abstract/ssb_part_slow.lib CROSSINGS="clk ring_clk ring_clk clk clk tck tck clk" \
