@@ -517,8 +517,9 @@ A command that arrives while ``seq_busy`` is high is ignored and counted in
   entry's timing ``t``, sequence ``u`` and CFO bin ``c`` and takes the first
   start ``t' = t + j P`` (``j`` from 0, ``P`` the ``PERIOD`` register, 76,800
   after reset, which is the 20 ms SSB period) that lies after the current
-  sample. The result reports ``t``. If the entry does not exist, the copy sets
-  ``STATUS.missed`` and offers the table without a capture.
+  sample. The result reports ``t``. If the entry does not exist, or no such
+  start exists (a ``PERIOD`` of 0 and an entry whose start has passed), the
+  copy sets ``STATUS.missed`` and offers the table without a capture.
 - REPORT offers the table as it stands.
 
 The sequencer sends a command to all copies in the same cycle, through the

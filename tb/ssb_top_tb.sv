@@ -1291,8 +1291,13 @@ module ssb_top_tb;
       ring_read(copy_node(copy), CAPTURES_ADDR, value);
       if (value != 0) begin
         ring_read(copy_node(copy), SSS_CYCLES_ADDR, value);
-        if (int'(value) > sss_cycles) begin
+
+        // The SSS search takes the same number of cycles whatever the grid holds
+        if (sss_cycles == 0) begin
           sss_cycles = int'(value);
+        end
+        else if (int'(value) != sss_cycles) begin
+          fail($sformatf("copy %0d SSS_CYCLES %0d differs from the first capturing copy's %0d", copy, value, sss_cycles));
         end
       end
     end
@@ -1369,6 +1374,17 @@ module ssb_top_tb;
     ring_read(copy_node(request_copy), STATUS_ADDR, value);
     if (value[6] !== 1'b1 || value[0] !== 1'b0) begin
       fail($sformatf("copy %0d STATUS %h after a request for entry 63, expected missed and idle", request_copy, value));
+    end
+
+    // With PERIOD at 0 an entry that has passed has no later start, so the request is missed as well
+    ring_write(copy_node(request_copy), PERIOD_ADDR, 32'd0);
+    expect_report(request_words, request_length);
+    seq_command({21'd0, capture_entry[5:0], request_copy, 2'b10});
+    wait_report(1.0e5);
+    ring_read(copy_node(request_copy), STATUS_ADDR, value);
+    if (value[6] !== 1'b1 || value[5] !== 1'b0 || value[0] !== 1'b0) begin
+      fail($sformatf("copy %0d STATUS %h after a request for a passed entry with PERIOD 0, expected missed and idle",
+                     request_copy, value));
     end
   endtask
 
