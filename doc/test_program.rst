@@ -1,0 +1,333 @@
+Esja-SSB test program
+=====================
+
+Esja-SSB is tested through three features. An IEEE 1149.1 TAP on ``tck``
+identifies the block and drives the memory BIST. The BIST tests the four SRAM
+macros of all eight copies at once at the core clock and reports one fail bit
+for each macro. Full scan covers every flop except the TAP's and the two reset
+synchronizers', on 144 chains, each of which runs through a short segment of
+the top's flops and then one chain of one copy. The logic behind all three is
+described in the Esja-SSB specification (sections "TAP and BIST controller",
+"BIST engine" and "Test structure"), and the ports in the Esja-SSB interface.
+
+TAP
+---
+
+The instruction register is 4 bits long, and there is no boundary-scan
+register, since the block's ports are inside the modem. ``tms`` and ``tdi``
+are sampled on the rising edge of ``tck`` (20 ns), and ``tdo`` changes on the
+falling edge and is 0 outside Shift-IR and Shift-DR. The registers shift
+toward ``tdo`` least significant bit first. Capture-IR loads ``0001``, which an
+instruction scan returns on ``tdo`` as 1, 0, 0, 0.
+
+``trst_n`` low selects IDCODE and clears the BIST select and launch registers.
+Hold it for at least two ``tck`` cycles with ``tck`` running, because the
+TAP's synchronizer for the BIST done signal clears only on a ``tck`` edge.
+Five ``tck`` cycles with ``tms`` high also select IDCODE and clear the select,
+but leave the launch register as it was.
+
+==========  ============  ======  ============================================  ==============================
+code        instruction   length  Capture-DR loads                              Update-DR
+==========  ============  ======  ============================================  ==============================
+``0001``    IDCODE        32      ``0x155B_0001``                               no effect
+``1000``    BIST_CTRL     2       bit 0 the current BIST select, bit 1 zero     sets the select from bit 0,
+                                                                                and a 1 in bit 1 toggles the
+                                                                                launch request
+``1001``    BIST_STATUS   49      done, fail bits and count once done is        no effect
+                                  seen, all zeros before
+any other   BYPASS        1       0                                             no effect
+==========  ============  ======  ============================================  ==============================
+
+Any code not listed, ``1111`` among them, selects the 1-bit bypass register.
+
+=====  ====================  =============================================
+bits   IDCODE field          value
+=====  ====================  =============================================
+31:28  version               ``0x1``
+27:12  part number           ``0x55B0``
+11:1   manufacturer id       ``0x000``, left at zero
+0      fixed                 1
+=====  ====================  =============================================
+
+A manufacturer id of zero is not an assigned JEDEC code. The program should
+compare the whole word and not decode the field.
+
+=====  ==================================================================
+bits   BIST_STATUS field
+=====  ==================================================================
+0      done
+32:1   fail bits, bit ``4i + 1 + k`` for macro ``k`` of copy ``i``
+48:33  ``clk`` cycles from the launch to the end of the run, saturating at 65,535
+=====  ==================================================================
+
+===  ==========  ==================  ============
+k    macro       instance in copy i  words x bits
+===  ==========  ==================  ============
+0    bank A      ``u_bank_a``        256 x 64
+1    bank B      ``u_bank_b``        256 x 64
+2    grid        ``u_grid``          256 x 128
+3    peak list   ``u_peaks``         64 x 28
+===  ==========  ==================  ============
+
+Memory BIST
+-----------
+
+BIST runs with ``test_mode`` and ``scan_en`` low, ``clk`` at its functional
+941 ps, and ``rst_n`` and ``ring_rst_n`` released after their minimum lengths
+(Esja-SSB interface, "Resets as seen at the ports"). Each scan below starts and
+ends in Run-Test/Idle. An instruction scan takes ``tms`` 1, 1, 0, 0, then the
+four bits with ``tms`` high on the last, then 1, 0. A data scan takes ``tms``
+1, 0, 0, then the bits with ``tms`` high on the last, then 1, 0. This is the
+sequence of both benches and of the routed-netlist bench.
+
+====  ========================================  ==========  ===============  ==================================
+step  scan                                      ``tdi``     ``tdo``          effect
+====  ========================================  ==========  ===============  ==================================
+1     ``trst_n`` low for two ``tck`` cycles,                                 IDCODE selected, BIST select 0
+      then ``tms`` low for one
+2     data, 32 bits                             zeros       ``0x155B_0001``  identity check
+3     instruction ``1000``                      0, 0, 0, 1  1, 0, 0, 0       BIST_CTRL selected
+4     data ``01``                               1, 0        bit 0 is 0       BIST select 1, so the engines own
+                                                                             the macros
+5     data ``11``                               1, 1        bit 0 is 1       launch, the copies' engines start
+                                                                             in the same cycle
+6     instruction ``1001``                      1, 0, 0, 1  1, 0, 0, 0       BIST_STATUS selected
+7     data, 49 bits, repeated until bit 0 is 1  zeros       status           result
+8     instruction ``1000``, then data ``00``                                 BIST select 0, the macros return
+                                                                             to the core
+====  ========================================  ==========  ===============  ==================================
+
+The ``tdi`` and ``tdo`` columns list bits in shift order, first bit first.
+
+A 1 in bit 1 with bit 0 at 0 is lost, because the controller acts on a launch
+only while the select is 1. The controller is built to take a launch written together
+with the select (``11`` in one scan), but no bench runs it that way. The done
+bit reaches ``tck`` through a two-flop synchronizer, and until it is seen the
+whole register captures zeros, so a poll with bit 0 at 0 says nothing about
+failures. A run takes 5,129 ``clk`` cycles, about 4.8 us at 1.0625 GHz. A
+program can wait that long and read the status once, or poll. A further ``11`` starts a
+new run and clears done and the fail bits. ``trst_n`` stops a run, and
+``rst_n`` returns the controller to idle but keeps the select, which is a TAP
+register. Each copy needs a new START afterwards, because BIST overwrites the
+macros and a search in progress loses its accesses (Esja-SSB interface,
+"Where requests meet").
+
+Cycle count
+~~~~~~~~~~~
+
+The count is 5,120 cycles of March C- on the 256-word macros (two backgrounds,
+ten operations a word) and 9 cycles of launch and read pipeline. It is counted
+in ``clk`` cycles from the launch and does not depend on ``tck``. A good
+device reads 5,129 with all fail bits 0. The benches accept 5,120 to 39,999
+against the limit of 40,000.
+
+===================================================================  ======  ================
+``bist_cycles``                                                      cycles  run
+===================================================================  ======  ================
+top bench on the RTL, BIST_STATUS through the TAP                    5,129   top_signoff_2
+partition bench on the RTL, ``bist_start`` to ``bist_done`` at pins  5,126   part_signoff_6
+routed top with eight routed copies, through the TAP                 5,129   release_1
+===================================================================  ======  ================
+
+Failing cells
+~~~~~~~~~~~~~
+
+Each engine keeps one sticky fail bit for each of its macros. The fail field
+(BIST_STATUS bits 32:1) names the copy and the macro, with bit ``4i + k`` of
+the field for copy ``i`` and macro ``k``. The address and the bit of a failing
+cell are not stored and cannot be read out. A failing device is therefore
+located to one macro of one copy and no further.
+
+``make bist-netlist-fault`` runs the routed-netlist bench with a faulty model
+of the 256 x 64 macro, in which bit 17 of word ``0x5A`` of copy 5's bank B
+(``u_part_5.u_bank_b.u_mem``) is stuck at 1. The run that expects no fail
+bits must fail, and the run that expects field bit 21 alone must pass. Both
+did on the netlists of bist_netlist_1, and the second again on the final
+netlists of release_1.
+
+====================================  ================  ==================================
+figure                                project's models  stuck cell in copy 5, bank B
+====================================  ================  ==================================
+fail field (BIST_STATUS 32:1)         ``0000_0000``     ``0020_0000``, bit 21 (4 x 5 + 1)
+``bist_cycles``                       5,129             5,129
+status scans until done               6                 6
+verdict with no fail bits expected    PASS              FAIL
+====================================  ================  ==================================
+
+Field bit 21 is BIST_STATUS bit 22. Only the fault model's message names
+word ``0x5A`` and bit 17. The same build with the fault in copy 0's bank A
+read ``0000_0001``. No fault in the grid or the peak list was simulated.
+
+Scan
+----
+
+In both scan modes the tester drives ``clk`` and ``ring_clk`` in phase at
+100 MHz (10 ns) through the functional clock trees, the top's trunk and the
+copies' trees. There is no separate scan clock. With the two reset
+synchronizers bypassed by ``test_mode``, ``rst_n`` and ``ring_rst_n`` reach
+the synchronous resets straight from their pins and are ordinary pattern
+inputs, timed like ``scan_in``. The clock gates take ``scan_en`` at their test
+enable. Gated flops therefore shift, and in capture the gates follow their
+functional enables.
+
+=======  ===========  =========  ===============================================
+mode     test_mode    scan_en    clocks in a cycle
+=======  ===========  =========  ===============================================
+shift    1            1          ``clk`` and ``ring_clk`` together
+capture  1            0          exactly one of ``clk`` and ``ring_clk``, never both
+=======  ===========  =========  ===============================================
+
+The capture rule comes from the ring nodes. Their handshakes cross between
+``clk`` and ``ring_clk`` flops, and in the test modes those paths are bounded
+in delay but not checked for hold. If both clocks pulsed in one cycle, skew
+between the tester's two clock channels could corrupt a captured bit
+(Esja-SSB specification, "Levels and clocks", and Design review, finding
+R2-4). Shift pulses both, because lockup latches sit at the chains' clock
+crossings. ``test_mode`` and ``scan_en`` are held constant in each mode's
+timing, and their propagation is not timed. We change ``scan_en`` with
+both clocks stopped and allow for its tree, whose delay is not measured.
+
+The TAP is on no chain. Hold ``trst_n`` low through scan. The TAP then stays
+in Test-Logic-Reset, and its select and launch outputs, which scanned
+synchronizers in the BIST controller capture, stay at 0.
+
+Each scan port has 4 ns of the 10 ns period outside the chip, counted from
+the mean clock arrival at the top's registers (640.9 ps after the ``clk`` pin
+at SS in top_clocks_1). ``scan_in`` is timed to the rising edge of ``clk``.
+Each ``scan_out`` is driven by an exit latch that opens on the falling edge,
+and it is timed from that edge. A new bit is guaranteed 6 ns after a falling
+edge and holds until the next one. With an even duty cycle, ``scan_out`` is
+therefore strobed in the high phase of ``clk``, at least 1 ns after the rising
+edge. The zero-delay shift simulation reads 1 ns before each rising edge,
+which gives the same bit there.
+
+``scan_out[j]`` shows the bit shifted into ``scan_in[j]`` as many cycles
+earlier as chain ``j`` has flops, complemented where the chain file gives an
+inversion of 1. The lockup latches add no cycle. A pattern shifts for the
+longest chain, and the shorter chains take filler bits at the front.
+
+Chains
+~~~~~~
+
+Chain ``j`` enters at ``scan_in[j]``, runs through top segment ``j``, the
+entry latch ``scan_lockup_in_j`` below copy ``j / 18``'s pin
+``scan_in[j mod 18]``, that copy's chain ``j mod 18``, and the exit latch
+``scan_lockup_out_j`` below the copy's ``scan_out`` pin, and leaves at
+``scan_out[j]``. A copy's chains run west to east with their pin index, and
+the LLR stages feed the 12 westmost pins of copy 0 and the 12 eastmost of
+copy 7.
+A copy's chain holds 405 or 406 flops (part_route_4), and the lengths below
+add the top segment, whose sizes come from top_scan_1.
+
+==========  =============================  =============  ==========================  ==========
+chains j    copy, its chains               ``scan_in``    top segment (flops)         length
+==========  =============================  =============  ==========================  ==========
+0 to 11     ``u_part_0``, 0 to 11          west edge      west LLR stage, 21 or 22    426 to 428
+12 to 17    ``u_part_0``, 12 to 17         south edge     strip, 16 to 22             421 to 428
+18 to 125   ``u_part_1`` to ``u_part_6``,  south edge     strip, 16 to 22             421 to 428
+            0 to 17 each
+126 to 131  ``u_part_7``, 0 to 5           south edge     strip, 16 to 22             421 to 428
+132 to 143  ``u_part_7``, 6 to 17          east edge      east LLR stage, 21 or 22    426 to 428
+==========  =============================  =============  ==========================  ==========
+
+Copy ``c`` takes chains ``18c`` to ``18c + 17``. The LLR segments' ports
+stand on the die edge beside the stage, a strip segment's port sits on the
+south edge below its first flop, and the ``scan_out`` ports sit on the south
+edge below their exit latches. On the final top the chip's chains are 421 to 428
+flops, 1.66 % apart against the limits of 500 flops and 2 %, and the shift
+simulation passed on all 144 chains (top_scan_1). The chain file gives the
+length of each.
+
+All lockup latches are ``DLLx1``, transparent while the clock is low, on the
+clock of the flop that launches into them. A latch opens on the falling edge
+and closes on the rising edge, holding a bit for the half cycle in which the
+next flop, on another clock branch, captures.
+
+==========================  ==========================================  =======================
+latch                       where                                       clock
+==========================  ==========================================  =======================
+``scan_lockup_in_j``        below the copy's ``scan_in`` pin            ``clk``, or ``ring_clk``
+                                                                        after ring-node flops
+``scan_lockup_out_j``       below the copy's ``scan_out`` pin           ``clk``
+``scan_lockup_top_j_n``     in segment ``j``, from ``clk`` flops to     ``clk``
+                            ``ring_clk`` flops
+``scan_lockup_k_n``, copy   in copy chain ``k``, after the copy's       ``ring_clk``
+                            ``ring_clk`` flops, which lead it
+==========================  ==========================================  =======================
+
+An entry latch takes the clock of its segment's last flop, which is
+``ring_clk`` where the segment ends in flops of the top's ring node. Every top
+segment begins with a ``clk`` flop, so no latch stands at a ``scan_in`` port.
+The exit latches of a copy hang on a line of buffers off the copy's trunk
+tap, sized so that their falling edge meets the mean arrival at the top's
+registers, and the line's last stage drives groups of up to six latches. The
+entry latches on ``clk`` are now clocked from the same lines. On the copy's
+tap they opened before the segment's last flop launched, and the paths into
+them borrowed time. On the lines each opens about half a cycle after that
+launch (top_setup_1). The entry latches on ``ring_clk`` stay on the
+``ring_clk`` tree. The chain file gives the clock of each latch.
+
+Chain file
+~~~~~~~~~~
+
+``make handoff`` traces the final layouts of both levels and writes
+``ssb_top_chains.txt`` and ``ssb_part_chains.txt`` into the hand-off folders,
+beside a checksum list of each folder. The top's file is the one for the
+test program. It lists each copy's cells in place, under the copy's instance
+name, with their clocks mapped to the top's clock ports. The partition's file
+is needed only to test a copy alone. The checksums of both files are in the
+release record, and a program is built only from files that match them.
+
+The file is plain text with one record a line and fields separated by spaces.
+Its first line is a comment saying that it is generated, and the header
+records follow.
+
+================  ===============================================================
+record            contents
+================  ===============================================================
+``design``        ``ssb_top`` or ``ssb_part``
+``stage``         the layout stage traced, ``6_final``
+``shift``         ``test_mode=1 scan_en=1 clk=10ns ring_clk=10ns in_phase``
+``capture_rule``  a capture cycle pulses exactly one of ``clk`` and ``ring_clk``, never both
+``chains``        the number of chains, 144 at the top and 18 in a copy
+================  ===============================================================
+
+Each chain is a ``chain`` record followed by one ``cell`` record for each
+cell on its path, in shift order from ``scan_in``::
+
+    chain chain0 in scan_in[0] out scan_out[0] length <flops> inversion <0 or 1> cells <count>
+    cell 28 latch ssb_top scan_lockup_in_0 DLLx1_ASAP7_75t_R clk 0 1
+    cell 29 buffer u_part_0 hold3839 BUFx4_ASAP7_75t_R - 0 1
+
+=====================  ===========================================================
+field                  meaning
+=====================  ===========================================================
+``length``             scan flops on the chain, which is its shift length, or -1
+                       with a last word ``broken`` for a chain that could not be
+                       traced
+``inversion``          1 if ``scan_out`` shows the complement of the bit shifted in
+``cells``              flops, latches, buffers and inverters on the path
+cell position          from 1 at ``scan_in``
+kind                   ``flop``, ``latch`` or ``buffer`` (a buffer or an inverter)
+level                  ``ssb_top`` for the top's cells, the copy's instance name
+                       for a copy's
+instance, master       as in the layout database, with its escapes
+clock                  the clock port behind the clock pin, ``~`` in front if
+                       inverted, ``-`` for a buffer
+invert                 1 if the output is the complement of the input, as for
+                       a scan flop (which has only QN) or an inverter
+parity                 inversions between ``scan_in`` and the cell's input,
+                       modulo 2, so a flop loads the ``scan_in`` bit
+                       exclusive-or this value
+=====================  ===========================================================
+
+Not measured
+------------
+
+No scan pattern set has been generated, and fault coverage is not known. The
+strobe window of ``scan_out`` at the tester and the delay of the ``scan_en``
+tree are not measured. The final top passed sign-off's clocks, slack and
+electrical checks with the entry latches on the exit lines (top_setup_1,
+top_clocks_1), but its whole sign-off run has no record yet. BIST was not
+simulated on the netlists with a ``trst_n`` in the middle of a run, nor with
+the count saturating.
