@@ -281,3 +281,9 @@ move onto the exit lines (`top_setup_1 <top_setup_1.rst>`_) and went through
 the top's second whole sign-off, `top_signoff_2 <top_signoff_2.rst>`_
 (SIGNOFF PASS), with top_flat_3 on the same layouts. The top's utilization
 counts the copies as macros.
+
+`release_1 <release_1.rst>`_ is ``make signoff`` in a fresh clone of commit
+4d3616b with an empty build folder: both whole runs passed again with the
+same figures, every project script passed but the top's scan wiring share,
+and ``make handoff`` wrote the views of release 1.0, whose checksums the
+record lists (excerpt in ``release_1.txt``).

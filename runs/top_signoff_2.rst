@@ -127,5 +127,6 @@ The mutants check passed its bars, but five mutants survived the top's
 bench, all in the copies' logic: the reset value of ``peak_read_req``
 (``ssb_part_regs``), bit 6 of the ring writer's ``restart_sample``, the
 copy controller's ``start_ahead`` arm, the search's ``capture_inhibit`` on
-``cap_req``, and the reset value of the SSS unit's ``grid_ce``. They are
-listed with the bench work that followed in the runs table.
+``cap_req``, and the reset value of the SSS unit's ``grid_ce``. Two new
+checks of the top's bench caught the third and the fifth; what is left is in
+`release_1 <release_1.rst>`_.
