@@ -125,8 +125,12 @@ $(PART)/6_final.def $(PART)/6_final.spef: $(PART)/6_final.odb
 # The layout with the kit's cells as instances, pins on the kit's pin datatype
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 gds-part: $(PART)/6_final.gds
+# Each GDS is dated with the commit's time, so that a rebuild of a commit gives the same bytes
+GDS_TIME := $(shell git log -1 --format=%cI 2>/dev/null)
+
 $(PART)/6_final.gds: $(PART)/6_final.def flow/gds.py
-	$(PYTHON) flow/gds.py --def $< --top ssb_part --tech $(ASAP7)/KLayout/asap7.lyt \
+	@test -n "$(GDS_TIME)" || { echo "gds: no commit time (a git checkout is needed)"; exit 1; }
+	$(PYTHON) flow/gds.py --def $< --top ssb_part --time $(GDS_TIME) --tech $(ASAP7)/KLayout/asap7.lyt \
 	  --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach sram,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(ASAP7)/lef/$(sram).lef) \
 	  --gds $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
@@ -223,7 +227,8 @@ signoff/ssb_top.bumps.toml: $(TOP)/6_final.odb flow/ssb_top/bumps.tcl
 # The top's layout with the copies' own GDS in place of their abstracts
 gds-top: $(TOP)/6_final.gds
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds flow/gds.py
-	$(PYTHON) flow/gds.py --def $< --top ssb_top --tech $(ASAP7)/KLayout/asap7.lyt \
+	@test -n "$(GDS_TIME)" || { echo "gds: no commit time (a git checkout is needed)"; exit 1; }
+	$(PYTHON) flow/gds.py --def $< --top ssb_top --time $(GDS_TIME) --tech $(ASAP7)/KLayout/asap7.lyt \
 	  --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(PART)/abstract/ssb_part.lef \
 	  --gds $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --blocks $(PART)/6_final.gds \

@@ -1,7 +1,9 @@
 """Stream a routed DEF to GDS, with the kit's cell layouts placed as instances."""
 
 import argparse
+import datetime
 import re
+import struct
 import sys
 
 import klayout.db as db
@@ -16,8 +18,11 @@ def main():
     parser.add_argument("--gds", nargs="+", required=True, help="cell libraries")
     parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks' own GDS")
     parser.add_argument("--allow-empty", default="^$", help="cells that may have no layout")
+    parser.add_argument("--time", required=True,
+                        help="ISO 8601 time written into the library and cell headers, such as the commit's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    stamp = datetime.datetime.fromisoformat(args.time).astimezone(datetime.timezone.utc)
 
     # The technology file names its LEF relative to the DEF's folder, and a DEF read from
     # elsewhere then loses its vias with only a warning, so the LEFs are given in full here.
@@ -61,7 +66,36 @@ def main():
     pins = sum(1 for index in result.layer_indexes() if result.get_info(index).datatype == 251
                for _ in result.cell(args.top).shapes(index).each())
     result.write(args.out)
-    print(f"gds: {args.out}, {len(masters)} masters, {pins} pin shapes, dbu {result.dbu} um")
+    headers = set_header_times(args.out, stamp)
+    print(f"gds: {args.out}, {len(masters)} masters, {pins} pin shapes, dbu {result.dbu} um, "
+          f"{headers} headers dated {stamp:%Y-%m-%d %H:%M:%S} UTC")
+
+
+def set_header_times(path, stamp):
+    """Date every BGNLIB and BGNSTR record (modified and accessed) with stamp, so that the
+    same layout always gives the same bytes. Returns the count of records changed."""
+    with open(path, "rb") as stream:
+        data = bytearray(stream.read())
+    fields = (stamp.year, stamp.month, stamp.day, stamp.hour, stamp.minute, stamp.second) * 2
+    changed = 0
+    offset = 0
+    while offset + 4 <= len(data):
+        length, record = struct.unpack_from(">HB", data, offset)
+        if length < 4:
+            sys.exit(f"gds: record of length {length} at byte {offset} of {path}")
+        if record in (0x01, 0x05):
+            if length != 28:
+                sys.exit(f"gds: header record of length {length} at byte {offset} of {path}")
+            struct.pack_into(">12h", data, offset + 4, *fields)
+            changed += 1
+        if record == 0x04:
+            break
+        offset += length
+    if changed == 0:
+        sys.exit(f"gds: no library header in {path}")
+    with open(path, "wb") as stream:
+        stream.write(data)
+    return changed
 
 
 if __name__ == "__main__":
