@@ -168,8 +168,8 @@ registered at the pin, and every output comes from a flop.
    * - ``scan_in``
      - in
      - 18
-     - clk
-     - chain inputs
+     - clk, ring_clk
+     - chain inputs; chains 4 to 11 begin on ``ring_clk`` flops
    * - ``scan_out``
      - out
      - 18
@@ -265,10 +265,13 @@ Top ports
      - as at the partition
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 144 each
-     - clk
-     - chains of the chip; the 24 ``scan_in`` of the LLR stages' segments
-       on the west and east edges, the rest on the south edge
+     - 150 each
+     - clk, ring_clk
+     - chains of the chip; 0 to 143 through the copies, 144 to 149 of the
+       top's own flops. ``scan_in[18c + k]`` for ``k`` of 4 to 11 is on
+       ``ring_clk``, every other port on ``clk``. ``scan_in[144]`` and
+       ``scan_in[149]`` are on the west and east edges, the rest on the south
+       edge
 
 Handshakes
 ----------

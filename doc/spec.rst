@@ -709,33 +709,56 @@ Test structure
 --------------
 
 Every flop is a scan flop except the TAP's and the reset synchronizers'. Each
-copy has 18 chains (``SCAN_CHAINS``) of equal length (405 or 406 flops), and
-the top has ``8 x 18 = 144`` segments, with 144 scan inputs and outputs.
-Chain ``j`` of the chip enters at top ``scan_in[j]``, runs through top
-segment ``j``, a lockup latch, copy ``j / 18``'s chain ``j mod 18``, a lockup
-latch at that copy's ``scan_out``, and leaves at top ``scan_out[j]``. A
-lockup latch also sits wherever a chain passes between ``clk`` and
-``ring_clk`` flops, and every top segment begins with a ``clk`` flop. Chains
-are stitched by placement after the first global placement. Clock gates
-take ``scan_en`` at their test enable, so gated flops shift.
+copy has 18 chains (``SCAN_CHAINS``) of 405 or 406 flops. The chip has 150
+chains (``TOP_SCAN_CHAINS``): 144 that run through the copies and 6 of the
+top's own flops (``TOP_CHAINS``).
 
-Top segments hold 16 to 22 flops, so the chip's chains stay within 2 % of
-each other (421 to 428 flops on the final layout). Each LLR stage is cut by
-height into 12 segments of 21 or 22 flops, which feed the end copy's 12
-``scan_in`` pins nearest the row's end. Their ``scan_in`` ports stand on the
-die's west or east edge beside the stage, so that each segment crosses the
-110 um between the corridor and the strip once. The other 120 segments take
-the strip's flops nearest their copy's pin in x, and their ports sit on the
-south edge below their first flop; every ``scan_out`` port sits below the
-lockup latch at its copy's pin. The chain file of the hand-off lists each
-chain's ports and cells in order.
+Chain ``j`` below 144 enters at top ``scan_in[j]``, a port on the south edge
+right below copy ``j / 18``'s ``scan_in[j mod 18]`` pin, which it reaches
+through the port buffer alone. It runs through that copy's chain
+``j mod 18`` and leaves at top ``scan_out[j]``, a port right below the
+copy's ``scan_out[j mod 18]`` pin. Most copy chains go straight to that
+port. Some end in an exit segment instead: a lockup latch at the copy's
+``scan_out`` pin, on the copy's clock, and up to 7 top flops below it, with
+the port below the last of them. Chains 144 to 149 hold the rest of the
+top's flops, west to east. Chain 144 begins at a port on the die's west edge
+beside the west LLR stage, runs down the stage and on through the strip's
+westmost flops, and chain 149 does the same from the east edge. Chains 145 to
+148 take the strip's flops between them, and their ports sit on the south
+edge below their first and last flops. Chains are stitched by placement
+after the first global placement, and clock gates take ``scan_en`` at their
+test enable, so gated flops shift.
 
-The number of chains is set from the first synthesis so that no chain
-exceeds 500 flops: with ``F_p`` flops in a copy and ``F_t`` at the top, a
-chain holds ``F_p/k + F_t/8k`` flops for ``k`` chains a copy. The first
-synthesis gave ``F_p`` of about 7,800 and ``F_t`` of about 2,400, so 16 chains
-would hold about 507 flops. With 18 a chain holds about 450, which leaves room
-for the flops that timing repair and later changes add.
+A lockup latch, transparent while the launching flop's clock is low, sits
+wherever a chain passes from a flop of one level or clock to a flop of
+another. That is the head of every exit segment, on the copy's ``clk``, and
+each clock change in a top chain that holds the ring node's ``ring_clk``
+flops. Such a chain holds them between two runs of ``clk`` flops (the three
+``clk`` flops nearest them go after them), so every top chain begins and
+ends on a ``clk`` flop and its ports are timed on ``clk``. A port is not a
+flop. ``scan_in`` into a copy's first flop and a copy's last flop out to
+``scan_out`` are timed against the scan port budgets below, so no latch
+stands between a port and a copy. A copy's chains 4 to 11 begin on its
+``ring_clk`` flops, and their ``scan_in`` ports are timed on ``ring_clk``.
+No chain, and no clock run inside one, ends on a synchronizer's first stage,
+and no exit segment holds one.
+
+The 2 % rule sets the lengths. With copy chains of 405 and 406 flops, every
+chain must hold 405 to 413 flops, since 413 is the most that stays within
+2 % of 405. The top has 2,708 scan flops (2,604 on ``clk``, 104 on
+``ring_clk``, 514 of them in the two LLR stages). Six top chains of 413 take
+2,478 of them, and the other 230 go into exit segments of at most 7 flops on
+at least 33 copy chains, which then hold up to 413. Seven top chains would
+need at least 2,835 flops, so the count is six. The longest chain sets the
+shift length, 413 cycles or 4.13 us at 100 MHz. The flow derives the top
+chains and the exit segments from the flop count and stops if they do not
+fit. The chain file of the hand-off lists each chain's ports and cells in
+order.
+
+The number of copy chains was set at the first synthesis, which gave about
+7,800 flops in a copy and 2,400 at the top. Sixteen chains a copy, each with
+an eighth of the top's share, would have held about 507 flops, so we chose
+18. A copy now holds 7,299 scan flops.
 
 Floorplan
 ---------
@@ -798,14 +821,13 @@ along the south strip and delays its own flops by the partition's insertion
 delay, so that skew across the hierarchy stays under 100 ps, measured by
 flat timing. ``ring_clk`` has a small tree of its own in each level.
 
-The lockup latches at the copies' scan pins open on the falling edge. Each
-copy's entry and exit latches on ``clk`` hang on a short line of buffers off
-the copy's own trunk tap, whose last stage has one buffer for each group of
-up to six latches. The line is sized at the slow corner so that the latches'
-falling edge arrives at the mean rising arrival of the top's registers,
-because sign-off holds every port register within 5 % of the period of that
-mean at its active edge. A latch on the line opens half a cycle after the top
-launches into it and passes its bit on half a cycle before the copy takes it.
+The lockup latches at the head of the exit segments open on the falling edge.
+Each copy's exit latches hang on a short line of buffers off the copy's own
+trunk tap, whose last stage has one buffer for each group of up to six
+latches. The line is sized at the slow corner so that the latches' falling
+edge arrives at the mean rising arrival of the top's registers. A latch on
+the line opens half a cycle after the copy launches into it and passes its
+bit on half a cycle before the top's first flop of the segment takes it.
 The latches are outside the 100 ps skew target, since each sits on a timed
 half-cycle path, and the target is measured over the edge-triggered
 registers of both levels.
@@ -821,12 +843,17 @@ the uncertainty and a margin for skew between the levels:
 ``(941 - 30 - 100) / 2`` = 405 ps, so the partition's ``clk`` inputs and
 outputs have an external delay of 400 ps. The LLR ports between neighbors
 cross a channel of at most 12 um, and use the same 400 ps. ``ring_`` ports
-have 4 ns of the 10 ns ring period and ``scan_`` ports 4 ns of the 10 ns
-shift period. A copy's ``scan_in`` is driven by an entry latch that opens on
-the falling edge, so in shift its data arrives about 5 ns after the copy's
-clock, beyond that budget. The copy's path from ``scan_in`` to its first flop
-is short, and the top's and the flat timing see the real arcs, which meet
-the period with margin. ``rst_n`` and ``ring_rst_n`` are synchronous inputs
+have 4 ns of the 10 ns ring period, and a partition's ``scan_`` ports 4 ns of
+the 10 ns shift period in the test modes and 400 ps in ``func`` and ``bist``.
+The top's ``scan_`` ports have 3.8 ns and 300 ps, so that what the top
+delivers at a copy's scan pins stays inside the copy's own budgets. That
+leaves 200 ps in the test modes and, after the 10 to 30 ps by which the top's
+registers lead the copies', about 70 ps in ``func`` and ``bist`` for the port
+buffer and the 15 um between a port and its pin. A copy's chains 4 to 11
+begin on its ``ring_clk`` flops, so the 64 ``scan_in`` ports of those chains
+count from ``ring_clk`` and the others from ``clk``. Every top port budget counts from the mean arrival of the clock at
+the top's own registers, which the delay line puts 10 ps before the copies'
+registers. ``rst_n`` and ``ring_rst_n`` are synchronous inputs
 at the partition with the same budgets as data.
 
 Figures measured by the benches

@@ -3,7 +3,9 @@ package ssb_pkg;
   // Row and test structure
   localparam int COPIES = 8;
   localparam int SCAN_CHAINS = 18;
-  localparam int TOP_SCAN_CHAINS = COPIES * SCAN_CHAINS;
+  // The top's own flops form chains of their own beside the copies' chains
+  localparam int TOP_CHAINS = 6;
+  localparam int TOP_SCAN_CHAINS = COPIES * SCAN_CHAINS + TOP_CHAINS;
 
   // SSS correlation lanes; must divide 112. Fourteen is the fewest that meet the
   // SSS cycle goal (eight would need 16,002 cycles with no pipeline latency at all).

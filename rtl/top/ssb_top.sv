@@ -534,6 +534,9 @@ module ssb_top
     .scan_out      (scan_out[7*SCAN_CHAINS +: SCAN_CHAINS])
   );
 
+  // The layout flow stitches the top's own chains between these ports
+  assign scan_out[TOP_SCAN_CHAINS-1 -: TOP_CHAINS] = '0;
+
   assign ring_out_data = ring_chain_data[COPIES];
   assign ring_out_valid = ring_chain_valid[COPIES];
 

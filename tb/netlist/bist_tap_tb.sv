@@ -50,7 +50,7 @@ module bist_tap_tb;
   wire llr_out_valid;
   wire [47:0] ring_out_data;
   wire ring_out_valid;
-  wire [143:0] scan_out;
+  wire [149:0] scan_out;
 
   ssb_top dut (
     .clk           (clk),
@@ -78,7 +78,7 @@ module bist_tap_tb;
     .ring_out_valid(ring_out_valid),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (144'd0),
+    .scan_in       (150'd0),
     .scan_out      (scan_out)
   );
 
