@@ -99,14 +99,23 @@ set_input_delay {*}$tck_outside -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$tck_outside -max 8000 [get_ports tdo]
 set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 
-# Scan: 4 ns of the 10 ns shift period in the test modes, the clk budget otherwise. Each chain
-# leaves through the lockup latch at its copy's scan_out, which opens on the falling edge, so
-# scan_out counts from that edge in every mode.
-set scan_budget [expr {$ssb_mode in {shift capture} ? 4000 : 400}]
+# Scan: 3.8 ns of the 10 ns shift period in the test modes and 300 ps of the clk period
+# otherwise. A copy's scan ports have 4 ns and 400 ps at its pins. The top keeps 200 ps and, with
+# the 10 to 30 ps by which its registers lead the copies', 100 ps for the port buffer and the wire
+# between port and pin, so it delivers within the copy's own budgets.
+set scan_budget [expr {$ssb_mode in {shift capture} ? 3800 : 300}]
 set_input_delay {*}$clk_outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_outside -clock_fall -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -clock_fall -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+# A copy's chains 4 to 11 begin on its ring_clk flops (the partition's chain file), so their
+# scan_in ports count from ring_clk
+set ring_scan_in {}
+for {set copy 0} {$copy < 8} {incr copy} {
+  for {set chain 4} {$chain <= 11} {incr chain} { lappend ring_scan_in "scan_in\[[expr {18 * $copy + $chain}]\]" }
+}
+set_input_delay {*}$ring_outside -max $scan_budget [get_ports $ring_scan_in]
+set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_in]
 
 # Resets
 if {$ssb_mode in {func bist}} {

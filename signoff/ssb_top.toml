@@ -7,8 +7,8 @@ def = "build/ssb_top/6_final.def"
 gds = "build/ssb_top/6_final.gds"
 
 # Port budgets beyond the locked ones: every port's driver and load; the locked IQ, report and
-# LLR budgets held in the test modes as well; scan ports at the partition's clk budget in func and
-# bist and at 4 ns of the 10 ns shift period in the test modes; the resets are synchronous inputs
+# LLR budgets held in the test modes as well; scan ports at 300 ps in func and bist and 3.8 ns of
+# the 10 ns shift period in the test modes, inside the partition's own; the resets are synchronous inputs
 # in the test modes, where test_mode bypasses their synchronizers.
 [[timing.port]]
 name = "*"
@@ -35,14 +35,14 @@ output_ns = [0.0, 0.470]
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = "*rst_n"
@@ -50,9 +50,9 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 
 # Scan is stitched by the layout flow after global placement. The RTL joins each copy's scan pins
-# straight to the top's ports, and the layout puts a top segment ahead of each copy's chain. With
-# scan_en at 0 a copy's scan_in pins reach only deselected SI pins inside it, so the comparison
-# holds them at 0 in both netlists.
+# straight to the top's ports and ties the top chains' outputs low; the layout adds exit segments
+# behind some copies' chains and the top's own chains. With scan_en at 0 a copy's scan_in pins
+# reach only deselected SI pins inside it, so the comparison holds them at 0 in both netlists.
 [[inserted]]
 hold = { scan_en = 0, "ssb_part/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -62,7 +62,7 @@ reason = "the scan chains are stitched by the layout flow after global placement
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where a chain enters a copy, leaves it, or passes between ring_clk and clk flops"
+reason = "lockup latch where a chain leaves a copy for top flops, or passes between ring_clk and clk flops"
 
 # Crossings of the top's own ring node, the same handshake as in each copy
 [[crossing]]
@@ -138,15 +138,6 @@ reason = "clears the done synchronizer on tck"
 scheme = "other"
 from = ["trst_n"]
 reason = "asynchronous TAP reset on flops with an asynchronous clear, released while TMS is high"
-
-# A copy's chain can begin on ring_clk flops behind the top's entry latch on clk. Its scan_in pin
-# feeds only SI pins inside the copy, which scan_en deselects in every mode but shift, and in shift
-# the two clocks are in phase and the latch holds the bit for half a period.
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_in_*"]
-to = ["u_part_*.scan_in"]
-reason = "scan path into a copy through a lockup latch; functional only in shift, where the clocks are in phase"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -253,7 +253,7 @@ if {[llength $lengths]} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   puts "chain lengths $shortest to $longest flops, [expr {[tcl::mathop::+ {*}$lengths]}] in all"
   if {[llength $copies]} {
-    puts "top segments [tcl::mathfunc::min {*}$top_lengths] to [tcl::mathfunc::max {*}$top_lengths] flops"
+    puts "top flops on a chain [tcl::mathfunc::min {*}$top_lengths] to [tcl::mathfunc::max {*}$top_lengths]"
   }
 }
 
@@ -268,22 +268,28 @@ if {[llength $lengths]} {
   check 0 "chain lengths: no chain traced"
 }
 
-# Chain count against the package, and at the top chain j through copy j / n at its chain j mod n
+# Chain count against the package, and at the top chain j below the copies' count through copy
+# j / n at its chain j mod n; the top's own chains follow and enter no copy
 set package [open rtl/common/ssb_pkg.sv]
 set text [read $package]
 close $package
-regexp {SCAN_CHAINS\s*=\s*([0-9]+)} $text -> per_copy
-regexp {COPIES\s*=\s*([0-9]+)} $text -> copy_count
-set expected [expr {[llength $copies] ? $copy_count * $per_copy : $per_copy}]
+regexp {\mSCAN_CHAINS\s*=\s*([0-9]+)} $text -> per_copy
+regexp {\mCOPIES\s*=\s*([0-9]+)} $text -> copy_count
+regexp {\mTOP_CHAINS\s*=\s*([0-9]+)} $text -> top_own
+set expected [expr {[llength $copies] ? $copy_count * $per_copy + $top_own : $per_copy}]
 check [expr {$chain_count == $expected}] "$chain_count chains, as ssb_pkg sets ($expected)"
 if {[llength $copies]} {
   set misrouted {}
   set names [lsort -dictionary $copies]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set want [list [lindex $names [expr {$chain / $per_copy}]] "scan_in\[[expr {$chain % $per_copy}]\]"]
-    if {![dict exists $entries $chain] || [dict get $entries $chain] ne $want} { lappend misrouted "chain$chain" }
+    if {$chain < $copy_count * $per_copy} {
+      set want [list [lindex $names [expr {$chain / $per_copy}]] "scan_in\[[expr {$chain % $per_copy}]\]"]
+      if {![dict exists $entries $chain] || [dict get $entries $chain] ne $want} { lappend misrouted "chain$chain" }
+    } elseif {[dict exists $entries $chain]} {
+      lappend misrouted "chain$chain"
+    }
   }
-  check [expr {[llength $misrouted] == 0}] "chain j runs through copy j / $per_copy at its chain j mod $per_copy[listed $misrouted]"
+  check [expr {[llength $misrouted] == 0}] "chain j below [expr {$copy_count * $per_copy}] runs through copy j / $per_copy at its chain j mod $per_copy, the others through none[listed $misrouted]"
 }
 
 # Each scan flop on one chain, and no TAP or reset synchronizer flop on any
@@ -315,9 +321,8 @@ foreach inst [$block getInsts] {
 check [expr {$strays == 0 && $doubles == 0}] "each scan flop of $design on exactly one chain ($strays on none, $doubles on several)"
 check [expr {[llength $forbidden] == 0}] "no TAP or reset synchronizer flop on a chain[listed $forbidden]"
 
-# Lockup latches: between two flops of different clocks, and wherever a chain enters or leaves a
-# copy, a low-transparent latch on the launching flop's clock. The first flop has no launcher,
-# so a latch in front of it only needs to exist.
+# Lockup latches: between two flops of different clocks or levels, a low-transparent latch on
+# the launching flop's clock. A port is no flop and needs none.
 set missing {}
 set wrong {}
 set bad_ends {}
@@ -332,13 +337,9 @@ dict for {chain trace} $traces {
       continue
     }
     if {$kind ni {flop port}} continue
-    if {$launcher eq ""} {
-      if {$level ne $design && [llength $between] == 0} { lappend missing "chain$chain into $level" }
-    } else {
+    if {$kind eq "flop" && $launcher ne ""} {
       lassign $launcher - launch_level launch_name - launch_clock
-      set crossing [expr {$level ne $launch_level}]
-      set clocked [expr {$kind eq "flop" && $clock ne $launch_clock}]
-      if {$crossing || $clocked} {
+      if {$level ne $launch_level || $clock ne $launch_clock} {
         set good [lsearch -all -inline -index 4 [lsearch -all -inline -glob -index 3 $between DLL*] $launch_clock]
         if {[llength $between] == 0} {
           lappend missing "chain$chain after $launch_level/$launch_name"
@@ -356,7 +357,7 @@ dict for {chain trace} $traces {
     set between {}
   }
 }
-check [expr {[llength $missing] == 0}] "a lockup latch at every clock and copy crossing[listed $missing]"
+check [expr {[llength $missing] == 0}] "a lockup latch between flops of different clocks or levels[listed $missing]"
 check [expr {[llength $wrong] == 0}] "every lockup latch low-transparent on the launching clock[listed $wrong]"
 check [expr {[llength $bad_ends] == 0}] "no chain ends on a synchronizer's first stage[listed $bad_ends]"
 

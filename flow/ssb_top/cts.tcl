@@ -28,7 +28,8 @@ global_connect
 # Sized at the slow corner so that the top's registers meet the copies' (pin plus insertion),
 # less register_lead: the paths from the copies into the top's registers have less hold slack
 # than those the other way. The first try takes an estimate of a buffer's delay, the second
-# the measured one, and the count is rounded down.
+# the measured one, and the count is rounded to the nearest (rounded down, it left the registers
+# 40 ps before the copies' at this stage and 28 ps in flat timing, runs/top_signoff_2.rst).
 set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -38,7 +39,7 @@ set copy_pins [get_pins [lmap name $copies { string cat $name /clk }]]
 set copies_at [expr {[mean_pin_arrival $copy_pins clk slow] + $insertion}]
 set registers_at [mean_clock_arrival clk slow]
 set needed [expr {$copies_at - $register_lead - $registers_at}]
-set count [expr {max(0, int($needed / $delay_estimate))}]
+set count [expr {max(0, round($needed / $delay_estimate))}]
 foreach try {1 2} {
   set_delay_line clk $count $delay_buffer
   detailed_placement
@@ -48,22 +49,17 @@ foreach try {1 2} {
   puts [format "clock: delay line of %d, registers at %.1f ps, copies' registers at %.1f ps" $count $delayed_at $copies_at]
   if {$count == 0 || $try == 2} break
   set step [expr {($delayed_at - $registers_at) / $count}]
-  set count [expr {max(0, int($needed / $step))}]
+  set count [expr {max(0, round($needed / $step))}]
 }
 
 # Exit latches
-# Sign-off holds every port register within 5 % of the period (47 ps) of the mean arrival of the
-# clock's registers, counted at each one's active edge. The exit latches at the copies' scan_out
-# pins open on the falling edge, which reaches them some 50 ps after the rising edge on the same
-# branch, and the top's tree has no leaf early enough for that near the ends of the row (see
-# runs/top_route_2.rst). So each copy's 18 latches hang on a line of buffers off the copy's own
-# tap, sized at the slow corner so that their falling edge meets the mean. As for the delay line,
-# the first try takes an estimate of a buffer's delay and the second the measured one.
-# The entry latches hang on the same lines. On the tap they opened 330 ps before the top's
-# registers launched, so the last top flop of a segment reached its latch after it had opened, and
-# the path borrowed up to 20 ps (0.0 ps of setup slack in func and bist, runs/top_setup_1.rst).
-# On the line they open about 210 ps later, which splits the half cycle between the path into the
-# latch and the path from it into the copy.
+# The latch at the head of an exit segment opens on the falling edge and passes the copy's last
+# bit to a top flop at the next rising edge. On the copy's tap it would open some 330 ps before
+# the top's registers see the rising edge, so each copy's exit latches hang on a line of buffers
+# off its tap, sized at the slow corner so that their falling edge meets the mean rising arrival
+# of the top's registers (the 50 ps is the offset of the falling edge behind the rising one at a
+# latch's pin). As for the delay line, the first try takes an estimate of a buffer's delay and
+# the second the measured one.
 proc exit_fall_latency {} {
   set times {}
   foreach inst [[ord::get_db_block] getInsts] {

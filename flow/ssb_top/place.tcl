@@ -1,4 +1,4 @@
-# Top placement: scan swap, global placement, segments stitched into the copies' chains, legal placement
+# Top placement: scan swap, global placement, chains stitched, legal placement
 source flow/ssb_top/setup.tcl
 
 load_stage $build_dir 2_2_pdn $sdc_file $platform_dir
@@ -20,16 +20,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "ssb_part"} { lappend copies [$inst getName] }
 }
 set chains_per_copy [scan_chain_count ssb_part]
-if {[scan_chain_count] != [llength $copies] * $chains_per_copy} {
-  error "scan: [scan_chain_count] top chains for [llength $copies] copies of $chains_per_copy"
-}
-# clk flops lead each segment, since scan_in is timed on clk and the bound into ring_clk
-# registers does not take off the tree's latency that its input delay counts from
-set side_chains [stitch_segments [lsort -dictionary $copies] $chains_per_copy {clk ring_clk} $lockup_cell $scan_segment_spread $scan_no_end]
+# clk flops begin and end each top chain, since the scan ports are timed on clk
+set side_ports [stitch_top_chains [lsort -dictionary $copies] $chains_per_copy $scan_longest $scan_exit_longest \
+  $scan_exit_cost {clk ring_clk} $scan_no_end]
 
-# Scan ports: those of the LLR stages' segments beside their first flops on the west and east
-# edges, the others below the segments' first stages and the latches at the copies' scan_out pins
-set side_ports [lmap chain $side_chains { string cat "scan_in\[" $chain "\]" }]
+# Scan ports: the LLR chains' inputs beside their first flops on the west and east edges, the
+# others on the south edge below the copies' pins or the top chains' first and last flops
 set south_ports {}
 for {set chain 0} {$chain < [scan_chain_count]} {incr chain} {
   if {"scan_in\[$chain\]" ni $side_ports} { lappend south_ports "scan_in\[$chain\]" }
@@ -66,11 +62,11 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
-# The copies' lockup latches stay at the copies' pins: improve_placement would pull each one
-# halfway to its segment, which puts the segment's wire on the latch's half-cycle side
+# The exit latches stay at the copies' pins: improve_placement would pull each one halfway to
+# its segment, which puts the copy's wire on the latch's half-cycle side
 set pinned {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^scan_lockup_(in|out)_[0-9]+$} [$inst getName]]} { lappend pinned $inst }
+  if {[regexp {^scan_lockup_out_[0-9]+$} [$inst getName]]} { lappend pinned $inst }
 }
 foreach inst $pinned { $inst setPlacementStatus LOCKED }
 improve_placement

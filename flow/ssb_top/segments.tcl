@@ -1,53 +1,77 @@
-# Top scan segments. Chain j enters at scan_in[j], runs through its top segment, a lockup latch
-# at its copy's scan_in pin, the copy's chain, a lockup latch at the copy's scan_out pin, and
-# leaves at scan_out[j]; copies hold chains_per_copy chains each, west to east.
+# Top scan chains. Chain j of the copies' chains enters at scan_in[j] right below its copy's pin,
+# runs through the copy, and leaves at scan_out[j] right below the copy's scan_out pin, either
+# straight or through an exit segment: a lockup latch at the pin and a few top flops below it.
+# The top's other flops form chains of their own, west to east after the copies' chains.
 #
-# Every chain crosses the south strip twice, once into its copy and once out of it, so a segment
-# is built from the strip flops that lie near the straight line between its port and its copy's
-# pin, and its scan_in port sits on the south edge below its first flop. The LLR stages at the
-# row ends sit at the corridor's height, 110 um and more above the strip, so each of their
-# segments enters at a port on the die's west or east edge beside its flops and comes down once
-# to a scan_in pin of the end copy.
+# Every chain holds from the shortest copy chain to longest flops. The top chains take longest
+# flops each: the west one begins at the west LLR stage, with a port on the die's west edge
+# beside it, and goes on through the strip's westmost flops, and the east one likewise. The
+# others take runs of the strip's flops in x. The flops left over go into exit segments.
 
-# Flops sorted by x into the chains sorted by x, as consecutive runs of least to most flops each,
-# at the least sum of horizontal distances between a flop and its chain's pin. Returns the run
-# length of each chain in order.
-proc runs_by_x {flop_xs chain_xs least most} {
-  set count [llength $flop_xs]
-  set chains [llength $chain_xs]
-  if {$count < $chains * $least || $count > $chains * $most} {
-    error "scan: $count flops do not fit $chains segments of $least to $most"
-  }
-  set prefix {0.0}
-  set sum 0.0
-  foreach x $flop_xs {
-    set sum [expr {$sum + $x}]
-    lappend prefix $sum
-  }
-
-  # split(m): the first flop at or east of chain m's pin
-  set splits {}
-  set index 0
-  foreach x $chain_xs {
-    while {$index < $count && [lindex $flop_xs $index] < $x} { incr index }
-    lappend splits $index
-  }
-
-  # best(m,n): least cost of the first m chains over the first n flops
+# Split points (sorted by x) into runs of exactly size points and leftovers, at the least sum of
+# the runs' widths in x and the leftovers' costs; a leftover cost of "" bars a point. Returns the
+# first index of each run.
+proc runs_and_leftovers {xs leftover_costs runs size} {
+  set count [llength $xs]
   set best(0,0) 0.0
-  for {set m 1} {$m <= $chains} {incr m} {
-    set centre [lindex $chain_xs [expr {$m - 1}]]
-    set split [lindex $splits [expr {$m - 1}]]
-    set low [expr {max($m * $least, $count - ($chains - $m) * $most)}]
-    set high [expr {min($m * $most, $count - ($chains - $m) * $least)}]
+  for {set n 0} {$n < $count} {incr n} {
+    for {set used 0} {$used <= $runs} {incr used} {
+      if {![info exists best($n,$used)]} continue
+      set here $best($n,$used)
+      set cost [lindex $leftover_costs $n]
+      if {$cost ne ""} {
+        set next [expr {$n + 1}]
+        if {![info exists best($next,$used)] || $here + $cost < $best($next,$used)} {
+          set best($next,$used) [expr {$here + $cost}]
+          set step($next,$used) leftover
+        }
+      }
+      if {$used < $runs && $n + $size <= $count} {
+        set next [expr {$n + $size}]
+        set more [expr {$used + 1}]
+        set width [expr {[lindex $xs [expr {$next - 1}]] - [lindex $xs $n]}]
+        if {![info exists best($next,$more)] || $here + $width < $best($next,$more)} {
+          set best($next,$more) [expr {$here + $width}]
+          set step($next,$more) run
+        }
+      }
+    }
+  }
+  if {![info exists best($count,$runs)]} { error "scan: $count flops do not give $runs runs of $size" }
+  set starts {}
+  set n $count
+  set used $runs
+  while {$n > 0} {
+    if {$step($n,$used) eq "run"} {
+      incr n -$size
+      incr used -1
+      set starts [linsert $starts 0 $n]
+    } else {
+      incr n -1
+    }
+  }
+  return $starts
+}
+
+# Points (sorted by x) shared out to pins (sorted by x) as consecutive runs of 0 to most points,
+# at the least sum of distances in x plus a fixed cost for each pin that takes any. Returns the
+# run length of each pin in order.
+proc share_to_pins {xs pin_xs most fixed} {
+  set count [llength $xs]
+  set pins [llength $pin_xs]
+  if {$count > $pins * $most} { error "scan: $count flops do not fit $pins exit segments of $most" }
+  set best(0,0) 0.0
+  for {set m 1} {$m <= $pins} {incr m} {
+    set pin_x [lindex $pin_xs [expr {$m - 1}]]
+    set low [expr {max(0, $count - ($pins - $m) * $most)}]
+    set high [expr {min($count, $m * $most)}]
     for {set n $low} {$n <= $high} {incr n} {
-      for {set size $least} {$size <= $most} {incr size} {
+      set distance 0.0
+      for {set size 0} {$size <= $most && $size <= $n} {incr size} {
         set start [expr {$n - $size}]
+        if {$size > 0} { set distance [expr {$distance + abs([lindex $xs $start] - $pin_x)}] }
         if {![info exists best([expr {$m - 1}],$start)]} continue
-        set k [expr {min(max($split, $start), $n)}]
-        set cost [expr {$best([expr {$m - 1}],$start)
-          + $centre * ($k - $start) - ([lindex $prefix $k] - [lindex $prefix $start])
-          + ([lindex $prefix $n] - [lindex $prefix $k]) - $centre * ($n - $k)}]
+        set cost [expr {$best([expr {$m - 1}],$start) + $distance + ($size > 0 ? $fixed : 0)}]
         if {![info exists best($m,$n)] || $cost < $best($m,$n)} {
           set best($m,$n) $cost
           set size_of($m,$n) $size
@@ -57,66 +81,12 @@ proc runs_by_x {flop_xs chain_xs least most} {
   }
   set sizes {}
   set n $count
-  for {set m $chains} {$m > 0} {incr m -1} {
+  for {set m $pins} {$m > 0} {incr m -1} {
     set size $size_of($m,$n)
     set sizes [linsert $sizes 0 $size]
     incr n -$size
   }
   return $sizes
-}
-
-# Each segment needs a flop of the first clock, or a head latch would stand at its port, and a
-# flop that matches no_end (a synchronizer's first stage) needs another of its own clock behind
-# it. A segment that misses either trades one flop with the nearest segment that can spare one.
-proc mend_segment_clocks {segments_name order clock_order no_end} {
-  upvar $segments_name segments
-  set lead [lindex $clock_order 0]
-  for {set round 0} {$round < 200} {incr round} {
-    set trade ""
-    foreach chain $order {
-      set clocks {}
-      foreach inst $segments($chain) { dict lappend clocks [clock_root [$inst findITerm CLK]] $inst }
-      if {![dict exists $clocks $lead]} {
-        set trade [list $chain $lead [lindex [dict get $clocks [lindex [dict keys $clocks] 0]] 0]]
-        break
-      }
-      foreach inst $segments($chain) {
-        set clock [clock_root [$inst findITerm CLK]]
-        if {[llength [dict get $clocks $clock]] > 1} continue
-        foreach pattern $no_end {
-          if {[string match $pattern [$inst getName]]} {
-            set others [lsearch -all -inline -not [dict keys $clocks] $clock]
-            set give [lindex [dict get $clocks [lindex $others 0]] 0]
-            set trade [list $chain $clock $give]
-          }
-        }
-        if {$trade ne ""} break
-      }
-      if {$trade ne ""} break
-    }
-    if {$trade eq ""} return
-    lassign $trade chain clock give
-
-    # The nearest segment in the order with two or more flops of that clock takes the flop given
-    set at [lsearch $order $chain]
-    set done 0
-    for {set step 1} {$step < [llength $order] && !$done} {incr step} {
-      foreach index [list [expr {$at - $step}] [expr {$at + $step}]] {
-        if {$done || $index < 0 || $index >= [llength $order]} continue
-        set other [lindex $order $index]
-        set alike [lmap inst $segments($other) { expr {[clock_root [$inst findITerm CLK]] eq $clock ? $inst : [continue]} }]
-        if {[llength $alike] < 2} continue
-        set take [lindex $alike end]
-        set at_take [lsearch $segments($other) $take]
-        set at_give [lsearch $segments($chain) $give]
-        set segments($other) [lreplace $segments($other) $at_take $at_take $give]
-        set segments($chain) [lreplace $segments($chain) $at_give $at_give $take]
-        set done 1
-      }
-    }
-    if {!$done} { error "scan: no segment can spare a flop of $clock for chain $chain" }
-  }
-  error "scan: the segments' clocks did not settle"
 }
 
 # A flop that matches a pattern of no_end must feed only flops of its own clock, so it never
@@ -170,19 +140,6 @@ proc nearest_first {points x y} {
   return $path
 }
 
-# Sum over the chains of the least wire that each must have: from its port to its copy's pin and
-# from the copy's scan_out pin to the south edge, with no flop of its own (um). A port on the
-# south edge has no x yet, and one beside an LLR stage stands at its flops' mean height.
-proc scan_floor {plan} {
-  set total 0.0
-  foreach {chain start pin_x pin_y out_y} $plan {
-    lassign $start x y
-    set in [expr {($x eq "" ? 0 : abs($pin_x - $x)) + abs($pin_y - $y)}]
-    set total [expr {$total + $in + $out_y}]
-  }
-  return [um $total]
-}
-
 # Half perimeter of every signal net (um), which routing only lengthens
 proc signal_half_perimeter {} {
   set total 0
@@ -206,187 +163,63 @@ proc signal_half_perimeter {} {
   return [um $total]
 }
 
-proc stitch_segments {copies chains_per_copy clock_order lockup_cell spread {no_end {}}} {
-  global scan_point
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[lsearch $clock_order [clock_root [$inst findITerm CLK]]] < 0} {
-      error "scan: [$inst getName] has no clock of $clock_order"
-    }
-    lappend flops $inst
+# A port's net straight to a copy's pin; a repeater that placement put between them goes
+proc join_port_to_pin {port_name pin} {
+  set net [port_net $port_name]
+  set old [$pin getNet]
+  if {$old eq $net} return
+  $pin disconnect
+  if {$old eq "NULL"} {
+    $pin connect $net
+    return
   }
-  set row_x0 1e18
-  set row_x1 -1e18
-  foreach name $copies {
-    set box [[$block findInst $name] getBBox]
-    set row_x0 [expr {min($row_x0, [$box xMin])}]
-    set row_x1 [expr {max($row_x1, [$box xMax])}]
-  }
-  set total [scan_points $flops $clock_order]
-  set chains [expr {[llength $copies] * $chains_per_copy}]
-  set average [expr {double($total) / $chains}]
-
-  # Chains by their copy's scan_in pin
-  set pin_of {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set copy [$block findInst [lindex $copies [expr {$chain / $chains_per_copy}]]]
-    set box [[$copy findITerm "scan_in\[[expr {$chain % $chains_per_copy}]\]"] getBBox]
-    dict set pin_of $chain [list [$box xCenter] [$box yMin]]
-  }
-
-  # Flops west of the row, east of it and in the strip
-  set west {}
-  set east {}
-  set strip {}
-  for {set point 0} {$point < $total} {incr point} {
-    set x [lindex $scan_point($point) 2]
-    if {$x < $row_x0} {
-      lappend west $point
-    } elseif {$x > $row_x1} {
-      lappend east $point
-    } else {
-      lappend strip $point
+  if {[$pin isOutputSignal]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        remove_unloaded $driver
+      }
     }
   }
-
-  # LLR stages: segments of about three flops over the average, so that fewer of them come down,
-  # on the end copies' chains nearest the row's ends; their flops are cut into bands by height
-  set longest [expr {int(ceil($average)) + 3}]
-  set shortest [expr {$longest - $spread}]
-  set start_of {}
-  set band_of {}
-  foreach side {west east} points [list $west $east] copy [list 0 [expr {[llength $copies] - 1}]] {
-    if {![llength $points]} continue
-    set count [expr {int(ceil([llength $points] / double($longest)))}]
-    set candidates {}
-    for {set pin 0} {$pin < $chains_per_copy} {incr pin} {
-      set chain [expr {$copy * $chains_per_copy + $pin}]
-      lappend candidates [list [lindex [dict get $pin_of $chain] 0] $chain]
-    }
-    set candidates [lsort -integer -index 0 $candidates]
-    if {$side eq "east"} { set candidates [lreverse $candidates] }
-    set ends [lmap item [lrange $candidates 0 [expr {$count - 1}]] { lindex $item 1 }]
-    set by_y [lmap item [lsort -integer -decreasing -index 0 [lmap point $points { list [lindex $scan_point($point) 3] $point }]] { lindex $item 1 }]
-    set edge_x [expr {$side eq "west" ? [$die xMin] : [$die xMax]}]
-    foreach chain $ends part [lsort -integer $ends] {
-      set index [lsearch $ends $part]
-      set segment_points($chain) [lrange $by_y [expr {$index * [llength $by_y] / $count}] [expr {($index + 1) * [llength $by_y] / $count - 1}]]
-      dict set start_of $chain [list $edge_x ""]
-      set ys [lmap point $segment_points($chain) { lindex $scan_point($point) 3 }]
-      dict set band_of $chain [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    }
+  foreach iterm [$old getITerms] {
+    if {[$iterm isOutputSignal]} { remove_unloaded [$iterm getInst] }
   }
-
-  # Strip: the remaining chains share the strip's flops by x
-  set rest {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    if {![dict exists $start_of $chain]} {
-      lappend rest [list [lindex [dict get $pin_of $chain] 0] $chain]
-      dict set start_of $chain [list "" [$die yMin]]
-    }
+  foreach iterm [$old getITerms] {
+    if {![$iterm isOutputSignal]} { remove_unloaded [$iterm getInst] }
   }
-  set rest [lsort -integer -index 0 $rest]
-  set by_x [lmap item [lsort -integer -index 0 [lmap point $strip { list [lindex $scan_point($point) 2] $point }]] { lindex $item 1 }]
-  set sizes [runs_by_x [lmap point $by_x { lindex $scan_point($point) 2 }] [lmap item $rest { lindex $item 0 }] $shortest $longest]
-  set first 0
-  foreach item $rest size $sizes {
-    set segment_points([lindex $item 1]) [lrange $by_x $first [expr {$first + $size - 1}]]
-    incr first $size
-  }
+  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+  $pin connect $net
+}
 
-  # Clocks of each segment, with the chains in order along the row
-  set order [lmap item [lsort -integer -index 0 [lmap chain [array names segment_points] { list [lindex [dict get $pin_of $chain] 0] $chain }]] { lindex $item 1 }]
-  foreach chain $order {
-    set segments($chain) [lmap point $segment_points($chain) { lindex $scan_point($point) 0 }]
-  }
-  mend_segment_clocks segments $order $clock_order $no_end
-  set point_of {}
-  foreach point [array names scan_point] { dict set point_of [lindex $scan_point($point) 0] $point }
-
-  # The least wire of the plan, before any flop is stitched
-  set plan {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set copy [$block findInst [lindex $copies [expr {$chain / $chains_per_copy}]]]
-    set out_box [[$copy findITerm "scan_out\[[expr {$chain % $chains_per_copy}]\]"] getBBox]
-    lassign [dict get $pin_of $chain] pin_x pin_y
-    set start [dict get $start_of $chain]
-    if {[dict exists $band_of $chain]} { set start [list [lindex $start 0] [dict get $band_of $chain]] }
-    lappend plan $chain $start $pin_x $pin_y [expr {[$out_box yMin] - [$die yMin]}]
-  }
-  set floor [scan_floor $plan]
-  set wire [signal_half_perimeter]
-  puts [format "scan: floor of the plan %.0f um (ports to pins, no flops), %.2f %% of the placed signal nets' %.0f um" \
-    $floor [expr {100.0 * $floor / $wire}] $wire]
-
+# Flops in order from net onwards, with a lockup latch on the launching clock wherever the clock
+# changes; returns the last flop's output net and the latch count
+proc stitch_flops {members net prefix} {
+  global lockup_cell
   set latches 0
-  set lengths {}
-  set cost 0.0
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set copy [$block findInst [lindex $copies [expr {$chain / $chains_per_copy}]]]
-    set pin [expr {$chain % $chains_per_copy}]
-    set copy_in [$copy findITerm "scan_in\[$pin\]"]
-    set pin_box [$copy_in getBBox]
-
-    # The segment from its port to the latch below the copy's pin
-    set latch_y [expr {[$pin_box yMin] - [dbu 2.0]}]
-    set start [dict get $start_of $chain]
-    set points [lmap inst $segments($chain) { dict get $point_of $inst }]
-    set points [scan_path [nearest_first $points {*}$start] $start [list [$pin_box xCenter] $latch_y]]
-    set cost [expr {$cost + [path_cost $points]}]
-    set members [lmap point $points { lindex $scan_point($point) 0 }]
-    set members [keep_off_clock_ends $members $no_end]
-    lappend lengths [llength $members]
-
-    # Segment from scan_in[j]; a repeater that placement put in front of the copy's pin goes
-    set net [port_net "scan_in\[$chain\]"]
-    set old_net [$copy_in getNet]
-    $copy_in disconnect
-    if {$old_net ne "NULL" && $old_net ne $net} {
-      foreach iterm [$old_net getITerms] {
-        if {[$iterm isOutputSignal]} { remove_unloaded [$iterm getInst] }
-      }
+  set clock ""
+  set previous ""
+  foreach inst $members {
+    set inst_clock [clock_root [$inst findITerm CLK]]
+    if {$previous ne "" && $inst_clock ne $clock} {
+      set latch [add_lockup $lockup_cell "${prefix}_[incr latches]" $net [[$previous findITerm CLK] getNet]]
+      place_beside $latch $inst
+      set net [output_net [$latch findITerm Q]]
     }
+    [$inst findITerm SI] connect $net
+    set net [output_net [$inst findITerm QN]]
+    set clock $inst_clock
+    set previous $inst
+  }
+  return [list $net $latches]
+}
 
-    # scan_in is timed on the first clock of the order, which every segment begins with
-    set lead_clock [lindex $clock_order 0]
-    if {[llength $members] && [clock_root [[lindex $members 0] findITerm CLK]] ne $lead_clock} {
-      error "scan: chain $chain begins with [[lindex $members 0] getName], not a flop of $lead_clock"
-    }
-    # Within a segment one clock follows the other, so it needs one lockup latch at most
-    set clock ""
-    set previous ""
-    foreach inst $members {
-      set inst_clock [clock_root [$inst findITerm CLK]]
-      if {$previous ne "" && $inst_clock ne $clock} {
-        set latch [add_lockup $lockup_cell "scan_lockup_top_${chain}_[incr latches]" $net [[$previous findITerm CLK] getNet]]
-        place_beside $latch $inst
-        set net [output_net [$latch findITerm Q]]
-      }
-      [$inst findITerm SI] connect $net
-      set net [output_net [$inst findITerm QN]]
-      set clock $inst_clock
-      set previous $inst
-    }
-
-    # Into the copy through a lockup latch on the segment's clock, at the copy's pin. The clock
-    # tree stage moves a clk latch onto the branch that clocks the copy itself (see clock.tcl).
-    set copy_clock [[$copy findITerm clk] getNet]
-    set entry_clock [expr {$previous eq "" ? $copy_clock : [[$previous findITerm CLK] getNet]}]
-    set latch [add_lockup $lockup_cell "scan_lockup_in_$chain" $net $entry_clock]
-    incr latches
-    place_at_pin $latch $copy_in
-    $copy_in connect [output_net [$latch findITerm Q]]
-
-    # Out of the copy through a lockup latch on the copy's clock
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set copy_out [$copy findITerm "scan_out\[$pin\]"]
-    set out_net [$out_port getNet]
-    $copy_out disconnect
-    # Timing-driven placement may have put a repeater between the copy's pin and the port; it
-    # goes, or it would drive the port beside the latch
+# The last stage of a chain onto its scan_out port. The RTL's constant or a repeater that drives
+# the port alone goes; a constant that also feeds logic stays where it is.
+proc drive_scan_out {port_name net} {
+  set out_net [port_net $port_name]
+  set loads [lmap iterm [$out_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+  if {![llength $loads]} {
     foreach iterm [$out_net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
@@ -394,14 +227,209 @@ proc stitch_segments {copies chains_per_copy clock_order lockup_cell spread {no_
         remove_unloaded $driver
       }
     }
+  }
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  $bterm disconnect
+  if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} { odb::dbNet_destroy $out_net }
+  $bterm connect $net
+}
+
+proc stitch_top_chains {copies chains_per_copy longest exit_most exit_cost clock_order no_end} {
+  global scan_point scan_end lockup_cell
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set edge_y [$die yMin]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+  }
+  set total [scan_points $flops $clock_order]
+  set copy_chains [expr {[llength $copies] * $chains_per_copy}]
+  set top_chains [expr {[scan_chain_count] - $copy_chains}]
+  if {$top_chains != $total / $longest} {
+    error "scan: $total top flops make [expr {$total / $longest}] chains of $longest, the ports give $top_chains"
+  }
+  set leftover [expr {$total - $top_chains * $longest}]
+  set row_x0 1e18
+  set row_x1 -1e18
+  foreach name $copies {
+    set box [[$block findInst $name] getBBox]
+    set row_x0 [expr {min($row_x0, [$box xMin])}]
+    set row_x1 [expr {max($row_x1, [$box xMax])}]
+  }
+
+  # Copies' chains: scan_in[j] and scan_out[j] straight onto the copy's pins for now
+  for {set chain 0} {$chain < $copy_chains} {incr chain} {
+    set copy [$block findInst [lindex $copies [expr {$chain / $chains_per_copy}]]]
+    set pin [expr {$chain % $chains_per_copy}]
+    set in_pin($chain) [$copy findITerm "scan_in\[$pin\]"]
+    set out_pin($chain) [$copy findITerm "scan_out\[$pin\]"]
+    join_port_to_pin "scan_in\[$chain\]" $in_pin($chain)
+    join_port_to_pin "scan_out\[$chain\]" $out_pin($chain)
+  }
+
+  # Flops west of the row, east of it and in the strip, each sorted by x
+  set west {}
+  set east {}
+  set strip {}
+  for {set point 0} {$point < $total} {incr point} {
+    set x [lindex $scan_point($point) 2]
+    if {$x < $row_x0} {
+      lappend west [list $x $point]
+    } elseif {$x > $row_x1} {
+      lappend east [list $x $point]
+    } else {
+      lappend strip [list $x $point]
+    }
+  }
+  set west [lmap item [lsort -integer -index 0 $west] { lindex $item 1 }]
+  set east [lmap item [lsort -integer -index 0 $east] { lindex $item 1 }]
+  set strip [lmap item [lsort -integer -index 0 $strip] { lindex $item 1 }]
+  if {[llength $west] > $longest || [llength $east] > $longest} { error "scan: an LLR stage holds more than $longest flops" }
+
+  # End chains: each LLR stage and the strip's flops nearest it
+  set west_take [expr {$longest - [llength $west]}]
+  set east_take [expr {$longest - [llength $east]}]
+  set members_of(west) [concat $west [lrange $strip 0 [expr {$west_take - 1}]]]
+  set members_of(east) [concat $east [lrange $strip end-[expr {$east_take - 1}] end]]
+  set middle [lrange $strip $west_take end-$east_take]
+
+  # Middle chains and leftovers. A leftover must be a clk flop that may end a chain, and costs
+  # its distance in x to the nearest copy's scan_out pin.
+  set out_xs [lsort -integer [lmap chain [array names out_pin] { [$out_pin($chain) getBBox] xCenter }]]
+  set xs [lmap point $middle { lindex $scan_point($point) 2 }]
+  set costs {}
+  foreach point $middle x $xs {
+    set inst [lindex $scan_point($point) 0]
+    set barred [expr {[lindex $scan_point($point) 1] != 0}]
+    foreach pattern $no_end {
+      if {[string match $pattern [$inst getName]]} { set barred 1 }
+    }
+    if {$barred} {
+      lappend costs ""
+      continue
+    }
+    set nearest 1e18
+    foreach pin_x $out_xs { set nearest [expr {min($nearest, abs($pin_x - $x))}] }
+    lappend costs $nearest
+  }
+  set middle_runs [expr {$top_chains - 2}]
+  set starts [runs_and_leftovers $xs $costs $middle_runs $longest]
+  set in_run {}
+  set names {west}
+  set index 0
+  foreach start $starts {
+    set name middle[incr index]
+    lappend names $name
+    set members_of($name) [lrange $middle $start [expr {$start + $longest - 1}]]
+    foreach point $members_of($name) { dict set in_run $point 1 }
+  }
+  lappend names east
+  set leftovers [lmap point $middle { expr {[dict exists $in_run $point] ? [continue] : $point} }]
+  if {[llength $leftovers] != $leftover} { error "scan: [llength $leftovers] leftover flops, $leftover expected" }
+
+  # The plan's least wire before any stitch: each port to its copy's pin, each LLR stage's climb
+  # to the strip, and each run's width
+  set floor 0.0
+  for {set chain 0} {$chain < $copy_chains} {incr chain} {
+    set floor [expr {$floor + 2 * ([[$in_pin($chain) getBBox] yMin] - $edge_y)}]
+  }
+  foreach side {west east} {
+    set ys [lmap point $members_of($side) { lindex $scan_point($point) 3 }]
+    set floor [expr {$floor + [tcl::mathfunc::max {*}$ys] - $edge_y}]
+  }
+  foreach start $starts { set floor [expr {$floor + [lindex $xs [expr {$start + $longest - 1}]] - [lindex $xs $start]}] }
+  set wire [signal_half_perimeter]
+  puts [format "scan: floor of the plan %.0f um (ports to pins, LLR climbs, run widths), %.2f %% of the placed signal nets' %.0f um" \
+    [um $floor] [expr {100.0 * [um $floor] / $wire}] $wire]
+
+  # Exit segments: leftovers shared out to the copies' scan_out pins in x
+  set by_out [lsort -integer -index 0 [lmap chain [array names out_pin] { list [[$out_pin($chain) getBBox] xCenter] $chain }]]
+  set sizes [share_to_pins [lmap point $leftovers { lindex $scan_point($point) 2 }] \
+    [lmap item $by_out { lindex $item 0 }] $exit_most [dbu $exit_cost]]
+  set first 0
+  set latches 0
+  set cost 0.0
+  set exits 0
+  set exit_length {}
+  foreach item $by_out size $sizes {
+    if {$size == 0} continue
+    set chain [lindex $item 1]
+    set points [lrange $leftovers $first [expr {$first + $size - 1}]]
+    incr first $size
+    incr exits
+    set box [$out_pin($chain) getBBox]
+    set latch_y [expr {[$box yMin] - [dbu 2.0]}]
+    set path [nearest_first $points [$box xCenter] $latch_y]
+    set end_x [lindex $scan_point([lindex $path end]) 2]
+    set scan_end(in) [list [$box xCenter] $latch_y]
+    set scan_end(out) [list $end_x $edge_y]
+    if {[llength $path] > 1} { set path [scan_path $path $scan_end(in) $scan_end(out)] }
+    set cost [expr {$cost + [path_cost $path]}]
+    set members [lmap point $path { lindex $scan_point($point) 0 }]
+    $out_pin($chain) disconnect
     set from_copy [odb::dbNet_create $block "scan_from_copy_$chain"]
-    $copy_out connect $from_copy
+    $out_pin($chain) connect $from_copy
+    set copy_clock [[[$out_pin($chain) getInst] findITerm clk] getNet]
     set latch [add_lockup $lockup_cell "scan_lockup_out_$chain" $from_copy $copy_clock]
     incr latches
-    [$latch findITerm Q] connect $out_net
-    place_at_pin $latch $copy_out
+    place_at_pin $latch $out_pin($chain)
+    lassign [stitch_flops $members [output_net [$latch findITerm Q]] "scan_lockup_exit_$chain"] net more
+    if {$more} { error "scan: exit segment of chain $chain changes clock" }
+    drive_scan_out "scan_out\[$chain\]" $net
+    dict set exit_length $chain $size
   }
-  puts "scan: $total top flops in $chains segments of [lsort -unique -integer $lengths] flops, $latches lockup latches"
-  puts [format "scan: stitches add %.0f um of half perimeter, ports to pins included" [um $cost]]
-  return [dict keys [dict filter $start_of script {chain start} { expr {[lindex $start 1] eq ""} }]]
+
+  # Top chains, west to east. In a chain with flops of a later clock, the few flops of the first
+  # clock nearest them go after them, so that the chain begins and ends on the first clock.
+  set side_ports {}
+  set chain $copy_chains
+  set lengths {}
+  foreach name $names {
+    set points $members_of($name)
+    set later [lmap point $points { expr {[lindex $scan_point($point) 1] > 0 ? $point : [continue]} }]
+    if {[llength $later]} {
+      set cx [expr {[tcl::mathop::+ {*}[lmap point $later { lindex $scan_point($point) 2 }]] / [llength $later]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap point $later { lindex $scan_point($point) 3 }]] / [llength $later]}]
+      set near [lsort -real -index 0 [lmap point $points {
+        if {[lindex $scan_point($point) 1] != 0} continue
+        list [expr {abs([lindex $scan_point($point) 2] - $cx) + abs([lindex $scan_point($point) 3] - $cy)}] $point
+      }]]
+      set last_rank [llength $clock_order]
+      foreach item [lrange $near 0 2] {
+        lset scan_point([lindex $item 1]) 1 $last_rank
+      }
+    }
+    set point_xs [lmap point $points { lindex $scan_point($point) 2 }]
+    switch $name {
+      west {
+        set start [list [$die xMin] ""]
+        set finish [list [tcl::mathfunc::max {*}$point_xs] $edge_y]
+      }
+      east {
+        set start [list [$die xMax] ""]
+        set finish [list [tcl::mathfunc::min {*}$point_xs] $edge_y]
+      }
+      default {
+        set start [list [tcl::mathfunc::min {*}$point_xs] $edge_y]
+        set finish [list [tcl::mathfunc::max {*}$point_xs] $edge_y]
+      }
+    }
+    if {$name in {west east}} { lappend side_ports "scan_in\[$chain\]" }
+    set path [scan_path [nearest_first $points {*}$start] $start $finish]
+    set cost [expr {$cost + [path_cost $path]}]
+    set members [keep_off_clock_ends [lmap point $path { lindex $scan_point($point) 0 }] $no_end]
+    if {[clock_root [[lindex $members 0] findITerm CLK]] ne [lindex $clock_order 0] ||
+        [clock_root [[lindex $members end] findITerm CLK]] ne [lindex $clock_order 0]} {
+      error "scan: top chain $chain does not begin and end on [lindex $clock_order 0]"
+    }
+    lassign [stitch_flops $members [port_net "scan_in\[$chain\]"] "scan_lockup_top_$chain"] net more
+    incr latches $more
+    drive_scan_out "scan_out\[$chain\]" $net
+    lappend lengths [llength $members]
+    incr chain
+  }
+  puts "scan: $total top flops in [llength $names] top chains of [lsort -unique -integer $lengths] flops and $exits exit segments of [lsort -unique -integer [dict values $exit_length]], $latches lockup latches"
+  puts [format "scan: stitches add %.0f um of half perimeter, ports included" [um $cost]]
+  return $side_ports
 }

@@ -32,9 +32,12 @@ set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude {u_tap.*}
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_no_end {*stage1*}
-# Top segments may differ by this many flops: with the copies' chains of 405 and 406 flops, the
-# chip's chains then stay within 1.7 % of each other, against the limit of 2 %
-set scan_segment_spread 6
+# Every chain holds 405 to 413 flops: the copies' chains hold 405 or 406, and 413 is the most
+# within 2 % of 405. An exit segment adds at most 413 - 406 flops to a copy's chain, and each
+# one costs a latch, so the sharing counts 20 um for each.
+set scan_longest 413
+set scan_exit_longest 7
+set scan_exit_cost 20.0
 
 # Placement
 set place_density 0.70

@@ -40,9 +40,10 @@ proc trunk_branch {net x xs y step master prefix} {
   return $taps
 }
 
-# The copies' clock pins and their entry latches on clk (scan_lockup_in_j) come off the port's
-# net before the registers' tree is built, so that the tree balances the top's registers alone.
-# Returns {copy {pins}} for build_copy_trunk.
+# The copies' clock pins and their exit latches (scan_lockup_out_j) come off the port's net
+# before the registers' tree is built, so that the tree balances the top's registers alone; left
+# on it, the latches at the copies' pins made it 60 ps longer. Returns {copy {pins}} for
+# build_copy_trunk.
 proc detach_copy_clocks {port copies chains_per_copy} {
   set block [ord::get_db_block]
   set loads {}
@@ -52,7 +53,7 @@ proc detach_copy_clocks {port copies chains_per_copy} {
     dict lappend loads $name $iterm
   }
   foreach inst [$block getInsts] {
-    if {![regexp {^scan_lockup_in_([0-9]+)$} [$inst getName] -> chain]} continue
+    if {![regexp {^scan_lockup_out_([0-9]+)$} [$inst getName] -> chain]} continue
     set clock_pin [$inst findITerm CLK]
     if {[clock_root $clock_pin] ne $port} continue
     $clock_pin disconnect
@@ -62,7 +63,7 @@ proc detach_copy_clocks {port copies chains_per_copy} {
 }
 
 # The H-tree from the port to the copies, each copy's tap driving its clock pin and, until the
-# exit lines take them, its entry latches
+# exit lines take them, its exit latches
 proc build_copy_trunk {port loads master step y} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
@@ -82,7 +83,7 @@ proc build_copy_trunk {port loads master step y} {
       incr count
     }
   }
-  puts "clock: trunk to [llength $keyed] copies, [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clk_trunk*]] buffers, [expr {$count - [llength $keyed]}] entry latches on the copies' taps"
+  puts "clock: trunk to [llength $keyed] copies, [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clk_trunk*]] buffers, [expr {$count - [llength $keyed]}] exit latches on the copies' taps"
 }
 
 # Every other load of the port moves behind a buffer beside it, the root of the registers' tree
@@ -163,26 +164,9 @@ proc edge_latency {pin clock edge} {
 
 # Each copy's exit latches (scan_lockup_out_j of its chains) move onto a line of count buffers
 # off the copy's own trunk tap, placed beside them, whose last stage fans out to groups of
-# latches; an earlier set of lines goes first. The copy's entry latches on clk (scan_lockup_in_j)
-# join the same groups.
+# latches; an earlier set of lines goes first. A copy with no exit segment gets no line.
 proc set_exit_lines {copies chains_per_copy count master {group_size 6}} {
   set block [ord::get_db_block]
-
-  # Entry latches on clk: on their copy's tap, or on an earlier line
-  set taps [lmap name $copies { [[[$block findInst $name] findITerm clk] getNet] getName }]
-  set entry_pins {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^scan_lockup_in_([0-9]+)$} [$inst getName] -> chain]} continue
-    set pin [$inst findITerm CLK]
-    set net [$pin getNet]
-    if {$net eq "NULL"} continue
-    set on_line [expr {[$net getName] in $taps}]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match clk_exit_* [[$iterm getInst] getName]]} { set on_line 1 }
-    }
-    if {$on_line} { dict lappend entry_pins [expr {$chain / $chains_per_copy}] $pin }
-  }
-
   foreach inst [$block getInsts] {
     if {![string match clk_exit_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
@@ -195,16 +179,19 @@ proc set_exit_lines {copies chains_per_copy count master {group_size 6}} {
     set tap [[[$block findInst $name] findITerm clk] getNet]
     set pins {}
     for {set chain [expr {$index * $chains_per_copy}]} {$chain < ($index + 1) * $chains_per_copy} {incr chain} {
-      lappend pins [[$block findInst scan_lockup_out_$chain] findITerm CLK]
+      set latch [$block findInst scan_lockup_out_$chain]
+      if {$latch ne "NULL"} { lappend pins [$latch findITerm CLK] }
     }
-    if {[dict exists $entry_pins $index]} { lappend pins {*}[dict get $entry_pins $index] }
+    incr index
+    if {![llength $pins]} continue
     set xs [lmap pin $pins { um [[$pin getBBox] xCenter] }]
     set ys [lmap pin $pins { um [[$pin getBBox] yCenter] }]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set net $tap
+    set line [expr {$index - 1}]
     for {set stage 1} {$stage < $count} {incr stage} {
-      set net [trunk_buffer $master clk_exit_${index}_$stage $x $y $net]
+      set net [trunk_buffer $master clk_exit_${line}_$stage $x $y $net]
     }
     # The last stage is one buffer for each group of up to group_size latches in x order, beside
     # them: one buffer for all of a copy's latches, across its width, gave 64 ps of clock slew at
@@ -216,7 +203,7 @@ proc set_exit_lines {copies chains_per_copy count master {group_size 6}} {
       set leaf $net
       if {$count > 0} {
         set xs [lmap item $members { lindex $item 0 }]
-        set leaf [trunk_buffer $master clk_exit_${index}_${count}_$group [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $y $net]
+        set leaf [trunk_buffer $master clk_exit_${line}_${count}_$group [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $y $net]
       }
       foreach item $members {
         set pin [lindex $item 1]
@@ -224,6 +211,5 @@ proc set_exit_lines {copies chains_per_copy count master {group_size 6}} {
         $pin connect $leaf
       }
     }
-    incr index
   }
 }
