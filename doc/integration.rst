@@ -21,7 +21,7 @@ Outline and the row
 
 .. image:: images/ssb_top_routed.png
    :width: 700
-   :alt: the routed top, with the eight copies drawn from their abstract
+   :alt: the routed top, with the eight copies' cells and wires
 
 The copies are placed unmirrored (R0) from west to east, flush with the north
 core edge. Their corners sit on a grid of 0.432 um by 2.16 um from the die's
