@@ -65,11 +65,19 @@ if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
 }
 set_load 5 [all_outputs]
 
-# Budgets against the mean clock arrival at the registers
+# Budgets against the mean clock arrival at the top's own registers. Flat timing, which also
+# sees the copies' registers, names the top's register nearest that mean in
+# ::top_port_reference, so that it judges the ports as the top's own run does.
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set ring_outside [at_mean_arrival ring_clk]
-set tck_outside [at_mean_arrival tck]
+proc port_reference {clock} {
+  if {[info exists ::top_port_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::top_port_reference($clock)]]
+  }
+  at_mean_arrival $clock
+}
+set clk_outside [port_reference clk]
+set ring_outside [port_reference ring_clk]
+set tck_outside [port_reference tck]
 
 # IQ stream
 set_input_delay {*}$clk_outside -max 420 [get_ports {iq_data[*] iq_valid}]

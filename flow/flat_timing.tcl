@@ -38,6 +38,33 @@ set clock_tree_built 1
 read_sdc constraints/ssb_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Rising-edge arrival at a clock pin, midway between early and late, or "" if the clock does not reach it
+proc rise_arrival {pin clock} {
+  sta::with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return "" }
+  expr {($early + $late) / 2}
+}
+
+# The top's port budgets count from the mean arrival at the top's own registers, as at the top's
+# own run (doc/integration.rst); here the copies' registers would pull the mean to theirs. So the
+# top's register nearest that mean is named for each clock and the constraints are read again.
+foreach clock {clk ring_clk tck} {
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro] || [string match u_part_*/* [get_full_name $pin]]} continue
+    set time [rise_arrival $pin $clock]
+    if {$time ne ""} { lappend times [list $time [get_full_name $pin]] }
+  }
+  if {![llength $times]} { error "flat timing: no top register on $clock" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $times { lindex $item 0 }]] / [llength $times]}]
+  set nearest [lindex [lsort -real -index 0 [lmap item $times { list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1] }]] 0]
+  set top_port_reference($clock) [lindex $nearest 1]
+  puts [format "ports on %s count from %s, %.1f ps from the mean of %d top registers (%.1f ps)" \
+    $clock [lindex $nearest 1] [lindex $nearest 0] [llength $times] $mean]
+}
+read_sdc constraints/ssb_top_$mode.sdc
+set_propagated_clock [all_clocks]
+
 # Each copy's ring node takes the exceptions of the partition's own test modes
 if {$mode in {shift capture}} {
   foreach copy $copies {
@@ -66,10 +93,8 @@ foreach line [lrange [split $annotation \n] 1 end] {
 check [expr {[llength $unannotated] == 0}] "every loaded net annotated from a SPEF ([llength $unannotated] without, [lrange $unannotated 0 4]; $listed drivers listed in all)"
 
 # Slack
-# The top's port budgets count from a register near the mean clock arrival, and with the copies'
-# registers in the mean that is a copy's register here, not a top register as at the top's own
-# sign-off. Paths from and to the top's ports are therefore a group of their own, reported but
-# judged by the top's sign-off run; every other path is judged here.
+# The top's ports are a group of their own, so that the report shows them apart; they are judged
+# with every other path.
 group_path -name top_ports -from [all_inputs]
 group_path -name top_ports -to [all_outputs]
 proc group_slacks {side} {
@@ -83,14 +108,15 @@ proc group_slacks {side} {
 }
 foreach side {max min} name {setup hold} {
   set slacks [group_slacks $side]
+  if {![dict exists $slacks top_ports]} { error "flat timing: no $name path in the port group" }
   set inside {}
   dict for {group slack} $slacks {
     if {$group ne "top_ports"} { lappend inside $slack }
   }
   if {![llength $inside]} { error "flat timing: no $name path outside the port group" }
   set worst [tcl::mathfunc::min {*}$inside]
-  set ports [expr {[dict exists $slacks top_ports] ? [dict get $slacks top_ports] : "none"}]
-  check [expr {$worst >= 0}] [format "%s WNS %.1f ps inside and between the levels (top ports %s ps, judged at the top's run; all paths TNS %.1f ps)" \
+  set ports [dict get $slacks top_ports]
+  check [expr {$worst >= 0 && $ports >= 0}] [format "%s WNS %.1f ps inside and between the levels, %.1f ps at the top's ports (all paths TNS %.1f ps)" \
     $name $worst $ports [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 }
 
@@ -100,9 +126,8 @@ set top_times {}
 set copy_times {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   if {[get_property [$pin instance] is_macro]} continue
-  sta::with_output_to_variable text [list report_arrival -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} continue
-  set time [expr {($early + $late) / 2}]
+  set time [rise_arrival $pin clk]
+  if {$time eq ""} continue
   if {[string match u_part_*/* [get_full_name $pin]]} {
     lappend copy_times $time
   } else {
@@ -116,8 +141,8 @@ if {[llength $top_times] && [llength $copy_times]} {
   set skew [expr {$high - $low}]
   set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
   set copy_mean [expr {[tcl::mathop::+ {*}$copy_times] / [llength $copy_times]}]
-  check [expr {$skew < $skew_limit}] [format "clk skew %.1f ps over %d registers (%.1f to %.1f ps; top mean %.1f ps over %d, copies' mean %.1f ps over %d), under %.0f ps" \
-    $skew [llength $all_times] $low $high $top_mean [llength $top_times] $copy_mean [llength $copy_times] $skew_limit]
+  check [expr {$skew < $skew_limit}] [format "clk skew %.1f ps over %d registers (%.1f to %.1f ps; top mean %.1f ps over %d, copies' mean %.1f ps over %d, top %.1f ps ahead), under %.0f ps, %.1f ps of margin" \
+    $skew [llength $all_times] $low $high $top_mean [llength $top_times] $copy_mean [llength $copy_times] [expr {$copy_mean - $top_mean}] $skew_limit [expr {$skew_limit - $skew}]]
 } else {
   check 0 "clk skew: registers found at the top ([llength $top_times]) and in the copies ([llength $copy_times])"
 }
