@@ -190,10 +190,10 @@ before its whole sign-off run.
        6,939 um in all from its pin, about 5.2 % together. No stitch order
        reaches the 4 % target; the routed top reads 5.40 %.
      - serious
-     - none inside this plan: the miss stays open with its figure and cause
-       after three recorded attempts
-     - ``make metrics-top`` (``runs/top_scan_1.rst``); listed in
-       ``signoff/pending``
+     - none inside this plan; a fourth attempt changed the chains'
+       composition (R4), and the top's chains now take 2.54 %
+     - ``make metrics-top`` (``runs/top_scan_1.rst``,
+       ``runs/top_scan_2.rst``)
    * - R3-2
      - The exit lines were described as aiming the latches' falling edge
        50 ps before the registers' mean. With a limit of 47.05 ps every
@@ -220,8 +220,9 @@ before its whole sign-off run.
        the falling edge, about 5 ns after the copy's clock, while the
        specification gave ``scan_`` ports 4 ns.
      - minor
-     - the specification's port budgets state it; the copy's internal path
-       is short and is timed in the top's and the flat runs
+     - the specification's port budgets stated it at first; since the
+       chains were recomposed (R4) no latch drives a copy's ``scan_in``, and
+       the top's 3.8 ns budget delivers within the copy's 4 ns
      - the top's sign-off ``slack`` check in shift and ``make flat-timing``
    * - R3-5
      - The specification said that global routing takes the 14 um strip
@@ -245,6 +246,83 @@ The reviewer also worked the cases that held: chain lengths of 421 to 428
 flops (1.66 % apart), hold at both stitches in every mode, the symmetry of
 the H-tree's taps across the row, the leaves' slew, the pin counts on the
 south, west and east edges, and the strip's area.
+
+Findings on the top's own scan chains
+-------------------------------------
+
+The top's chains were recomposed after release 1.0, whose scan wiring missed
+the 4 % target (5.47 %): the copies' chains now run from port to port, some
+with an exit segment of top flops, and the top's other flops form six chains
+of their own (the specification, section "Test structure"). A reviewer with
+no part in the change worked these cases through the changed plan and the
+placement of the top before stitching.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - A copy's chains 4 to 11 begin on ``ring_clk`` flops, so 64 chip
+       chains enter a ``ring_clk`` flop straight from a port timed on
+       ``clk``. In func the 941 ps crossing bound then counts the port's
+       reference latency, and the path misses by about 22 to 84 ps.
+     - serious
+     - those 64 ``scan_in`` ports are timed on ``ring_clk``; the interface
+       and the chain file give each chain's clock
+     - the top's flow (the miss was seen at the tree stage, -86 ps, before
+       the fix) and the top's sign-off ``slack`` check in every mode
+       (top_scan_2)
+   * - R4-2
+     - The interface still listed 144 scan ports on ``clk`` with 24 on the
+       west and east edges.
+     - moderate
+     - the top's port table gives 150 of each, their clocks and edges
+     - doc/interface.rst, doc/integration.rst (pin table)
+   * - R4-3
+     - The ring node's 104 ``ring_clk`` flops span 593 strip flops in x, so
+       no run of 413 holds them all; they fall into two top chains, with
+       four latches. The plan also put the register file on ``ring_clk``.
+     - minor
+     - the specification speaks of the top chains that hold them, and the
+       register file is on ``clk``
+     - ``make metrics-top``: chains 145 and 146 hold two latches each
+   * - R4-4
+     - The func scan budgets did not add up: with the top's registers
+       leading the copies' by 10 to 28 ps, 350 ps at the top left 22 to
+       40 ps for buffer and wire against the copy's 400 ps, less than a
+       port buffer takes.
+     - minor
+     - 300 ps at the top's scan ports in func and bist
+     - the top's sign-off port budgets (``timing.port``)
+   * - R4-5
+     - The plan did not say on which clock the latches between ``clk`` and
+       ``ring_clk`` flops sit. On the capturing clock one bit would be lost.
+     - minor
+     - on the launching flop's clock, transparent while it is low
+     - ``make metrics-top`` (every lockup latch low-transparent on the
+       launching clock)
+   * - R4-6
+     - No rule kept a synchronizer's first stage off the end of a chain or
+       clock run, and two of them lie inside the strip's runs.
+     - minor
+     - the rule is in the specification; exit segments take none, and the
+       flow keeps them off the end of a clock run
+     - ``make metrics-top`` (no chain ends on a synchronizer's first stage)
+       and sign-off's ``crossings`` check
+
+The reviewer also worked the cases that held: chain lengths of 405 to 413
+(1.98 % apart, and a chain of 414 would fail), hold from a ``scan_in`` port
+into a copy's first flop and from a copy's last flop to ``scan_out`` at the
+fast corner (about +50 ps and +7 ps by estimate, before repair), the exit
+latch against the copy's launch, the copy's ``scan_in`` budget (the top now
+delivers at about 3.86 ns against the copy's 4 ns in shift), pin room below
+the copies (0.288 um between their closest scan pins, 507 ports on the south
+edge) and an estimate of the wiring of about 2.7 % of the signal wire.
 
 Findings during implementation
 ------------------------------

@@ -53,7 +53,8 @@ Pins
 
 Offsets are in um from the die's south-west corner along the edge, y on the
 west and east edges and x on the south edge. They were read from the routed
-layouts of top_signoff_2 and of the partition of part_signoff_5. The
+layouts of top_signoff_3 (scan ports) or top_signoff_2 (the others) and of
+the partition of part_signoff_5. The
 floorplan fixes the LLR, clock and functional pins. The scan ports follow the
 chain stitching and can move in a rebuild, so the hand-off LEF is the
 reference for them. South-edge pins are spread by the pin placer with at
@@ -64,10 +65,11 @@ top ports                                                 edge   layer  offsets 
 ========================================================  =====  =====  =================================================  =====  =====
 ``llr_in_data``, ``llr_in_valid``                         west   M4     bit ``i`` at 127.164 + 0.096 ``i``, valid 151.740  0.096  257
 ``llr_out_data``, ``llr_out_valid``                       east   M4     as ``llr_in_``                                     0.096  257
-``scan_in[0]`` to ``[11]`` (west LLR stage)               west   M6     128.912 to 150.032                                 free   12
-``scan_in[132]`` to ``[143]`` (east LLR stage)            east   M6     127.952 to 151.632                                 free   12
-``scan_in``, the other 120                                south  M5     169.836 to 793.260, below the segments             free   120
-``scan_out``                                              south  M5     34.620 to 957.276, 18 below each copy              free   144
+``scan_in[0]`` to ``[143]`` (copies' chains)              south  M5     28.620 to 937.644, 18 below each copy              free   144
+``scan_out[0]`` to ``[143]``                              south  M5     33.852 to 956.508, 18 below each copy              free   144
+``scan_in[144]``, ``scan_in[149]`` (LLR stages' chains)   west,  M6     138.192, 150.736                                          2
+                                                          east
+``scan_`` of chains 144 to 149, the other 10              south  M5     172.188 to 745.836, below the chains' ends         free   10
 ``ring_in_data``, ``ring_in_valid``                       south  M5     325.404 to 379.068                                 free   49
 ``rpt_data``, ``rpt_valid``, ``rpt_last``, ``rpt_ready``  south  M5     398.940 to 516.828                                 free   67
 ``iq_data``, ``iq_valid``                                 south  M5     461.916 to 495.900                                 free   33
@@ -78,7 +80,7 @@ top ports                                                 edge   layer  offsets 
 ``scan_en``, ``test_mode``                                south  M5     491.004, 507.804                                          2
 ========================================================  =====  =====  =================================================  =====  =====
 
-That is 1,011 signal pins, with ``VDD`` and ``VSS`` on M9. Bit ``i`` of the
+That is 1,023 signal pins, with ``VDD`` and ``VSS`` on M9. Bit ``i`` of the
 LLR bus lies 112.044 + 0.096 ``i`` um above a copy's south edge on both of its
 sides, which is 127.164 + 0.096 ``i`` in the die, so the bus runs on one M4
 track a bit from the west pin through every copy and channel to the east pin.
@@ -150,9 +152,10 @@ edge, and halves toward the copies as an H-tree, so every copy's ``clk`` pin
 is the same run of wire and buffers from the port. Each copy builds its own tree
 from that pin, with the SRAM clock pins on its register leaves. The top's own
 registers hang on a tree behind a delay line of BUFx4, sized so that their
-mean arrival meets the copies' registers' mean less a lead of 10 ps. The
-lockup latches at the copies' scan pins hang on short lines of buffers off
-each copy's trunk tap. ``ring_clk`` has a small tree in each level, and
+mean arrival meets the copies' registers' mean less a lead of 10 ps, to the
+nearest stage of about 30 ps. The lockup latches at the head of the exit
+segments, below the copies' ``scan_out`` pins, hang on short lines of
+buffers off each copy's trunk tap. ``ring_clk`` has a small tree in each level, and
 ``tck`` stays in the top.
 
 ============  ====================  ====================================  ==================================
@@ -167,8 +170,11 @@ The pin offsets are in um along the south edge, from the layouts of
 top_signoff_2 and part_signoff_5.
 
 Every port budget of the top counts from the mean clock arrival at the top's
-registers, so the modem's flops on the other side should be clocked in step
-with that arrival, or the difference comes out of the budget. The Liberty
+own registers, not counting the copies' registers, in the top's own sign-off
+run and in flat timing alike (flat timing names the top register nearest
+that mean as the reference of each clock). The modem's flops on the other
+side should be clocked in step with that arrival, or the difference comes
+out of the budget. The Liberty
 views carry the insertion as clock-tree arcs on the clock pins.
 
 =================================================  ===================  ===================  ===================  ==============
@@ -232,7 +238,7 @@ top ports (max budget, every min is 0)                               clock      
 ``llr_in_`` (in), ``llr_out_`` (out)                                 ``clk``       470 ps                      470 ps
 ``ring_in_`` (in), ``ring_out_`` (out)                               ``ring_clk``  4 ns                        4 ns
 ``tms``, ``tdi`` (in), ``tdo`` (out)                                 ``tck``       8 ns                        8 ns
-``scan_in`` (in), ``scan_out`` (out, falling edge)                   ``clk``       400 ps                      4 ns
+``scan_in`` (in), ``scan_out`` (out)                                 ``clk``       300 ps                      3.8 ns
 ``rst_n``, ``ring_rst_n`` (in)                                       own clock     asynchronous, 941 ps bound  4 ns
 ``trst_n`` (in)                                                      none          941 ps bound, no hold       as in func
 ``test_mode``, ``scan_en`` (in)                                      static        case analysis               case analysis
@@ -243,8 +249,11 @@ both sides. Each side gets half the period less the uncertainty and a skew
 margin, ``(941 - 30 - 100) / 2`` = 405 ps, rounded to 400 ps (the
 specification, section "Port budgets"). The copies' ``ring_`` ports take
 4 ns, their ``scan_`` ports 400 ps in func and bist and 4 ns in shift and
-capture, and ``part_id``, which the top ties, is bounded to 941 ps with no
-hold check.
+capture, and the top's scan ports, which join the copies' scan pins through
+a port buffer alone, keep inside those budgets. The ``scan_in`` ports of a
+copy's chains 4 to 11 (``scan_in[18c + k]``) are timed on ``ring_clk``,
+because those chains begin on the copy's ``ring_clk`` flops. ``part_id``,
+which the top ties, is bounded to 941 ps with no hold check.
 
 ================================================  =====================  ==============
 figure                                            value                  run

@@ -5,8 +5,8 @@ Esja-SSB is tested through three features. An IEEE 1149.1 TAP on ``tck``
 identifies the block and drives the memory BIST. The BIST tests the four SRAM
 macros of all eight copies at once at the core clock and reports one fail bit
 for each macro. Full scan covers every flop except the TAP's and the two reset
-synchronizers', on 144 chains, each of which runs through a short segment of
-the top's flops and then one chain of one copy. The logic behind all three is
+synchronizers', on 150 chains: 144 that run through the copies, some of them
+with a few of the top's flops at their end, and 6 of the top's own flops. The logic behind all three is
 described in the Esja-SSB specification (sections "TAP and BIST controller",
 "BIST engine" and "Test structure"), and the ports in the Esja-SSB interface.
 
@@ -209,63 +209,70 @@ longest chain, and the shorter chains take filler bits at the front.
 Chains
 ~~~~~~
 
-Chain ``j`` enters at ``scan_in[j]``, runs through top segment ``j``, the
-entry latch ``scan_lockup_in_j`` below copy ``j / 18``'s pin
-``scan_in[j mod 18]``, that copy's chain ``j mod 18``, and the exit latch
-``scan_lockup_out_j`` below the copy's ``scan_out`` pin, and leaves at
-``scan_out[j]``. A copy's chains run west to east with their pin index, and
-the LLR stages feed the 12 westmost pins of copy 0 and the 12 eastmost of
-copy 7.
-A copy's chain holds 405 or 406 flops (part_route_4), and the lengths below
-add the top segment, whose sizes come from top_scan_1.
+Chain ``j`` below 144 enters at ``scan_in[j]``, runs through copy
+``j / 18``'s chain ``j mod 18`` and leaves at ``scan_out[j]``. Both ports sit
+on the south edge right below the copy's pins. Chains 144 to 149 hold the
+top's own flops, west to east. A copy's chain holds 405 or 406 flops, and
+every chain of the chip holds 405 to 413.
 
-==========  =============================  =============  ==========================  ==========
-chains j    copy, its chains               ``scan_in``    top segment (flops)         length
-==========  =============================  =============  ==========================  ==========
-0 to 11     ``u_part_0``, 0 to 11          west edge      west LLR stage, 21 or 22    426 to 428
-12 to 17    ``u_part_0``, 12 to 17         south edge     strip, 16 to 22             421 to 428
-18 to 125   ``u_part_1`` to ``u_part_6``,  south edge     strip, 16 to 22             421 to 428
-            0 to 17 each
-126 to 131  ``u_part_7``, 0 to 5           south edge     strip, 16 to 22             421 to 428
-132 to 143  ``u_part_7``, 6 to 17          east edge      east LLR stage, 21 or 22    426 to 428
-==========  =============================  =============  ==========================  ==========
+.. list-table::
+   :header-rows: 1
 
-Copy ``c`` takes chains ``18c`` to ``18c + 17``. The LLR segments' ports
-stand on the die edge beside the stage, a strip segment's port sits on the
-south edge below its first flop, and the ``scan_out`` ports sit on the south
-edge below their exit latches. On the final top the chip's chains are 421 to 428
-flops, 1.66 % apart against the limits of 500 flops and 2 %, and the shift
-simulation passed on all 144 chains (top_scan_1). The chain file gives the
-length of each.
+   * - chains j
+     - path
+     - ``scan_in``
+     - length
+   * - 0 to 143
+     - copy ``j / 18``, its chain ``j mod 18``, and on 34 of them an exit
+       segment of 4 to 7 top flops
+     - south edge, below the copy's pin; on ``ring_clk`` for ``j mod 18``
+       of 4 to 11
+     - 405 to 413
+   * - 144
+     - west LLR stage, then the strip's westmost flops
+     - west edge, beside the stage
+     - 413
+   * - 145 to 148
+     - runs of the strip's flops in x
+     - south edge, below the first flop
+     - 413
+   * - 149
+     - east LLR stage, then the strip's eastmost flops
+     - east edge, beside the stage
+     - 413
+
+An exit segment begins with the lockup latch ``scan_lockup_out_j`` below the
+copy's ``scan_out`` pin and holds the top flops nearest that pin, with the
+port below its last flop. On the final top the exit segments sit on chains 2
+to 12 and 17 of ``u_part_1``, 7 to 14 and 17 of ``u_part_2``, 10 to 13 of
+``u_part_3`` and 8 to 16 of ``u_part_4``. The chain file gives each chain's
+length and cells, and the shift simulation passed on all 150 chains
+(top_scan_2).
 
 All lockup latches are ``DLLx1``, transparent while the clock is low, on the
 clock of the flop that launches into them. A latch opens on the falling edge
 and closes on the rising edge, holding a bit for the half cycle in which the
 next flop, on another clock branch, captures.
 
-==========================  ==========================================  =======================
+==========================  ==========================================  ==========
 latch                       where                                       clock
-==========================  ==========================================  =======================
-``scan_lockup_in_j``        below the copy's ``scan_in`` pin            ``clk``, or ``ring_clk``
-                                                                        after ring-node flops
-``scan_lockup_out_j``       below the copy's ``scan_out`` pin           ``clk``
-``scan_lockup_top_j_n``     in segment ``j``, from ``clk`` flops to     ``clk``
-                            ``ring_clk`` flops
+==========================  ==========================================  ==========
+``scan_lockup_out_j``       below the copy's ``scan_out`` pin, at the   ``clk``
+                            head of an exit segment
+``scan_lockup_top_j_n``     in top chain ``j``, from ``clk`` flops to   launching
+                            the ring node's ``ring_clk`` flops and      flop's
+                            back (chains 145 and 146)
 ``scan_lockup_k_n``, copy   in copy chain ``k``, after the copy's       ``ring_clk``
                             ``ring_clk`` flops, which lead it
-==========================  ==========================================  =======================
+==========================  ==========================================  ==========
 
-An entry latch takes the clock of its segment's last flop, which is
-``ring_clk`` where the segment ends in flops of the top's ring node. Every top
-segment begins with a ``clk`` flop, so no latch stands at a ``scan_in`` port.
-The exit latches of a copy hang on a line of buffers off the copy's trunk
-tap, sized so that their falling edge meets the mean arrival at the top's
-registers, and the line's last stage drives groups of up to six latches. The
-entry latches on ``clk`` are now clocked from the same lines. On the copy's
-tap they opened before the segment's last flop launched, and the paths into
-them borrowed time. On the lines each opens about half a cycle after that
-launch (top_setup_1). The entry latches on ``ring_clk`` stay on the
-``ring_clk`` tree. The chain file gives the clock of each latch.
+No latch stands at a port. A copy's chains 4 to 11 begin on its ``ring_clk``
+flops, so their ``scan_in`` ports are timed on ``ring_clk``. Every other
+port is timed on ``clk``, and every top chain begins and ends on a ``clk``
+flop. The exit latches of a copy hang on a line of buffers off the copy's
+trunk tap, sized so that their falling edge meets the mean arrival at the
+top's registers, and the line's last stage drives groups of up to six
+latches. The chain file gives the clock of each latch.
 
 Chain file
 ~~~~~~~~~~
@@ -289,7 +296,7 @@ record            contents
 ``stage``         the layout stage traced, ``6_final``
 ``shift``         ``test_mode=1 scan_en=1 clk=10ns ring_clk=10ns in_phase``
 ``capture_rule``  a capture cycle pulses exactly one of ``clk`` and ``ring_clk``, never both
-``chains``        the number of chains, 144 at the top and 18 in a copy
+``chains``        the number of chains, 150 at the top and 18 in a copy
 ================  ===============================================================
 
 Each chain is a ``chain`` record followed by one ``cell`` record for each
