@@ -112,18 +112,23 @@ set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 # the 10 to 30 ps by which its registers lead the copies', 100 ps for the port buffer and the wire
 # between port and pin, so it delivers within the copy's own budgets.
 set scan_budget [expr {$ssb_mode in {shift capture} ? 3800 : 300}]
-set_input_delay {*}$clk_outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
 # A copy's chains 4 to 11 begin on its ring_clk flops (the partition's chain file), so their
 # scan_in ports count from ring_clk
 set ring_scan_in {}
-for {set copy 0} {$copy < 8} {incr copy} {
-  for {set chain 4} {$chain <= 11} {incr chain} { lappend ring_scan_in "scan_in\[[expr {18 * $copy + $chain}]\]" }
+set clk_scan_in {}
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+  if {$chain < 144 && $chain % 18 >= 4 && $chain % 18 <= 11} {
+    lappend ring_scan_in "scan_in\[$chain\]"
+  } else {
+    lappend clk_scan_in "scan_in\[$chain\]"
+  }
 }
+set_input_delay {*}$clk_outside -max $scan_budget [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_in]
 set_input_delay {*}$ring_outside -max $scan_budget [get_ports $ring_scan_in]
 set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$clk_outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
 
 # Resets
 if {$ssb_mode in {func bist}} {
