@@ -25,7 +25,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend scan_ports "sca
 place_ports_below $scan_ports M5 0.048 0.012
 global_connect
 save_stage $build_dir 3_3_stitched
-if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "stitch"} { exit }
 
 # Legal placement with buffered high-fanout nets (scan_en among them)
 estimate_parasitics -placement
