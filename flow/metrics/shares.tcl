@@ -46,8 +46,9 @@ foreach inst [$block getInsts] {
     dict incr counts $flavour
     dict set areas $flavour [expr {[dict get $areas $flavour] + $area}]
   }
-  # The hold repair names every buffer it inserts holdN
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  # The hold repair names every buffer it inserts holdN, and the ECO names the delay cells that
+  # replace port buffers for hold hold_port_N
+  if {[regexp {^hold(_port_)?[0-9]+$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }

@@ -56,8 +56,39 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 5
 }
+
 unset_dont_use [get_lib_cells $hold_cells]
 layout_repair_hold_missed $eco_hold_margin
+
+# Hold into the copies' scan_in pins. A port buffer feeds each pin straight, and sign-off read
+# these paths up to 18 ps shorter than the ECO reads them: copy 2's trunk tap came 28 ps later in
+# sign-off's timing at FF, and scan_in[37] missed by 3.3 ps where the ECO read +14.3 ps. So the
+# port buffer of every such pin under a margin that covers that gap becomes a delay cell.
+if {$mode eq "func"} {
+  set delay_master [[ord::get_db] findMaster $scan_in_delay_cell]
+  set padded 0
+  foreach pin [get_pins u_part_*/scan_in*] {
+    if {[get_property $pin slack_min] >= $scan_in_hold_margin} continue
+    # Back through the hold repair's buffers to the port buffer, which the port itself drives
+    set net [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin name]]
+    set net [$net getNet]
+    set inst NULL
+    for {set step 0} {$step < 8 && $inst eq "NULL"} {incr step} {
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq ""} break
+      set input [[$driver findITerm A] getNet]
+      if {[llength [$input getBTerms]] && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        set inst $driver
+      }
+      set net $input
+    }
+    if {$inst eq "NULL"} { error "eco: [get_full_name $pin] has no port buffer to slow" }
+    $inst swapMaster $delay_master
+    $inst rename hold_port_[incr padded]
+  }
+  puts "eco: $padded copy scan_in paths slowed by a delay cell in place of the port buffer"
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/$to.eco.drc.rpt
@@ -96,6 +127,8 @@ save_stage $build_dir $to
 # Timing, the netlist and the SPEF of the stage
 write_verilog $build_dir/$to.v
 read_extracted $build_dir $to $platform_dir
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
 report_stage $build_dir $to
 puts "eco: $mode after\n[corner_slacks]"
 report_checks -path_delay min -group_path_count 3 -format end -corner fast > $build_dir/reports/$to.hold.txt

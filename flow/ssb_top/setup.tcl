@@ -56,6 +56,8 @@ set setup_margin 10
 set hold_margin 10
 set route_hold_margin 10
 set eco_hold_margin 12
+set scan_in_delay_cell HB2xp67_ASAP7_75t_R
+set scan_in_hold_margin 30
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # Corners: the slow one alone, unless the stage sets others before this file
