@@ -85,7 +85,8 @@
       "+test=llr +seed=3",
       "+test=sweep +seed=4",
       "+test=resets +case=top_lists +seed=5",
-      "+test=capture +case=top_request +seed=6"
+      "+test=capture +case=top_request +seed=6",
+      "+test=restart +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

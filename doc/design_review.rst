@@ -78,7 +78,8 @@ Findings on the first plan
      - the ring stops once symbol 3 is loaded and restarts when the SSS search
        and the DMRS test end; blocks that hold samples from before the
        restart are skipped
-     - partition bench ``+test=workload +case=second_during_capture``
+     - partition bench ``+test=workload +case=second_during_capture``; top
+       bench ``+test=restart +seed=7`` (a restart at sample 4 x 256 + 64)
    * - DR7
      - A 7.5 kHz CFO bin is half a subcarrier at 256 points. Bin 1 loses
        3.9 dB and bin 2 moves the SSS one subcarrier.

@@ -1804,6 +1804,61 @@ module ssb_top_tb;
     stop_background();
   endtask
 
+  // Ring restart at a chosen sample. Over silence with CAPTURE_THRESHOLD 0 every copy captures the
+  // first candidate of block 0 (t 0, c -2, every metric 0). The stream then rests from decimated
+  // sample 1,088 until the SSS search and the DMRS test have ended. Sample 1,087 arrives long after
+  // symbol 3 (up to sample 1,077) is loaded, so the ring restarts at 1,088 = 4 x 256 + 64. Blocks 1 to
+  // 4 start before it and are skipped, and a window of five blocks ends with no further sample.
+  localparam int RESTART_SAMPLE = 4 * 256 + 64;
+  localparam int RESTART_WINDOW = 5;
+
+  task automatic test_restart();
+    logic [63:0] words [0:MAX_WORDS-1];
+    logic [31:0] value;
+    bit resting;
+    int polls;
+    extend_deadline(1.0e6);
+    sample_gap = SAMPLE_GAP_MIN;
+    for (int copy = 0; copy < 8; copy++) begin
+      ring_write(copy_node(copy), CAPTURE_THRESHOLD_ADDR, 32'd0);
+      words[7 - copy] = {29'd0, 17'd0, 3'b110, 3'(copy), 12'd0};
+    end
+    ring_write(TOP_NODE, SEQ_CONTROL_ADDR, 32'(RESTART_WINDOW));
+    expect_report(words, 8);
+    seq_command(32'h1);
+    for (int i = 0; i < 8 * RESTART_SAMPLE; i++) begin
+      send_sample(32'd0);
+    end
+
+    // Every copy is in its capture or its SSS and DMRS when the stream rests
+    for (int copy = 0; copy < 8; copy++) begin
+      ring_read(copy_node(copy), STATUS_ADDR, value);
+      if (value[3:2] == 2'b00) begin
+        fail($sformatf("copy %0d STATUS %h when the stream rests, expected a capture in progress", copy, value));
+      end
+    end
+    resting = 1'b1;
+    polls = 0;
+    while (resting && polls < 200) begin
+      resting = 1'b0;
+      for (int copy = 0; copy < 8; copy++) begin
+        ring_read(copy_node(copy), STATUS_ADDR, value);
+        resting |= value[3:2] != 2'b00;
+      end
+      polls++;
+    end
+    if (resting) begin
+      fail("the copies' SSS search and DMRS test did not end while the stream rested");
+    end
+
+    wait_report(2.0e4);
+    for (int copy = 0; copy < 8; copy++) begin
+      ring_check(copy_node(copy), BLOCKS_ADDR, 32'd1, "BLOCKS after a restart at 4 x 256 + 64");
+      ring_check(copy_node(copy), CAPTURES_ADDR, 32'd1, "CAPTURES after a restart at 4 x 256 + 64");
+    end
+    check_seq_idle(1, 0);
+  endtask
+
   // Main sequence
   initial begin
     #0;
@@ -1820,6 +1875,7 @@ module ssb_top_tb;
       "llr": test_llr();
       "resets": test_resets();
       "sweep": test_sweep();
+      "restart": test_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(200);
