@@ -249,6 +249,26 @@ being written in the working tree.
      - as top_route_4
      - as top_route_4
      - 3b52b80
+   * - `top_route_5 <top_scan_2.rst>`_
+     - ssb_top
+     - routing
+     - +84.4
+     - 0
+     - +10.7
+     - 1 track
+     - 0
+     - 2040.6, 92.14 %
+     - a8c9af6
+   * - `top_flat_4 <top_scan_2.rst>`_
+     - chip, flat
+     - flat timing, all modes
+     - +40.5
+     - 0
+     - +10.2
+     - as top_route_5
+     - as top_route_5
+     - as top_route_5
+     - ea05ae7
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
@@ -287,3 +307,15 @@ counts the copies as macros.
 same figures, every project script passed but the top's scan wiring share,
 and ``make handoff`` wrote the views of release 1.0, whose checksums the
 record lists (excerpt in ``release_1.txt``).
+
+top_route_5 is the top with its own scan chains (`top_scan_2
+<top_scan_2.rst>`_); its WNS and hold are sign-off's, from the top's third
+whole run (top_signoff_3, excerpt in ``top_signoff_3.txt``), and its
+utilization counts the copies as macros. top_flat_4 is flat timing on the
+layouts before the ECO's scan_in delay cells, whose paths it passes anyway.
+`release_1_1 <release_1_1.rst>`_ is ``make signoff`` with the release bars in
+a fresh clone of the release 1.1 commit, with an empty build folder.
+
+`mutants_1 <mutants_1.rst>`_ takes up the mutants that survived release 1.0.
+The top bench's new restart run catches one, three are shown equivalent, and
+mutant 0 of the top's draw stays open.

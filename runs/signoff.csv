@@ -23,17 +23,17 @@ ssb_top,bench_llr_latency_cycles,10
 ssb_top,bench_pss_block_cycles,46845
 ssb_top,bench_sss_cycles,9180
 ssb_top,bench_sss_lanes,14
-ssb_top,cell_area_um2,2142.01
+ssb_top,cell_area_um2,2040.62
 ssb_top,core_area_um2,151383
 ssb_top,die_area_um2,152610
-ssb_top,excepted_endpoints,10556
+ssb_top,excepted_endpoints,10192
 ssb_top,exceptions,32
-ssb_top,hold_slack_ns,0.003286
+ssb_top,hold_slack_ns,0.010726
 ssb_top,max_delays_ns,0.941
 ssb_top,period_ns,0.941
-ssb_top,power_mw,227.851
-ssb_top,setup_slack_ns,0.088088
+ssb_top,power_mw,227.036
+ssb_top,setup_slack_ns,0.084392
 ssb_top,sss_lane_cycles,128520
-ssb_top,synth_cells,9113
-ssb_top,timed_endpoints,37642
-ssb_top,wire_length_um,295864
+ssb_top,synth_cells,9258
+ssb_top,timed_endpoints,36592
+ssb_top,wire_length_um,285806
