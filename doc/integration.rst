@@ -342,8 +342,9 @@ chains   ``ssb_top_chains.txt``                                   each chain's p
 BIST     ``ssb_top_bist_netlist.txt``                             top only, BIST and TAP run on routed netlists
 =======  =======================================================  ====================================================
 
-The top's chain file holds the chip's 144 chains of 421 to 428 flops, each
-through a top segment and one chain of a copy (top_scan_1). On the routed
+The top's chain file holds the chip's 150 chains of 405 to 413 flops: 144
+through one chain of a copy each, 34 of them with an exit segment of top
+flops, and 6 of the top's own flops (top_scan_2). On the routed
 netlists BIST takes 5,129 core cycles with no fail bit, and a stuck cell in
 copy 5's bank B is reported as that bit alone (release_1).
 

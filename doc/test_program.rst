@@ -333,8 +333,6 @@ Not measured
 
 No scan pattern set has been generated, and fault coverage is not known. The
 strobe window of ``scan_out`` at the tester and the delay of the ``scan_en``
-tree are not measured. The final top passed sign-off's clocks, slack and
-electrical checks with the entry latches on the exit lines (top_setup_1,
-top_clocks_1), but its whole sign-off run has no record yet. BIST was not
+tree are not measured. BIST was not
 simulated on the netlists with a ``trst_n`` in the middle of a run, nor with
 the count saturating.
