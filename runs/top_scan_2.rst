@@ -132,4 +132,10 @@ chain 20 taken out, it failed as it should::
 
     FAIL a lockup latch between flops of different clocks or levels (1: chain20 after u_part_1/u_results.cand_data\[14\]$_SDFFE_PP0P_)
 
+Flat timing now judges the top's ports with every other path. With a
+scratch copy of the constraints that gave the IQ ports a minimum input
+delay of -200 ps, its func run at FF failed as it should::
+
+    FAIL hold WNS 10.2 ps inside and between the levels, -183.1 ps at the top's ports (all paths TNS -5942.8 ps)
+
 The GDS writer's new header dating stops on a file with no library header.
