@@ -64,6 +64,18 @@ Clock changes on the way
 Hold at the copies' scan_in pins
 --------------------------------
 
+An earlier whole run on this layout stopped in its timing checks, because
+the SDC gave the 64 ``ring_clk`` ``scan_in`` ports a second input delay
+against a reference pin, which sign-off's timer cannot replace::
+
+    Error: constraints/ssb_top_common.sdc:125: scan_in[4] already has an input delay with a reference pin
+
+Each ``scan_in`` port now takes one input delay (commit 698af9d), and the
+layout did not change. The partition's whole run was repeated on the
+rebuilt partition this session with the figures of part_signoff_6
+(SIGNOFF PASS ssb_part, 29 checks).
+
+
 The top's first whole run on this layout, with the release bars, failed two
 checks::
 
