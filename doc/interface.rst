@@ -402,14 +402,15 @@ The top's ring node is 0.
      - WO
      -
      - bit 0 start a window; bit 1 capture, with the copy in bits 4:2 and the
-       entry in bits 10:5; bit 31 stop continuous windows after the current
-       one
+       entry in bits 10:5; bit 11 clear the IQ overrun flag (from release
+       1.2); bit 31 stop continuous windows after the current one
    * - 0x03
      - ``SEQ_STATUS``
      - RO
      - 0
-     - bit 0 busy, bit 1 report in progress, 15:8 windows completed
-       (wrapping), 23:16 copies busy, 31:24 commands ignored (saturating)
+     - bit 0 busy, bit 1 report in progress, bit 2 IQ overrun (sticky,
+       from release 1.2), 15:8 windows completed (wrapping), 23:16 copies
+       busy, 31:24 commands ignored (saturating)
    * - 0x08 to 0x0F
      - ``RASTER_STEP``
      - RW
@@ -444,7 +445,16 @@ Where requests meet
        later command wait for that command's offer; the report stays sorted
        and ends once
    * - ``iq_valid`` closer than 32 cycles
-     - not supported; samples may be lost
+     - not supported; samples may be lost. From release 1.2 the valid cycle
+       that comes 31 cycles or fewer after the previous one sets
+       ``SEQ_STATUS.iq_overrun``; 32 cycles apart never sets it, nor does
+       the first valid cycle after ``rst_n``
+   * - ``SEQ_COMMAND.clear_overrun`` in the cycle of an overrun (from
+       release 1.2)
+     - the overrun wins and the flag stays set
+   * - ring read of ``SEQ_STATUS`` in the cycle that sets the flag
+     - the value before or after, as for any register that the core
+       updates
    * - ``rst_n`` and ``ring_rst_n`` together, in any order
      - each domain resets as it does alone
 
@@ -460,7 +470,7 @@ Resets as seen at the ports
    * - ``rst_n``
      - 16 ``clk`` cycles
      - ``rpt_valid``, ``cand_valid``, ``seq_busy`` and ``bist_done`` low;
-       ``iq_`` and ``seq_`` ignored; ring accesses to ``clk`` registers wait;
+       ``iq_`` and ``seq_`` ignored; the IQ overrun flag cleared; ring accesses to ``clk`` registers wait;
        ``llr_`` unaffected. The first access after the end of reset is taken
        normally.
    * - ``ring_rst_n``

@@ -639,6 +639,34 @@ stage for each half of the row (copies 0 to 3 and 4 to 7), and each copy
 registers it again at its pin. All copies see a sample in the same cycle.
 The sequencer's commands take the same path.
 
+IQ overrun flag (from release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy takes one input sample at most every 32 ``clk`` cycles. A 30.72 MS/s
+stream is exactly 32 cycles apart at a core clock of 983 MHz, so a device
+clocked lower, or a front end that bunches its samples, loses samples. From
+release 1.2 the top tells the control processor so with a sticky flag,
+``SEQ_STATUS.iq_overrun`` (bit 2).
+
+The flag watches ``iq_valid`` at the top's pin register. A five-bit counter
+is loaded with 31 by every valid cycle and counts down to zero. A valid
+cycle that finds the counter above zero came fewer than 32 cycles after the
+one before, and sets the flag. Samples 32 cycles apart therefore never set
+it, and samples 31 apart do. ``rst_n`` clears the counter and the flag, so
+the first sample after a reset never sets it.
+
+A ``SEQ_COMMAND`` write with bit 11 (``clear_overrun``) set clears the flag.
+The bit acts alone or together with any command bit, and it is neither a
+command nor counted as ignored. When a clear and an overrun meet in one cycle
+the overrun wins and the flag stays set, so no overrun is lost. The clear
+reaches the ``clk`` side through the ring node's handshake like every other
+register write, so it adds no crossing. ``ring_rst_n`` and ``trst_n`` leave
+the flag alone. Nothing else changes: the copies still ignore a sample that
+arrives while they are busy with the one before.
+
+In the test modes the counter and the flag are ordinary scanned registers on
+``clk``.
+
 Report merge
 ~~~~~~~~~~~~
 
@@ -855,6 +883,78 @@ count from ``ring_clk`` and the others from ``clk``. Every top port budget count
 the top's own registers, which the delay line puts 10 ps before the copies'
 registers. ``rst_n`` and ``ring_rst_n`` are synchronous inputs
 at the partition with the same budgets as data.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the IQ overrun flag to the signed-off top of release 1.1 as
+a functional ECO. The partition, the top's RTL in ``rtl/`` and every script
+of release 1.1 stay as they are, so ``make`` still rebuilds the signed-off
+database. The change is a patch in ``eco/ssb_top_eco1/`` that ``make``
+applies to a copy of ``rtl/`` and ``tb/``, and the ECO stage
+(``flow/ssb_top_eco1/``) edits the signed-off database into a layout of its
+own, ``build/ssb_top_eco1``. The base layers carry no spare cells, so the ECO
+adds cells and changes every layer, but it moves and removes no signed-off
+cell.
+
+.. list-table:: Registers of the patch
+   :header-rows: 1
+
+   * - register
+     - cells
+     - place
+   * - ``u_iq_overrun.holdoff[4:0]``, new
+     - five ``SDFHx1``, their next-state logic
+     - beside ``iq_valid_pin`` in the south strip, below copy 3's east end
+   * - ``u_iq_overrun.overrun``, new
+     - one ``SDFHx1``, its next-state logic
+     - between ``iq_valid_pin`` and the ring node
+   * - ``u_ring_node.reg_wdata[11]``, new
+     - one ``SDFHx1`` and a mux
+     - beside the other ``reg_wdata`` bits of the top's ring node
+   * - ``u_ring_node.read_data[2]``, changed
+     - its cell and cone are kept, and an OR gate at its ``D`` pin adds
+       ``reg_valid && !rst && reg_addr == 0x03 && overrun``
+     - beside ``read_data[2]``
+
+Synthesis of release 1.1 removed ``reg_wdata[11]``, since nothing read it,
+so the clear bit brings a seventh flop. The term at ``read_data[2]`` is exact
+because bit 2 of ``SEQ_STATUS`` read 0 before, and no other address
+that ``read_data`` loads is changed. Equivalence of the ECO's netlist with
+the patched RTL proves it.
+
+The ECO stage synthesizes the patched RTL with the frozen synthesis script
+and copies the new registers' fan-in cones from that netlist into the
+database. A cone ends at register outputs and ports, which have the same
+names in both netlists. Where the database already holds a cell with the same
+function on the same inputs (the reset mux behind ``u_rst_sync``, for example),
+the patch uses that cell's output and copies nothing. The new cells are placed
+in free sites near the cells they connect to, with every signed-off cell
+locked, and filler cells give way where they stand. Each new flop's clock pin
+joins the leaf net of the top's ``clk`` tree that clocks its nearest ``clk``
+flop of the top, so it sees the same insertion delay as its neighbours.
+
+The 2 % rule leaves little room in the chains. They hold 405 to 413 flops,
+and only the copy chains with an exit segment below 413 can take more:
+chain 64 (409, exit segment below copy 3), chains 30, 35, 50 and 88 (411).
+The seven flops join the exit segments of chains 64 (four) and two of the
+others, nearest first, ahead of the ``scan_out`` port buffer, so that every
+chain still holds 405 to 413 flops. The flow assigns them by distance and
+stops if they do not fit. The chain file of the ECO's hand-off lists the new
+order.
+
+The ECO stage then repairs timing with parasitics extracted at each RC
+corner, as sign-off extracts them, in ``func`` (slew, setup and hold) and
+then hold alone in ``shift`` and ``capture``, routes the changed nets
+incrementally and writes its own database, GDS, views and chain file. Its
+sign-off configuration, ``signoff/ssb_top_eco1.toml``, includes the top's
+locked limits and bump file, and its ``[frozen]`` table holds the ports,
+pins, pin order, outline and placement of the signed-off top. Its own goals
+are that no signed-off cell moves and bounds on the cells added and the nets
+rerouted, set from this plan: about 40 cells of logic and flops, up to 40
+hold buffers and the filler cells that give way to them, so at most 150 cells
+added; and about 100 nets with new or changed pins, so at most 400 nets
+rerouted, since the router also rips up neighbours.
 
 Figures measured by the benches
 -------------------------------
