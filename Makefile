@@ -444,3 +444,18 @@ bist-netlist-fault:
 	if [ $$status -eq 0 ]; then echo "PASS bist fault: only fail bits $(BIST_FAULT_FAIL) were reported"; \
 	else echo "FAIL bist fault: the stuck cell was not reported as fail bits $(BIST_FAULT_FAIL) alone"; fi | tee -a $$report; \
 	exit $$status
+
+# Release 1.2 ECO on the signed-off top. The patched RTL and bench are a copy of rtl/ and tb/
+# with the patches of eco/ssb_top_eco1 applied; rtl/ and tb/ keep the frozen design.
+ECO1 := $(BUILD)/ssb_top_eco1
+ECO1_PATCHES := $(sort $(wildcard eco/ssb_top_eco1/*.patch))
+.PHONY: eco1-src
+
+eco1-src: $(ECO1)/src/patched.sha
+$(ECO1)/src/inputs.sha: $(ECO1_PATCHES) $(TOP_RTL) $(PART_RTL) $(wildcard tb/*.sv tb/*.txt) FORCE
+	$(content_stamp)
+$(ECO1)/src/patched.sha: $(ECO1)/src/inputs.sha
+	@rm -rf $(ECO1)/src/rtl $(ECO1)/src/tb && cp -r rtl tb $(ECO1)/src/
+	@for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1)/src < $$patch || exit 1; done
+	@cd $(ECO1)/src && find rtl tb -type f | sort | xargs sha256sum > patched.sha
+	@echo "eco1-src: $(words $(ECO1_PATCHES)) patches applied in $(ECO1)/src"
