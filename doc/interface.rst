@@ -377,7 +377,9 @@ reads 0. Every access is acknowledged.
 Top registers
 -------------
 
-The top's ring node is 0.
+The top's ring node is 0. It decodes all 8 address bits. Addresses not
+listed read 0, writes to them and to read-only registers are ignored, and a
+read of the write-only ``SEQ_COMMAND`` returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -434,8 +436,9 @@ Where requests meet
    * - ``seq_`` command while ``seq_busy`` is high (a START during a capture,
        for example)
      - ignored and counted in ``IGNORED``; the copy goes on
-   * - ``SEQ_COMMAND`` while the sequencer is busy
-     - ignored and counted in ``SEQ_STATUS``
+   * - ``SEQ_COMMAND`` start or capture while the sequencer is busy
+     - ignored and counted once in ``SEQ_STATUS``; bits 11 and 31 of the
+       same write act in every state and are not counted
    * - BIST launch during a search
      - the engine takes the macros at once; the search goes on with lost
        accesses and its results are invalid. A new START is needed after
@@ -456,7 +459,12 @@ Where requests meet
      - the value before or after, as for any register that the core
        updates
    * - ``rst_n`` and ``ring_rst_n`` together, in any order
-     - each domain resets as it does alone
+     - each domain resets as it does alone, except that an access which
+       ``rst_n`` holds before its ``clk`` side has taken it is lost when
+       ``ring_rst_n`` drops its request
+   * - ``rst_n`` while a ring access is in flight
+     - an access already carried out finishes with its own value; one not
+       yet carried out waits and is carried out on the reset state
 
 Resets as seen at the ports
 ---------------------------

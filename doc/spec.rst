@@ -600,6 +600,15 @@ A read returns the register as it stood in the ``clk`` cycle of the access.
 A write in the same cycle as the core's own update of that register wins over
 the update. Registers are listed in the interface document.
 
+``rst_n`` does not clear the ``clk`` side's acknowledge or the value that a
+read returns while the acknowledge is high. An access that was carried out
+before ``rst_n`` therefore finishes with its own value, and one that was not
+waits and is carried out on the reset state. The request synchronizer is not
+reset by ``rst_n`` either, so that the acknowledge can finish its four-phase
+fall. When ``ring_rst_n`` drops a request that the ``clk`` side has not yet
+taken, because ``rst_n`` holds it, that access is lost. Only this case of the
+two resets together differs from each reset alone.
+
 LLR pass-through
 ~~~~~~~~~~~~~~~~
 
@@ -648,19 +657,29 @@ clocked lower, or a front end that bunches its samples, loses samples. From
 release 1.2 the top tells the control processor so with a sticky flag,
 ``SEQ_STATUS.iq_overrun`` (bit 2).
 
-The flag watches ``iq_valid`` at the top's pin register. A five-bit counter
-is loaded with 31 by every valid cycle and counts down to zero. A valid
-cycle that finds the counter above zero came fewer than 32 cycles after the
-one before, and sets the flag. Samples 32 cycles apart therefore never set
-it, and samples 31 apart do. ``rst_n`` clears the counter and the flag, so
-the first sample after a reset never sets it.
+The flag watches ``iq_valid`` as the top's pin register takes it. A
+five-bit counter is loaded with 31 by every valid cycle that the register
+takes and counts down to zero. A valid cycle that finds the counter above
+zero came fewer than 32 cycles after the one before, and sets the flag.
+Samples 32 cycles apart therefore never set it, and samples 31 apart do.
+The pin register takes nothing while the top's ``clk`` side is in reset,
+which ends two ``clk`` cycles after ``rst_n`` rises (the synchronizer).
+``rst_n`` clears the counter and the flag, so the first sample that the
+register takes after a reset never sets the flag, and a sample at the pin
+during reset does not count as a previous one.
 
 A ``SEQ_COMMAND`` write with bit 11 (``clear_overrun``) set clears the flag.
-The bit acts alone or together with any command bit, and it is neither a
-command nor counted as ignored. When a clear and an overrun meet in one cycle
+The bit acts in every state of the sequencer, alone or together with any
+command bit. Only the start and capture bits make a command, so a write with
+bit 11 alone is never counted as ignored, and one with the start bit while
+the sequencer is busy clears the flag and counts one ignored command. When a clear and an overrun meet in one cycle
 the overrun wins and the flag stays set, so no overrun is lost. The clear
 reaches the ``clk`` side through the ring node's handshake like every other
-register write, so it adds no crossing. ``ring_rst_n`` and ``trst_n`` leave
+register write. The ring node's ``reg_wdata[11]``, which release 1.1's
+synthesis left out because nothing read it, becomes a flop on ``clk`` loaded
+with the other ``reg_wdata`` bits once the synchronized request is seen. It
+is one more bit of the existing qualified crossing from the held frame, under
+the same constraints, so no new crossing or exception is needed. ``ring_rst_n`` and ``trst_n`` leave
 the flag alone. Nothing else changes: the copies still ignore a sample that
 arrives while they are busy with the one before.
 
@@ -749,7 +768,8 @@ copy's ``scan_out[j mod 18]`` pin. Most copy chains go straight to that
 port. Some end in an exit segment instead: a lockup latch at the copy's
 ``scan_out`` pin, on the copy's clock, and up to 7 top flops below it, with
 the port below the last of them. Chains 144 to 149 hold the rest of the
-top's flops, west to east. Chain 144 begins at a port on the die's west edge
+top's flops, west to east. An exit segment holds at most 413 flops less the
+length of its copy chain, so 7 behind a chain of 406 and 8 behind one of 405. Chain 144 begins at a port on the die's west edge
 beside the west LLR stage, runs down the stage and on through the strip's
 westmost flops, and chain 149 does the same from the east edge. Chains 145 to
 148 take the strip's flops between them, and their ports sit on the south
@@ -876,7 +896,7 @@ the 10 ns shift period in the test modes and 400 ps in ``func`` and ``bist``.
 The top's ``scan_`` ports have 3.8 ns and 300 ps, so that what the top
 delivers at a copy's scan pins stays inside the copy's own budgets. That
 leaves 200 ps in the test modes and, after the 10 to 30 ps by which the top's
-registers lead the copies', about 70 ps in ``func`` and ``bist`` for the port
+registers lead the copies' (10 ps on the mean, as the delay line sets it), about 70 ps in ``func`` and ``bist`` for the port
 buffer and the 15 um between a port and its pin. A copy's chains 4 to 11
 begin on its ``ring_clk`` flops, so the 64 ``scan_in`` ports of those chains
 count from ``ring_clk`` and the others from ``clk``. Every top port budget counts from the mean arrival of the clock at
@@ -911,7 +931,7 @@ cell.
      - between ``iq_valid_pin`` and the ring node
    * - ``u_ring_node.reg_wdata[11]``, new
      - one ``SDFHx1`` and a mux
-     - beside the other ``reg_wdata`` bits of the top's ring node
+     - beside the other ``reg_wdata`` bits of the top's ring node, on ``clk``
    * - ``u_ring_node.read_data[2]``, changed
      - its cell and cone are kept, and an OR gate at its ``D`` pin adds
        ``reg_valid && !rst && reg_addr == 0x03 && overrun``
@@ -930,18 +950,23 @@ names in both netlists. Where the database already holds a cell with the same
 function on the same inputs (the reset mux behind ``u_rst_sync``, for example),
 the patch uses that cell's output and copies nothing. The new cells are placed
 in free sites near the cells they connect to, with every signed-off cell
-locked, and filler cells give way where they stand. Each new flop's clock pin
-joins the leaf net of the top's ``clk`` tree that clocks its nearest ``clk``
-flop of the top, so it sees the same insertion delay as its neighbours.
+locked. Filler cells are not signed-off logic: those under a new cell are
+removed and the others stay with their names and places. Each new flop's
+clock pin joins the leaf net of the top's tree that clocks the nearest top
+flop whose clock in the patched netlist is the ``clk`` port itself, so it is
+never a gated leaf and sees the same insertion delay as its neighbours.
 
 The 2 % rule leaves little room in the chains. They hold 405 to 413 flops,
-and only the copy chains with an exit segment below 413 can take more:
-chain 64 (409, exit segment below copy 3), chains 30, 35, 50 and 88 (411).
-The seven flops join the exit segments of chains 64 (four) and two of the
-others, nearest first, ahead of the ``scan_out`` port buffer, so that every
-chain still holds 405 to 413 flops. The flow assigns them by distance and
-stops if they do not fit. The chain file of the ECO's hand-off lists the new
-order.
+and only the copy chains that end in an exit segment and hold fewer than
+413 can take more: chain 64 (409, below copy 3), four chains of 411 and 23
+of 412. The flow pairs each new flop with the nearest such chain that has
+room, and puts it between the segment's last flop and the ``scan_out`` port
+buffer, in the order of the shortest path, so that every chain still holds
+405 to 413 flops. It stops if they do not fit. Chain 64 can take four, which
+makes its exit segment 8 flops behind a copy chain of 405. Every scan flop
+inverts, since ``SDFHx1`` has only ``QN``, so a chain that gains an odd
+number of flops changes its parity. The chain file of the ECO's hand-off
+lists the new order and each chain's inversion.
 
 The ECO stage then repairs timing with parasitics extracted at each RC
 corner, as sign-off extracts them, in ``func`` (slew, setup and hold) and
@@ -952,8 +977,8 @@ locked limits and bump file, and its ``[frozen]`` table holds the ports,
 pins, pin order, outline and placement of the signed-off top. Its own goals
 are that no signed-off cell moves and bounds on the cells added and the nets
 rerouted, set from this plan: about 40 cells of logic and flops, up to 40
-hold buffers and the filler cells that give way to them, so at most 150 cells
-added; and about 100 nets with new or changed pins, so at most 400 nets
+hold buffers, so at most 150 cells added (sign-off does not count filler
+cells); and about 100 nets with new or changed pins, so at most 400 nets
 rerouted, since the router also rips up neighbours.
 
 Figures measured by the benches
