@@ -5,6 +5,8 @@ include tools/tools.mk
 BUILD := build
 PART := $(BUILD)/ssb_part
 TOP := $(BUILD)/ssb_top
+# Release 1.2: the top after its functional ECO
+ECO1 := $(BUILD)/ssb_top_eco1
 MODES := func bist shift capture
 CORNERS := slow typical fast
 
@@ -237,54 +239,61 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds flow/gds.py
 # Hand-off views of both levels in build/handoff/<level>: GDS, LEF, Liberty at each corner,
 # netlist, SPEF and the SDC of each mode, with the chain definitions and a checksum list
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff handoff-part handoff-top
+.PHONY: handoff handoff-part handoff-top handoff-top-eco1
 
-# Arguments: design, level folder, its GDS, environment of the chain trace
+# Arguments: design, level folder, its GDS, environment of the chain trace, hand-off folder
 define level_handoff
-	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	@rm -rf $(HANDOFF)/$(5) && mkdir -p $(HANDOFF)/$(5)
 	@for corner in $(CORNERS); do \
-	  DESIGN=$(1) BUILD_DIR=$(2) PART_DIR=$(PART) CORNER=$$corner OUT_DIR=$(HANDOFF)/$(1) \
-	    $(LAYOUT) flow/views.tcl > $(HANDOFF)/$(1)/views_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/$(1)/views_$$corner.log; exit 1; }; \
+	  DESIGN=$(1) BUILD_DIR=$(2) PART_DIR=$(PART) CORNER=$$corner OUT_DIR=$(HANDOFF)/$(5) \
+	    $(LAYOUT) flow/views.tcl > $(HANDOFF)/$(5)/views_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/$(5)/views_$$corner.log; exit 1; }; \
 	done
 	@for mode in $(MODES); do \
-	  DESIGN=$(1) BUILD_DIR=$(2) PART_DIR=$(PART) MODE=$$mode OUT_DIR=$(HANDOFF)/$(1) \
-	    $(LAYOUT) flow/views.tcl > $(HANDOFF)/$(1)/views_$$mode.log 2>&1 || { tail -5 $(HANDOFF)/$(1)/views_$$mode.log; exit 1; }; \
+	  DESIGN=$(1) BUILD_DIR=$(2) PART_DIR=$(PART) MODE=$$mode OUT_DIR=$(HANDOFF)/$(5) \
+	    $(LAYOUT) flow/views.tcl > $(HANDOFF)/$(5)/views_$$mode.log 2>&1 || { tail -5 $(HANDOFF)/$(5)/views_$$mode.log; exit 1; }; \
 	done
 	@mkdir -p $(2)/handoff
-	BUILD_DIR=$(2) STAGE=6_final $(4) $(LAYOUT) flow/metrics/chains.tcl > $(HANDOFF)/$(1)/chains.log 2>&1 || { tail -5 $(HANDOFF)/$(1)/chains.log; exit 1; }
-	cp $(2)/handoff/chains.txt $(HANDOFF)/$(1)/$(1)_chains.txt
-	cp $(3) $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	@rm $(HANDOFF)/$(1)/*.log
-	@cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS && ls
+	BUILD_DIR=$(2) STAGE=6_final $(4) $(LAYOUT) flow/metrics/chains.tcl > $(HANDOFF)/$(5)/chains.log 2>&1 || { tail -5 $(HANDOFF)/$(5)/chains.log; exit 1; }
+	cp $(2)/handoff/chains.txt $(HANDOFF)/$(5)/$(1)_chains.txt
+	cp $(3) $(HANDOFF)/$(5)/$(1).gds
+	cp $(2)/6_final.spef $(HANDOFF)/$(5)/$(1).spef
+	@rm $(HANDOFF)/$(5)/*.log
+	@cd $(HANDOFF)/$(5) && sha256sum * > SHA256SUMS && ls
 endef
 
-handoff: handoff-part handoff-top
+handoff: handoff-part handoff-top handoff-top-eco1
 handoff-part: $(PART)/6_final.gds $(PART)/6_final.spef flow/views.tcl
-	$(call level_handoff,ssb_part,$(PART),$(PART)/6_final.gds,)
+	$(call level_handoff,ssb_part,$(PART),$(PART)/6_final.gds,,ssb_part)
 handoff-top: $(TOP)/6_final.gds $(TOP)/6_final.spef flow/views.tcl handoff-part
-	$(call level_handoff,ssb_top,$(TOP),$(TOP)/6_final.gds,PART_CHAINS=$(HANDOFF)/ssb_part/ssb_part_chains.txt)
+	$(call level_handoff,ssb_top,$(TOP),$(TOP)/6_final.gds,PART_CHAINS=$(HANDOFF)/ssb_part/ssb_part_chains.txt,ssb_top)
 	cp $(TOP)/reports/bist_netlist.txt $(HANDOFF)/ssb_top/ssb_top_bist_netlist.txt
 	@cd $(HANDOFF)/ssb_top && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+# Release 1.2: the ECO'd top, with the ECO's own chain file and BIST report
+handoff-top-eco1: $(ECO1)/6_final.gds $(ECO1)/6_final.spef flow/views.tcl handoff-part
+	$(call level_handoff,ssb_top,$(ECO1),$(ECO1)/6_final.gds,PART_CHAINS=$(HANDOFF)/ssb_part/ssb_part_chains.txt,ssb_top_eco1)
+	cp $(ECO1)/reports/bist_netlist.txt $(HANDOFF)/ssb_top_eco1/ssb_top_bist_netlist.txt
+	@cd $(HANDOFF)/ssb_top_eco1 && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 
 # Flat timing of the routed top with the partition's newest routed netlist and SPEF in every copy,
 # one mode and corner a session. The partition's files are copied first, so that a layout
 # written meanwhile cannot mix with them.
-FLAT := $(TOP)/flat
+# The project's scripts judge JUDGED_TOP, the signed-off top unless told otherwise
+JUDGED_TOP ?= $(TOP)
+FLAT := $(JUDGED_TOP)/flat
 FLAT_CORNERS := slow fast
 flat_part_stage = $(basename $(notdir $(lastword $(wildcard $(PART)/5_3_fill.spef $(PART)/6_final.spef))))
 
-flat-timing: $(TOP)/6_final.odb flow/flat_timing.tcl $(TOP_SDC)
+flat-timing: $(JUDGED_TOP)/6_final.odb flow/flat_timing.tcl $(TOP_SDC)
 	@stage=$(flat_part_stage); \
 	if [ -z "$$stage" ]; then echo "flat timing: no routed stage with a SPEF in $(PART)"; exit 1; fi; \
 	mkdir -p $(FLAT); rm -f $(FLAT)/*.txt; \
 	cp $(PART)/$$stage.odb $(FLAT)/ssb_part.odb && cp $(PART)/$$stage.spef $(FLAT)/ssb_part.spef || exit 1; \
 	BUILD_DIR=$(FLAT) STAGE=ssb_part NETLIST_OUT=$(FLAT)/ssb_part.v $(LAYOUT) flow/metrics/netlist.tcl > $(FLAT)/netlist.log 2>&1 || \
 	  { tail -5 $(FLAT)/netlist.log; exit 1; }; \
-	echo "generated by make flat-timing (flow/flat_timing.tcl): top 6_final, partition $$stage" > $(FLAT)/summary.txt; \
+	echo "generated by make flat-timing (flow/flat_timing.tcl): top $(JUDGED_TOP)/6_final, partition $$stage" > $(FLAT)/summary.txt; \
 	status=0; \
 	for mode in $(MODES); do for corner in $(FLAT_CORNERS); do \
-	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.spef \
+	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(JUDGED_TOP)/6_final.v TOP_SPEF=$(JUDGED_TOP)/6_final.spef \
 	    PART_NETLIST=$(FLAT)/ssb_part.v PART_SPEF=$(FLAT)/ssb_part.spef REPORT=$(FLAT)/$${mode}_$$corner.txt \
 	    $(LAYOUT) flow/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  if [ -f $(FLAT)/$${mode}_$$corner.txt ]; then sed -n '1,/^$$/p' $(FLAT)/$${mode}_$$corner.txt | sed '/^$$/d' >> $(FLAT)/summary.txt; \
@@ -292,8 +301,9 @@ flat-timing: $(TOP)/6_final.odb flow/flat_timing.tcl $(TOP_SDC)
 	done; done; \
 	cat $(FLAT)/summary.txt; exit $$status
 
-# Whole sign-off: both levels rebuilt to GDS, each signed off whole (the partition first, since the
-# top's levels check reads its run), then the project's own scripts. Every step runs; the target
+# Whole sign-off: both levels rebuilt to GDS and the ECO'd top built from the signed-off top, each
+# signed off whole (the partition first, since the tops' levels checks read its run), then the
+# project's own scripts on the signed-off top and on the ECO'd top. Every step runs; the target
 # fails if any of them failed.
 .PHONY: signoff
 signoff:
@@ -302,8 +312,13 @@ signoff:
 	signoff run signoff/ssb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_part || status=1; \
 	$(MAKE) eco-top gds-top bumps-top || status=1; \
 	signoff run signoff/ssb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_top || status=1; \
-	for target in metrics-part metrics-top flat-timing bist-netlist bist-netlist-fault handoff; do \
+	$(MAKE) eco-top-eco1 gds-top-eco1 || status=1; \
+	signoff run signoff/ssb_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_top_eco1 || status=1; \
+	for target in metrics-part metrics-top flat-timing bist-netlist bist-netlist-fault handoff-part handoff-top; do \
 	  $(MAKE) $$target || { echo "signoff: make $$target failed"; status=1; }; \
+	done; \
+	for target in metrics-top flat-timing bist-netlist bist-netlist-fault handoff-top-eco1; do \
+	  $(MAKE) $$target JUDGED_TOP=$(ECO1) || { echo "signoff: make $$target on the ECO'd top failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -391,7 +406,7 @@ metrics-top:
 	BUILD_DIR=$(PART) STAGE=$$stage $(LAYOUT) flow/metrics/chains.tcl > $(PART)/reports/scan_chains.txt 2>&1; \
 	BUILD_DIR=$(PART) STAGE=$$stage NETLIST_OUT=$(METRICS)/ssb_top/ssb_part.v $(LAYOUT) flow/metrics/netlist.tcl \
 	  > $(METRICS)/ssb_top/netlist_part.log 2>&1; true
-	$(call level_metrics,$(TOP),ssb_top,top,PART_CHAINS=$(PART)/handoff/chains.txt,$(METRICS)/ssb_top/ssb_part.v,--block-shares $(PART)/reports/cell_shares.txt --copies 8)
+	$(call level_metrics,$(JUDGED_TOP),ssb_top,top,PART_CHAINS=$(PART)/handoff/chains.txt,$(METRICS)/ssb_top/ssb_part.v,--block-shares $(PART)/reports/cell_shares.txt --copies 8)
 
 # Gate-level TAP and BIST run on the newest routed stage of each level, in
 # build/ssb_top/reports/bist_netlist.txt. bist-netlist-fault builds the same bench with a stuck
@@ -408,13 +423,13 @@ routed_stage = $(basename $(notdir $(lastword $(wildcard $(BIST_STAGES:%=$(1)/%.
 
 # Arguments: work folder, report, SRAM models (the project's when empty)
 define bist_build
-	@part=$(call routed_stage,$(PART)); top=$(call routed_stage,$(TOP)); \
-	mkdir -p $(1) $(TOP)/reports; \
+	@part=$(call routed_stage,$(PART)); top=$(call routed_stage,$(JUDGED_TOP)); \
+	mkdir -p $(1) $(JUDGED_TOP)/reports; \
 	if [ -z "$$part" ] || [ -z "$$top" ]; then echo "FAIL bist_tap: no routed stage" | tee $(2); exit 1; fi; \
 	echo "bist-netlist: ssb_part at $$part, ssb_top at $$top" | tee $(2); \
 	rm -f $(1)/ssb_part.v $(1)/ssb_top.v; \
 	BUILD_DIR=$(PART) STAGE=$$part NETLIST_OUT=$(1)/ssb_part.v $(LAYOUT) flow/metrics/netlist.tcl > $(1)/netlist_part.log 2>&1; \
-	BUILD_DIR=$(TOP) STAGE=$$top NETLIST_OUT=$(1)/ssb_top.v $(LAYOUT) flow/metrics/netlist.tcl > $(1)/netlist_top.log 2>&1; \
+	BUILD_DIR=$(JUDGED_TOP) STAGE=$$top NETLIST_OUT=$(1)/ssb_top.v $(LAYOUT) flow/metrics/netlist.tcl > $(1)/netlist_top.log 2>&1; \
 	grep -h '^wrote' $(1)/netlist_part.log $(1)/netlist_top.log >> $(2); \
 	$(BIST_SIM) build $(1) $(1)/ssb_top.v $(1)/ssb_part.v $(3) 2>&1 | tee -a $(2); \
 	exit $${PIPESTATUS[0]}
@@ -422,8 +437,8 @@ endef
 
 bist-netlist: SHELL := /bin/bash
 bist-netlist:
-	$(call bist_build,$(BIST)/pass,$(TOP)/reports/bist_netlist.txt,)
-	@report=$(TOP)/reports/bist_netlist.txt; status=0; \
+	$(call bist_build,$(BIST)/pass,$(JUDGED_TOP)/reports/bist_netlist.txt,)
+	@report=$(JUDGED_TOP)/reports/bist_netlist.txt; status=0; \
 	$(BIST_SIM) run $(BIST)/pass > $(BIST)/pass/run.log 2>&1 || status=1; \
 	grep -E $(BIST_LINES) $(BIST)/pass/run.log >> $$report; \
 	grep -q '^PASS bist_tap' $(BIST)/pass/run.log || status=1; \
@@ -431,8 +446,8 @@ bist-netlist:
 
 bist-netlist-fault: SHELL := /bin/bash
 bist-netlist-fault:
-	$(call bist_build,$(BIST)/fault,$(TOP)/reports/bist_netlist_fault.txt,$(BIST_FAULT_MODELS))
-	@report=$(TOP)/reports/bist_netlist_fault.txt; status=0; \
+	$(call bist_build,$(BIST)/fault,$(JUDGED_TOP)/reports/bist_netlist_fault.txt,$(BIST_FAULT_MODELS))
+	@report=$(JUDGED_TOP)/reports/bist_netlist_fault.txt; status=0; \
 	$(BIST_SIM) run $(BIST)/fault > $(BIST)/fault/run_clean.log 2>&1; \
 	echo "run expecting no fail bits" >> $$report; \
 	grep -E $(BIST_LINES) $(BIST)/fault/run_clean.log >> $$report; \
@@ -447,7 +462,6 @@ bist-netlist-fault:
 
 # Release 1.2 ECO on the signed-off top. The patched RTL and bench are a copy of rtl/ and tb/
 # with the patches of eco/ssb_top_eco1 applied; rtl/ and tb/ keep the frozen design.
-ECO1 := $(BUILD)/ssb_top_eco1
 ECO1_PATCHES := $(sort $(wildcard eco/ssb_top_eco1/*.patch))
 .PHONY: eco1-src
 
@@ -459,3 +473,60 @@ $(ECO1)/src/patched.sha: $(ECO1)/src/inputs.sha
 	@for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1)/src < $$patch || exit 1; done
 	@cd $(ECO1)/src && find rtl tb -type f | sort | xargs sha256sum > patched.sha
 	@echo "eco1-src: $(words $(ECO1_PATCHES)) patches applied in $(ECO1)/src"
+
+# The patched RTL, synthesized by the frozen script as the top is
+ECO1_RTL = $(subst rtl/,$(ECO1)/src/rtl/,$(TOP_RTL)) $(ECO1)/src/rtl/top/ssb_iq_overrun.sv
+$(ECO1)/synth/ssb_top.v: $(ECO1)/src/patched.sha $(PART)/abstract/ssb_part_slow.lib tools/synth.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(SYNTH) ssb_top $(@D) constraints/ssb_top_func.sdc -block $(PART)/abstract/ssb_part_slow.lib \
+	  $(ECO1_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -E "$(SYNTH_SUMMARY)" $(@D)/synth.log
+
+# The new registers' cones, from the patched netlist
+ECO1_REGISTERS := u_iq_overrun.holdoff[0]$$_DFFE_PP_ u_iq_overrun.holdoff[1]$$_DFFE_PP_ u_iq_overrun.holdoff[2]$$_DFFE_PP_ \
+  u_iq_overrun.holdoff[3]$$_DFFE_PP_ u_iq_overrun.holdoff[4]$$_DFFE_PP_ u_iq_overrun.overrun$$_DFFE_PP_ \
+  u_ring_node.reg_wdata[11]$$_DFFE_PP_
+$(ECO1)/patch_cones.tcl: $(ECO1)/synth/ssb_top.v $(PART)/abstract/ssb_part.lef flow/ssb_top_eco1/cones.py
+	$(PYTHON) flow/ssb_top_eco1/cones.py --netlist $< --block-lef $(PART)/abstract/ssb_part.lef --prefix eco1_ --clock clk \
+	  $(foreach register,$(ECO1_REGISTERS),--register '$(register)') --out $@
+
+# The partition's chains, whose lengths the exit segments add to
+$(ECO1)/part_chains.txt: $(PART)/6_final.odb flow/metrics/chains.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(PART) STAGE=6_final $(LAYOUT) flow/metrics/chains.tcl > $(ECO1)/part_chains.log 2>&1 || (tail -5 $(ECO1)/part_chains.log; exit 1)
+	cp $(PART)/handoff/chains.txt $@
+
+$(ECO1)/patch.sha: $(TOP)/6_final.odb $(ECO1)/patch_cones.tcl $(ECO1)/part_chains.txt $(TOP_SETUP) flow/ssb_top_eco1/patch.tcl FORCE
+	$(content_stamp)
+$(ECO1)/7_1_patch.odb: $(ECO1)/patch.sha
+	@mkdir -p $(ECO1)/reports
+	BUILD_DIR=$(ECO1) BASE_DIR=$(TOP) PART_DIR=$(PART) PATCH=$(ECO1)/patch_cones.tcl PART_CHAINS=$(ECO1)/part_chains.txt \
+	  $(LAYOUT) flow/ssb_top_eco1/patch.tcl > $(ECO1)/patch.log 2>&1 || (tail -20 $(ECO1)/patch.log; exit 1)
+	@grep -E "^eco" $(ECO1)/patch.log
+
+# Repair of the patched top, one mode a session, then its GDS
+ECO1_TIMING ?= flow/ssb_top_eco1/timing_provisional.tcl
+ECO1_REPAIR = BUILD_DIR=$(ECO1) PART_DIR=$(PART) ECO_TIMING=$(ECO1_TIMING) $(LAYOUT) flow/ssb_top_eco1/repair.tcl
+.PHONY: eco-top-eco1 gds-top-eco1
+eco-top-eco1: $(ECO1)/6_final.odb
+gds-top-eco1: $(ECO1)/6_final.gds
+
+$(ECO1)/7_2_func.odb: $(ECO1)/7_1_patch.odb flow/ssb_top_eco1/repair.tcl $(ECO1_TIMING) $(TOP_SDC)
+	ECO_MODE=func ECO_FROM=7_1_patch ECO_TO=7_2_func $(ECO1_REPAIR) > $(ECO1)/repair_func.log 2>&1 || (tail -20 $(ECO1)/repair_func.log; exit 1)
+	@grep -E "^(eco|slow|fast)" $(ECO1)/repair_func.log
+$(ECO1)/7_3_shift.odb: $(ECO1)/7_2_func.odb
+	ECO_MODE=shift ECO_FROM=7_2_func ECO_TO=7_3_shift $(ECO1_REPAIR) > $(ECO1)/repair_shift.log 2>&1 || (tail -20 $(ECO1)/repair_shift.log; exit 1)
+	@grep -E "^(eco|slow|fast)" $(ECO1)/repair_shift.log
+$(ECO1)/6_final.odb: $(ECO1)/7_3_shift.odb
+	ECO_MODE=capture ECO_FROM=7_3_shift ECO_TO=6_final $(ECO1_REPAIR) > $(ECO1)/repair_capture.log 2>&1 || (tail -20 $(ECO1)/repair_capture.log; exit 1)
+	@grep -E "^(eco|slow|fast)" $(ECO1)/repair_capture.log
+$(ECO1)/6_final.def $(ECO1)/6_final.spef $(ECO1)/6_final.v: $(ECO1)/6_final.odb
+
+$(ECO1)/6_final.gds: $(ECO1)/6_final.def $(PART)/6_final.gds flow/gds.py
+	@test -n "$(GDS_TIME)" || { echo "gds: no commit time (a git checkout is needed)"; exit 1; }
+	$(PYTHON) flow/gds.py --def $< --top ssb_top --time $(GDS_TIME) --tech $(ASAP7)/KLayout/asap7.lyt \
+	  --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PART)/abstract/ssb_part.lef \
+	  --gds $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --blocks $(PART)/6_final.gds \
+	  --allow-empty '^fakeram' --out $@ > $(ECO1)/gds.log 2>&1 || (tail -20 $(ECO1)/gds.log; exit 1)
+	@tail -1 $(ECO1)/gds.log
