@@ -323,17 +323,21 @@ signoff:
 	exit $$status
 
 # Continuous integration: sign-off of the benches with mutants and coverage, the partition through
-# global placement, its equivalence with the RTL, early sign-off of both levels and the floorplan
-# check. .ci/run takes two jobs: the top's sign-off run, the longest step, takes one, and the
-# partition's sign-off run and then the flow take the other.
+# global placement, its equivalence with the RTL, early sign-off of both levels and of the ECO'd
+# top, and the floorplan check. The top of release 1.2 is the ECO'd top, so its patched bench
+# runs the top's mutants; the frozen top runs its bench and coverage alone. .ci/run takes two
+# jobs: the ECO's sign-off run, the longest step, takes one, and the partition's and the frozen
+# top's sign-off runs and then the flow take the other.
 
 SIGNOFF_JOBS ?= 8
 # Each whole run writes its figures to runs/signoff.csv
 SIGNOFF_RECORD ?= --record
 CI_PART_CHECKS := lock,design,bench,mutants,coverage
-CI_TOP_CHECKS := lock,design,bench,mutants,coverage
+CI_TOP_CHECKS := lock,design,bench,coverage
+CI_ECO1_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-signoff ci-signoff-top ci-signoff-part ci-equiv ci-early ci-early-part ci-early-top
+.PHONY: ci ci-signoff ci-signoff-top ci-signoff-part ci-signoff-top-eco1 ci-equiv ci-early ci-early-part ci-early-top \
+        ci-early-top-eco1
 
 ci: ci-signoff ci-flow ci-equiv ci-early check-floorplan-part
 	@echo "ci: 5 passed, 0 failed"
@@ -350,7 +354,9 @@ define ci_signoff
 	  if [ $$status -ne 0 ]; then echo "ci: $(1) $(3) did not end in SIGNOFF PARTIAL or OPEN (see $(2).log)"; exit 1; fi
 endef
 
-ci-signoff: ci-signoff-top ci-signoff-part
+ci-signoff: ci-signoff-top-eco1 ci-signoff-part ci-signoff-top
+ci-signoff-top-eco1: $(ECO1)/src/patched.sha
+	$(call ci_signoff,signoff/ssb_top_eco1.toml,$(BUILD)/signoff_ci/ssb_top_eco1,--only $(CI_ECO1_CHECKS))
 ci-signoff-top:
 	$(call ci_signoff,signoff/ssb_top.toml,$(BUILD)/signoff_ci/ssb_top,--only $(CI_TOP_CHECKS))
 ci-signoff-part:
@@ -360,11 +366,13 @@ ci-equiv: $(PART)/equiv/verdict.txt
 $(PART)/equiv/verdict.txt: $(PART)/3_3_stitched.odb $(PART)/synth/ssb_part.v $(EQUIV_FILES)
 	$(EQUIV) ssb_part $(PART) 3_3_stitched $(PART)/equiv constraints/ssb_part_func.sdc $(PART_RTL)
 
-ci-early: ci-early-part ci-early-top
+ci-early: ci-early-part ci-early-top ci-early-top-eco1
 ci-early-part: $(PART)/3_place.odb
 	$(call ci_signoff,signoff/ssb_part.toml,$(BUILD)/signoff_ci/ssb_part_early,--early $(PART)/3_place.def)
 ci-early-top: abstract-part $(TOP)/synth/ssb_top.v
 	$(call ci_signoff,signoff/ssb_top.toml,$(BUILD)/signoff_ci/ssb_top_early,--early $(TOP)/synth/ssb_top.v)
+ci-early-top-eco1: abstract-part $(ECO1)/synth/ssb_top.v
+	$(call ci_signoff,signoff/ssb_top_eco1.toml,$(BUILD)/signoff_ci/ssb_top_eco1_early,--early $(ECO1)/synth/ssb_top.v)
 
 # Scan chain hand-off files, scan shift simulation and cell shares of each level's newest saved
 # stage, in build/<level>/reports/metrics.txt. These targets run no flow stage.
@@ -504,22 +512,27 @@ $(ECO1)/7_1_patch.odb: $(ECO1)/patch.sha
 	  $(LAYOUT) flow/ssb_top_eco1/patch.tcl > $(ECO1)/patch.log 2>&1 || (tail -20 $(ECO1)/patch.log; exit 1)
 	@grep -E "^eco" $(ECO1)/patch.log
 
-# Repair of the patched top, one mode a session, then its GDS
-ECO1_TIMING ?= flow/ssb_top_eco1/timing_provisional.tcl
-ECO1_REPAIR = BUILD_DIR=$(ECO1) PART_DIR=$(PART) ECO_TIMING=$(ECO1_TIMING) $(LAYOUT) flow/ssb_top_eco1/repair.tcl
+# Repair of the patched top, one mode and corner a session, then its GDS
+ECO1_REPAIR = BUILD_DIR=$(ECO1) PART_DIR=$(PART) $(LAYOUT) flow/ssb_top_eco1/repair.tcl
+ECO1_TIMING := flow/ssb_top/eco_timing.tcl flow/extract_rc.tcl tools/extraction_hooks.tcl
 .PHONY: eco-top-eco1 gds-top-eco1
 eco-top-eco1: $(ECO1)/6_final.odb
 gds-top-eco1: $(ECO1)/6_final.gds
 
-$(ECO1)/7_2_func.odb: $(ECO1)/7_1_patch.odb flow/ssb_top_eco1/repair.tcl $(ECO1_TIMING) $(TOP_SDC)
-	ECO_MODE=func ECO_FROM=7_1_patch ECO_TO=7_2_func $(ECO1_REPAIR) > $(ECO1)/repair_func.log 2>&1 || (tail -20 $(ECO1)/repair_func.log; exit 1)
-	@grep -E "^(eco|slow|fast)" $(ECO1)/repair_func.log
-$(ECO1)/7_3_shift.odb: $(ECO1)/7_2_func.odb
-	ECO_MODE=shift ECO_FROM=7_2_func ECO_TO=7_3_shift $(ECO1_REPAIR) > $(ECO1)/repair_shift.log 2>&1 || (tail -20 $(ECO1)/repair_shift.log; exit 1)
-	@grep -E "^(eco|slow|fast)" $(ECO1)/repair_shift.log
-$(ECO1)/6_final.odb: $(ECO1)/7_3_shift.odb
-	ECO_MODE=capture ECO_FROM=7_3_shift ECO_TO=6_final $(ECO1_REPAIR) > $(ECO1)/repair_capture.log 2>&1 || (tail -20 $(ECO1)/repair_capture.log; exit 1)
-	@grep -E "^(eco|slow|fast)" $(ECO1)/repair_capture.log
+# Arguments: mode, corner, from stage, to stage
+define eco1_repair
+	ECO_MODE=$(1) ECO_CORNER=$(2) ECO_FROM=$(3) ECO_TO=$(4) $(ECO1_REPAIR) > $(ECO1)/repair_$(4).log 2>&1 || (tail -20 $(ECO1)/repair_$(4).log; exit 1)
+	@grep -E "^(eco|slow|fast)" $(ECO1)/repair_$(4).log
+endef
+
+$(ECO1)/7_2_func_slow.odb: $(ECO1)/7_1_patch.odb flow/ssb_top_eco1/repair.tcl flow/ssb_top_eco1/fill.tcl $(ECO1_TIMING) $(TOP_SDC)
+	$(call eco1_repair,func,slow,7_1_patch,7_2_func_slow)
+$(ECO1)/7_3_func_fast.odb: $(ECO1)/7_2_func_slow.odb
+	$(call eco1_repair,func,fast,7_2_func_slow,7_3_func_fast)
+$(ECO1)/7_4_shift.odb: $(ECO1)/7_3_func_fast.odb
+	$(call eco1_repair,shift,fast,7_3_func_fast,7_4_shift)
+$(ECO1)/6_final.odb: $(ECO1)/7_4_shift.odb
+	$(call eco1_repair,capture,fast,7_4_shift,6_final)
 $(ECO1)/6_final.def $(ECO1)/6_final.spef $(ECO1)/6_final.v: $(ECO1)/6_final.odb
 
 $(ECO1)/6_final.gds: $(ECO1)/6_final.def $(PART)/6_final.gds flow/gds.py

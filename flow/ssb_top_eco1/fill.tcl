@@ -2,10 +2,10 @@
 # every filler that is not in the way, with its name and place.
 
 # Fillers near each point (x y in database units) step aside; returns what is needed to restore them
-proc fill_step_aside {points} {
+proc fill_step_aside {points {half_width 4.0} {half_height 1.2}} {
   set block [ord::get_db_block]
-  set window_x [dbu 4.0]
-  set window_y [dbu 1.2]
+  set window_x [dbu $half_width]
+  set window_y [dbu $half_height]
   set aside {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
@@ -35,23 +35,30 @@ proc legalize_only {insts} {
   foreach inst $held { $inst setPlacementStatus PLACED }
 }
 
-# Puts back the fillers that no new cell covers; returns how many stay out
+# Puts back the fillers that no new cell covers; returns how many stay out. Repair may shift
+# fillers into sites that were cleared for it, so a filler also stays out where an earlier one of
+# the list has gone back.
 proc fill_restore {aside insts} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set boxes [lmap inst $insts { $inst getBBox }]
+  set taken [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
   set left_out 0
   foreach entry $aside {
     lassign $entry name master_name origin orient
     set master [$db findMaster $master_name]
     lassign $origin x y
     set x2 [expr {$x + [$master getWidth]}]
-    set y2 [expr {$y + [$master getHeight]}]
     set covered 0
-    foreach box $boxes {
-      if {$x < [$box xMax] && $x2 > [$box xMin] && $y < [$box yMax] && $y2 > [$box yMin]} { set covered 1; break }
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        if {$x < [lindex $span 1] && $x2 > [lindex $span 0]} { set covered 1; break }
+      }
     }
-    if {$covered} {
+    if {$covered || [$block findInst $name] ne "NULL"} {
       incr left_out
       continue
     }
@@ -59,6 +66,7 @@ proc fill_restore {aside insts} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    dict lappend taken $y [list $x $x2]
   }
   return $left_out
 }
