@@ -227,17 +227,26 @@ module bist_tap_tb;
   logic [48:0] status;
   int bist_cycles = -1;
 
+  // +one_scan_launch launches with 11 alone, while the select is still 0
+  bit one_scan = 1'b0;
+
   task automatic run_bist();
     logic [63:0] value;
     logic done = 1'b0;
     int polls = 0;
 
     tap_ir(IR_BIST_CTRL);
-    tap_dr(2, 64'b01, value);
-    if (value[0] !== 1'b0) fail("BIST_CTRL captured select 1 before it was set");
-    tap_dr(2, 64'b11, value);
-    if (value[0] !== 1'b1) fail("BIST_CTRL captured select 0 after it was set");
-    note("BIST selected and launched");
+    if (one_scan) begin
+      tap_dr(2, 64'b11, value);
+      if (value[0] !== 1'b0) fail("BIST_CTRL captured select 1 before the one-scan launch");
+      note("BIST selected and launched in one scan");
+    end else begin
+      tap_dr(2, 64'b01, value);
+      if (value[0] !== 1'b0) fail("BIST_CTRL captured select 1 before it was set");
+      tap_dr(2, 64'b11, value);
+      if (value[0] !== 1'b1) fail("BIST_CTRL captured select 0 after it was set");
+      note("BIST selected and launched");
+    end
 
     tap_ir(IR_BIST_STATUS);
     while (!done && polls < STATUS_POLLS) begin
@@ -271,12 +280,14 @@ module bist_tap_tb;
     if ($value$plusargs("expect_fail=%h", expected_fail)) begin
       note($sformatf("expecting fail bits %h", expected_fail));
     end
+    one_scan = $test$plusargs("one_scan_launch");
 
     reset_all();
 
-    // IDCODE straight after trst_n
+    // IDCODE straight after trst_n, and the one-scan launch straight after that
     tap_steps(1'b0, 1);
     check_idcode("after trst_n");
+    if (one_scan) run_bist();
 
     // BYPASS, then five TMS=1 clocks back to IDCODE
     check_bypass(IR_BYPASS);
@@ -288,7 +299,7 @@ module bist_tap_tb;
     check_idcode("after loading 0001");
 
     // Internal resets have long passed by now
-    run_bist();
+    if (!one_scan) run_bist();
 
     tap_steps(1'b0, 4);
     watching = 1'b0;
