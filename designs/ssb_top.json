@@ -86,7 +86,8 @@
       "+test=sweep +seed=4",
       "+test=resets +case=top_lists +seed=5",
       "+test=capture +case=top_request +seed=6",
-      "+test=restart +seed=7"
+      "+test=restart +seed=7",
+      "+test=bist_launch +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

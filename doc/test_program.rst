@@ -100,8 +100,11 @@ step  scan                                      ``tdi``     ``tdo``          eff
 The ``tdi`` and ``tdo`` columns list bits in shift order, first bit first.
 
 A 1 in bit 1 with bit 0 at 0 is lost, because the controller acts on a launch
-only while the select is 1. The controller is built to take a launch written together
-with the select (``11`` in one scan), but no bench runs it that way. The done
+only while the select is 1. The controller also takes a launch written
+together with the select (``11`` in one scan, step 5 straight after step 3).
+The top bench's run ``+test=bist_launch +seed=8`` launches that way and reads
+5,129 cycles with no fail bit. The routed-netlist bench takes the same launch
+with ``+one_scan_launch``, which has not been run on the netlists. The done
 bit reaches ``tck`` through a two-flop synchronizer, and until it is seen the
 whole register captures zeros, so a poll with bit 0 at 0 says nothing about
 failures. A run takes 5,129 ``clk`` cycles, about 4.8 us at 1.0625 GHz. A

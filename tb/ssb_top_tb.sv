@@ -819,12 +819,23 @@ module ssb_top_tb;
     status = value[48:0];
   endtask
 
-  task automatic bist_run();
+  // Launch with 01 and then 11, or with 11 alone while the select is still 0
+  task automatic bist_run(input bit one_scan);
+    logic [63:0] captured;
     logic [48:0] status;
     int polls;
     extend_deadline(2.0e5);
-    bist_select(1'b1, 1'b0);
-    bist_select(1'b1, 1'b1);
+    if (one_scan) begin
+      tap_ir(IR_BIST_CTRL);
+      tap_dr(2, 64'b11, captured);
+      if (captured[0] !== 1'b0) begin
+        fail("BIST_CTRL captured select 1 before the one-scan launch");
+      end
+    end
+    else begin
+      bist_select(1'b1, 1'b0);
+      bist_select(1'b1, 1'b1);
+    end
 
     // The run starts at Update-DR, so with the TAP idle from then on it has ended long before the
     // first status scan
@@ -1513,11 +1524,19 @@ module ssb_top_tb;
     end
 
     // A whole BIST run, then search windows on the freed memories
-    bist_run();
+    bist_run(1'b0);
     $display("FIGURE bist_cycles %0d", bist_cycles);
     load_case();
     continuous_windows();
     check_all_peaks();
+  endtask
+
+  // BIST launched by a single BIST_CTRL scan of 11, straight after trst_n and the IDCODE check
+  task automatic test_bist_launch();
+    tap_idle();
+    tap_check_idcode("after trst_n");
+    bist_run(1'b1);
+    $display("BIST launched by one BIST_CTRL scan: %0d cycles", bist_cycles);
   endtask
 
   task automatic test_llr();
@@ -1872,6 +1891,7 @@ module ssb_top_tb;
       "capture": test_capture();
       "continuous": test_continuous();
       "tap": test_tap();
+      "bist_launch": test_bist_launch();
       "llr": test_llr();
       "resets": test_resets();
       "sweep": test_sweep();
