@@ -87,7 +87,8 @@
       "+test=resets +case=top_lists +seed=5",
       "+test=capture +case=top_request +seed=6",
       "+test=restart +seed=7",
-      "+test=bist_launch +seed=8"
+      "+test=bist_launch +seed=8",
+      "+test=peak_reads +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1878,6 +1878,147 @@ module ssb_top_tb;
     check_seq_idle(1, 0);
   endtask
 
+  // PEAK_DATA reads aimed into peak-list insertions. With PEAK_THRESHOLD at 0 every correlation
+  // offers a peak, and the stream's amplitude grows fourfold every 256 decimated samples, so every
+  // peak of block q outranks those of the blocks before it (with seed 9 the reference model gives
+  // metrics of 8 to 11, 16 to 18 and 24 to 27 for blocks 0 to 2). An insertion in block q then moves
+  // at least the 15q entries of those blocks, and entry 14 changes in every insertion from block 1 on.
+  localparam int PEAK_WINDOW = 3;
+  localparam int PEAK_ENTRY = 14;
+  localparam int BLOCK_INPUTS = 8 * 256;
+  localparam int CORRELATIONS = 15;
+
+  // Schedule measured on the RTL. The first insertion of a block begins FIRST_INSERT cycles after the
+  // input sample that completes the block's window, and the fifteenth INSERT_SPAN cycles after the
+  // first. Correlations take 2,927 or 2,929 cycles, as the ring's grid writes fall, so the stream
+  // runs on through the last block to keep that pattern, and the schedule is within two cycles.
+  localparam int FIRST_INSERT = 5876;
+  localparam int INSERT_SPAN = 40990;
+
+  // A ring read launched at a falling edge of ring_clk reaches copy k's registers ACCESS_NS +
+  // k * HOP_NS later, within a clk cycle for the synchronizer
+  localparam real ACCESS_NS = 38.4;
+  localparam real HOP_NS = 20.0;
+
+  logic [31:0] ramp_state;
+  longint window_cycle [0:PEAK_WINDOW-1];
+  int windows_filled = 0;
+
+  function automatic logic [31:0] ramp_sample(int index);
+    int shift;
+    logic signed [15:0] real_part;
+    logic signed [15:0] imag_part;
+    shift = 8 - 2 * (index / BLOCK_INPUTS);
+    if (shift < 2) begin
+      shift = 2;
+    end
+    ramp_state = xorshift(ramp_state);
+    real_part = $signed(ramp_state[31:16]) >>> shift;
+    imag_part = $signed(ramp_state[15:0]) >>> shift;
+    return {real_part, imag_part};
+  endfunction
+
+  // The window of block q is complete with input sample 8 (256q + 511) + 7 after START. The stream
+  // goes on until the report has ended.
+  task automatic stream_ramp();
+    ramp_state = xorshift(32'h2468_ACE1 ^ seed);
+    for (int i = 0; report_open; i++) begin
+      send_sample(ramp_sample(i));
+      if ((i + 1) % BLOCK_INPUTS == 0 && i + 1 >= 2 * BLOCK_INPUTS && windows_filled < PEAK_WINDOW) begin
+        window_cycle[windows_filled] = iq_last_cycle;
+        windows_filled++;
+      end
+    end
+  endtask
+
+  task automatic wait_cycle(longint cycle);
+    while (clk_cycle < cycle) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // One aim: entry 14 of a copy read before the insertion, into its middle, and after it
+  task automatic aim_peak_read(input int copy, input int block, input int correlation, input int offset,
+                               inout int moved);
+    logic [31:0] earlier;
+    logic [31:0] aimed;
+    logic [31:0] after;
+    longint insert_cycle;
+    longint launch_cycle;
+    real lead_ns;
+    insert_cycle = window_cycle[block] + FIRST_INSERT + (correlation * INSERT_SPAN + 7) / (CORRELATIONS - 1);
+    wait_cycle(insert_cycle - 1500);
+    ring_read(copy_node(copy), PEAK_DATA_ADDR, earlier);
+
+    // Launch at the falling edge of ring_clk nearest to the arrival wanted
+    lead_ns = ACCESS_NS + real'(copy) * HOP_NS + RING_PERIOD_NS / 2.0;
+    launch_cycle = insert_cycle + offset - longint'(lead_ns / clk_period_ns);
+    if (clk_cycle >= launch_cycle) begin
+      fail($sformatf("aim at block %0d correlation %0d is late by %0d cycles", block, correlation,
+                     clk_cycle - launch_cycle));
+    end
+    wait_cycle(launch_cycle);
+    ring_read(copy_node(copy), PEAK_DATA_ADDR, aimed);
+    ring_read(copy_node(copy), PEAK_DATA_ADDR, after);
+    if (aimed !== after) begin
+      fail($sformatf("copy %0d PEAK_DATA in insertion %0d of block %0d reads %h, then %h after it", copy,
+                     correlation, block, aimed, after));
+    end
+    if (after !== earlier) begin
+      moved++;
+    end
+    else begin
+      fail($sformatf("copy %0d entry %0d stayed %h through insertion %0d of block %0d", copy, PEAK_ENTRY,
+                     after, correlation, block));
+    end
+  endtask
+
+  task automatic test_peak_reads();
+    logic [63:0] words [0:MAX_WORDS-1];
+    logic [31:0] value;
+    int aims;
+    int moved;
+    extend_deadline(6.0e5);
+    sample_gap = SAMPLE_GAP_MIN;
+    for (int copy = 0; copy < 8; copy++) begin
+      ring_write(copy_node(copy), PEAK_THRESHOLD_ADDR, 32'd0);
+      ring_write(copy_node(copy), CAPTURE_THRESHOLD_ADDR, 32'hFFFF_FFFF);
+      ring_write(copy_node(copy), PEAK_INDEX_ADDR, 32'(PEAK_ENTRY));
+    end
+    ring_write(TOP_NODE, SEQ_CONTROL_ADDR, 32'(PEAK_WINDOW));
+    words[0] = 64'h1;
+    expect_report(words, 1);
+    seq_command(32'h1);
+
+    // Aim a few cycles past the middle of the shortest insertion that block q can hold (2 x 15q + 3
+    // cycles). A read that lands before the insertion returns the list from before it and fails, while
+    // one that lands after it only misses, so the aim leans late.
+    aims = 0;
+    moved = 0;
+    fork
+      stream_ramp();
+      begin
+        for (int block = 1; block < PEAK_WINDOW; block++) begin
+          wait (windows_filled > block);
+          for (int correlation = 0; correlation < CORRELATIONS; correlation++) begin
+            aim_peak_read(aims % 8, block, correlation, 15 * block + 4, moved);
+            aims++;
+          end
+        end
+        wait_report(1.0e5);
+      end
+    join
+    $display("%0d PEAK_DATA reads aimed into insertions, entry %0d moved in %0d", aims, PEAK_ENTRY, moved);
+
+    for (int copy = 0; copy < 8; copy++) begin
+      ring_read(copy_node(copy), STATUS_ADDR, value);
+      if (value[14:8] !== 7'(CORRELATIONS * PEAK_WINDOW) || value[0] !== 1'b0) begin
+        fail($sformatf("copy %0d STATUS %h, expected idle with %0d peaks", copy, value, CORRELATIONS * PEAK_WINDOW));
+      end
+    end
+    check_seq_idle(1, 0);
+  endtask
+
   // Main sequence
   initial begin
     #0;
@@ -1896,6 +2037,7 @@ module ssb_top_tb;
       "resets": test_resets();
       "sweep": test_sweep();
       "restart": test_restart();
+      "peak_reads": test_peak_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(200);
