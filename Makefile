@@ -417,7 +417,8 @@ metrics-top:
 	$(call level_metrics,$(JUDGED_TOP),ssb_top,top,PART_CHAINS=$(PART)/handoff/chains.txt,$(METRICS)/ssb_top/ssb_part.v,--block-shares $(PART)/reports/cell_shares.txt --copies 8)
 
 # Gate-level TAP and BIST run on the newest routed stage of each level, in
-# build/ssb_top/reports/bist_netlist.txt. bist-netlist-fault builds the same bench with a stuck
+# build/ssb_top/reports/bist_netlist.txt, once with the select and the launch in two scans and once
+# with both in one. bist-netlist-fault builds the same bench with a stuck
 # cell in copy 5's bank B, and passes only if the run then fails on exactly that copy's bank B bit.
 .PHONY: bist-netlist bist-netlist-fault
 BIST := $(BUILD)/bist
@@ -450,7 +451,11 @@ bist-netlist:
 	$(BIST_SIM) run $(BIST)/pass > $(BIST)/pass/run.log 2>&1 || status=1; \
 	grep -E $(BIST_LINES) $(BIST)/pass/run.log >> $$report; \
 	grep -q '^PASS bist_tap' $(BIST)/pass/run.log || status=1; \
-	grep -E '^(FIGURE|PASS|FAIL)' $$report; exit $$status
+	echo "run launching with 11 in one BIST_CTRL scan" >> $$report; \
+	$(BIST_SIM) run $(BIST)/pass +one_scan_launch > $(BIST)/pass/run_one_scan.log 2>&1 || status=1; \
+	grep -E $(BIST_LINES) $(BIST)/pass/run_one_scan.log >> $$report; \
+	grep -q '^PASS bist_tap' $(BIST)/pass/run_one_scan.log || status=1; \
+	grep -E '^(run|FIGURE|PASS|FAIL)' $$report; exit $$status
 
 bist-netlist-fault: SHELL := /bin/bash
 bist-netlist-fault:

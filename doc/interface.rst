@@ -478,13 +478,20 @@ Resets as seen at the ports
    * - ``rst_n``
      - 16 ``clk`` cycles
      - ``rpt_valid``, ``cand_valid``, ``seq_busy`` and ``bist_done`` low;
-       ``iq_`` and ``seq_`` ignored; the IQ overrun flag cleared; ring accesses to ``clk`` registers wait;
-       ``llr_`` unaffected. The first access after the end of reset is taken
-       normally.
+       ``iq_`` and ``seq_`` ignored; the IQ overrun flag cleared; ring
+       accesses to ``clk`` registers wait; ``llr_`` unaffected. The reset
+       ends at the top two ``clk`` cycles after ``rst_n`` rises (its
+       synchronizer), so ``iq_valid`` in the cycle in which ``rst_n`` rises
+       and in the next is ignored and not counted by the overrun flag.
+       The first sample and the first access after that are taken normally.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - ``ring_out_valid`` low; frames in the ring and arriving are dropped;
-       the search and ``llr_`` unaffected
+       the search and ``llr_`` unaffected. The reset ends at the top two
+       ``ring_clk`` cycles after ``ring_rst_n`` rises (its synchronizer), so
+       a frame presented at ``ring_in_`` in the cycle in which ``ring_rst_n``
+       rises or in the next is dropped, and one presented in the cycle after
+       those is taken normally. The processor waits those two cycles.
    * - ``trst_n``
      - 2 ``tck`` cycles
      - TAP in Test-Logic-Reset, IDCODE selected, ``tdo`` low, BIST select 0
