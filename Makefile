@@ -355,7 +355,7 @@ define ci_signoff
 endef
 
 ci-signoff: ci-signoff-top-eco1 ci-signoff-part ci-signoff-top
-ci-signoff-top-eco1: $(ECO1)/src/patched.sha
+ci-signoff-top-eco1: eco1-src
 	$(call ci_signoff,signoff/ssb_top_eco1.toml,$(BUILD)/signoff_ci/ssb_top_eco1,--only $(CI_ECO1_CHECKS))
 ci-signoff-top:
 	$(call ci_signoff,signoff/ssb_top.toml,$(BUILD)/signoff_ci/ssb_top,--only $(CI_TOP_CHECKS))
@@ -475,21 +475,23 @@ bist-netlist-fault:
 
 # Release 1.2 ECO on the signed-off top. The patched RTL and bench are a copy of rtl/ and tb/
 # with the patches of eco/ssb_top_eco1 applied; rtl/ and tb/ keep the frozen design.
-ECO1_PATCHES := $(sort $(wildcard eco/ssb_top_eco1/*.patch))
 .PHONY: eco1-src
 
-eco1-src: $(ECO1)/src/patched.sha
-$(ECO1)/src/inputs.sha: $(ECO1_PATCHES) $(TOP_RTL) $(PART_RTL) $(wildcard tb/*.sv tb/*.txt) FORCE
+# Each patch applies to its own folder's copy, so that the layout waits only for the RTL
+eco1-src: $(ECO1)/src/rtl.sha $(ECO1)/src/tb.sha
+$(ECO1)/src/rtl.inputs.sha: eco/ssb_top_eco1/rtl.patch $(TOP_RTL) $(PART_RTL) $(wildcard rtl/sram_models/*.sv) FORCE
 	$(content_stamp)
-$(ECO1)/src/patched.sha: $(ECO1)/src/inputs.sha
-	@rm -rf $(ECO1)/src/rtl $(ECO1)/src/tb && cp -r rtl tb $(ECO1)/src/
-	@for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1)/src < $$patch || exit 1; done
-	@cd $(ECO1)/src && find rtl tb -type f | sort | xargs sha256sum > patched.sha
-	@echo "eco1-src: $(words $(ECO1_PATCHES)) patches applied in $(ECO1)/src"
+$(ECO1)/src/tb.inputs.sha: eco/ssb_top_eco1/tb.patch $(wildcard tb/*.sv tb/*.svh tb/*.txt) FORCE
+	$(content_stamp)
+$(ECO1)/src/%.sha: $(ECO1)/src/%.inputs.sha
+	@rm -rf $(ECO1)/src/$* && cp -r $* $(ECO1)/src/
+	@patch -s -p1 -d $(ECO1)/src < eco/ssb_top_eco1/$*.patch
+	@cd $(ECO1)/src && find $* -type f | sort | xargs sha256sum > $*.sha
+	@echo "eco1-src: eco/ssb_top_eco1/$*.patch applied in $(ECO1)/src/$*"
 
 # The patched RTL, synthesized by the frozen script as the top is
 ECO1_RTL = $(subst rtl/,$(ECO1)/src/rtl/,$(TOP_RTL)) $(ECO1)/src/rtl/top/ssb_iq_overrun.sv
-$(ECO1)/synth/ssb_top.v: $(ECO1)/src/patched.sha $(PART)/abstract/ssb_part_slow.lib tools/synth.tcl $(TOP_SDC)
+$(ECO1)/synth/ssb_top.v: $(ECO1)/src/rtl.sha $(PART)/abstract/ssb_part_slow.lib tools/synth.tcl $(TOP_SDC)
 	@mkdir -p $(@D)
 	$(SYNTH) ssb_top $(@D) constraints/ssb_top_func.sdc -block $(PART)/abstract/ssb_part_slow.lib \
 	  $(ECO1_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)

@@ -370,3 +370,112 @@ Findings during implementation
      - minor
      - a gap of a few rows between the banks in the floorplan
      - the partition's routing and its sign-off routing check
+
+Findings on the release 1.2 change
+----------------------------------
+
+A fresh reviewer read the requirements, the specification and the interface
+with the IQ overrun flag and the ECO plan, and worked the cases through them.
+The first two findings were faults of the documents, not of the design,
+which already behaved as the fixed text says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - A clear alone written while the sequencer is busy: the interface
+       said a ``SEQ_COMMAND`` write while busy is ignored and counted, the
+       specification that the clear acts and is never counted, so a bench
+       from one fails the RTL from the other.
+     - serious
+     - only the start and capture bits make a command; bits 11 and 31 act
+       in every state and are not counted; a clear with START while busy
+       clears and counts one
+     - ECO bench ``+test=overrun_clear``
+   * - R5-2
+     - ``rst_n`` asserted while a ring read is finishing: with every flop
+       reset synchronously the read value and the acknowledge would clear,
+       and the frame would return 0 or a write run twice.
+     - serious
+     - none in the design, which keeps the acknowledge and the read value
+       through ``rst_n`` while the acknowledge is high; the specification
+       now says so (Register ring), and the interface gives the outcome
+     - top bench ``+test=sweep`` (``rst_n`` swept over a ring write and a
+       ring read, one cycle at a time)
+   * - R5-3
+     - Chain 64 (a copy chain of 405 with a 4-flop exit segment) taking four
+       new flops makes an exit segment of 8, against "up to 7".
+     - moderate
+     - the rule is the 413-flop chain, so an exit segment holds 413 less
+       its copy chain (8 behind 405); the specification says so
+     - ECO stage (chains 50, 64, 66, 67 end at 412 or 413) and
+       ``make metrics-top`` on the ECO'd top
+   * - R5-4
+     - A sample in the first cycle after ``rst_n`` rises is not taken, and
+       the interface gave no latency for either reset at the pins, so the
+       overrun rule and "the first access is taken" could not be checked.
+     - moderate
+     - each reset ends at the top two cycles of its synchronizer after the
+       pin rises; the interface states what is dropped and what is taken
+     - ECO bench ``+test=overrun_reset``
+   * - R5-5
+     - ``rst_n`` holds a requested access, then ``ring_rst_n`` drops the
+       request: the access is lost, where the interface said each domain
+       resets as it does alone.
+     - moderate
+     - the interface and the specification state the loss
+     - top bench ``+test=resets``
+   * - R5-6
+     - ``reg_wdata[11]`` is a new flop fed from the ``ring_clk`` frame,
+       where the plan said the clear adds no crossing.
+     - moderate
+     - it is a ``clk`` flop loaded with the other ``reg_wdata`` bits under
+       the existing qualified crossing and test-mode constraints
+     - the ECO's sign-off ``crossings`` and ``exceptions`` checks
+   * - R5-7
+     - Fillers giving way to new cells are removed start cells, and could
+       push the cells added over the bound.
+     - moderate
+     - fillers are not signed-off logic: only those under a new cell stay
+       out; sign-off counts neither their removal nor new ones
+     - the ECO's sign-off ``frozen`` check and ``cells_added``
+   * - R5-8
+     - The top's register map had no rule for unlisted addresses, so the
+       status term could not be checked for every address.
+     - moderate
+     - all 8 address bits are decoded, unlisted addresses read 0 and writes
+       to them are ignored
+     - top bench ``+test=tap``; the ECO's sign-off ``equiv`` and ``rtl``
+       checks
+   * - R5-9
+     - A chain that gains an odd number of flops changes its unload
+       polarity.
+     - minor
+     - none needed: the chain file gives each cell's inversion and the
+       shift simulation follows it
+     - ``make metrics-top`` on the ECO'd top
+   * - R5-10
+     - The top's lead on the copies was given as 10 ps and as 10 to 30 ps.
+     - minor
+     - 10 ps on the mean, as the delay line sets it
+     - ``make flat-timing``
+   * - R5-11
+     - The nearest flop's clock leaf could be a gated one.
+     - minor
+     - the ECO takes the leaf of the nearest top flop whose clock is the
+       ``clk`` port itself
+     - ECO stage log and the ECO's sign-off ``clocks`` check
+
+The reviewer also worked the cases that held: gaps of 1, 30, 31, 32 and 33
+cycles and a long gap, a clear and an overrun in one cycle, a clear with
+START while idle, a ``SEQ_STATUS`` read in the cycle the flag sets,
+``ring_rst_n`` or ``trst_n`` alone, a sample just before ``rst_n`` and one
+just after, the chain lengths against the 2 % rule and 500 flops, the new
+flops' skew, hold on the new stitches, and about 41 cells and 100 nets
+against the ECO's bounds.
