@@ -11,6 +11,14 @@ stage at each end of the die and one in each copy, and leaves on the east
 edge. Every other port is on the south edge. The block runs at 1.0625 GHz
 (941 ps) at the SS corner, 0.63 V, 100 C.
 
+From release 1.2 the block is the top after a functional ECO that adds the
+IQ overrun flag (``SEQ_STATUS`` bit 2, cleared by ``SEQ_COMMAND`` bit 11).
+Its ports, pins, outline and every signed-off cell are those of release 1.1,
+so a chip floorplan made for release 1.1 holds. Its hand-off views are in
+``build/handoff/ssb_top_eco1`` and replace the release 1.1 top's. Software
+that reads bit 2 as 0 on release 1.1 sees no change, since the bit read 0
+there.
+
 The ports are described in the Esja-SSB interface document and the design in
 the Esja-SSB specification. Every figure here names the run that gave it. The
 partition is signed off (part_signoff_6, the same layout as part_signoff_5)
@@ -341,6 +349,12 @@ chains   ``ssb_top_chains.txt``                                   each chain's p
                                                                   shift conditions and the capture rule
 BIST     ``ssb_top_bist_netlist.txt``                             top only, BIST and TAP run on routed netlists
 =======  =======================================================  ====================================================
+
+The ECO'd top's views have the same names and replace the top's in a
+release 1.2 hand-off. Its chain file differs from release 1.1's in four
+chains: chain 64 gains four flops (409 to 413) and chains 50, 66 and 67
+gain one each, at the end of their exit segments, so those chains'
+inversion and unload order change (the Esja-SSB test program).
 
 The top's chain file holds the chip's 150 chains of 405 to 413 flops: 144
 through one chain of a copy each, 34 of them with an exit segment of top

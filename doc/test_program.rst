@@ -103,8 +103,9 @@ A 1 in bit 1 with bit 0 at 0 is lost, because the controller acts on a launch
 only while the select is 1. The controller also takes a launch written
 together with the select (``11`` in one scan, step 5 straight after step 3).
 The top bench's run ``+test=bist_launch +seed=8`` launches that way and reads
-5,129 cycles with no fail bit. The routed-netlist bench takes the same launch
-with ``+one_scan_launch``, which has not been run on the netlists. The done
+5,129 cycles with no fail bit. ``make bist-netlist`` runs the routed-netlist bench
+both ways, and on the release 1.1 layouts the one-scan launch also read
+5,129 cycles with no fail bit. The done
 bit reaches ``tck`` through a two-flop synchronizer, and until it is seen the
 whole register captures zeros, so a poll with bit 0 at 0 says nothing about
 failures. A run takes 5,129 ``clk`` cycles, about 4.8 us at 1.0625 GHz. A
@@ -287,6 +288,13 @@ test program. It lists each copy's cells in place, under the copy's instance
 name, with their clocks mapped to the top's clock ports. The partition's file
 is needed only to test a copy alone. The checksums of both files are in the
 release record, and a program is built only from files that match them.
+
+Release 1.2 adds seven top flops, the IQ overrun flag's and the ring node's
+``reg_wdata[11]``. They sit at the ends of four exit segments, just ahead of
+``scan_out``: four in chain 64 (409 to 413 flops) and one each in chains 50
+(411 to 412), 66 and 67 (412 to 413). A program for release 1.2 is built
+from the ECO'd top's chain file, since these chains shift longer and three
+of them change their inversion.
 
 The file is plain text with one record a line and fields separated by spaces.
 Its first line is a comment saying that it is generated, and the header
