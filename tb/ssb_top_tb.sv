@@ -1199,6 +1199,54 @@ module ssb_top_tb;
     end
   endtask
 
+  // Top register map. Each unlisted address differs from a listed one in a single bit, so a decoder that
+  // leaves out an address bit aliases it; a write of all ones there would show in the registers set here.
+  localparam int UNLISTED_TOP = 12;
+  localparam logic [7:0] UNLISTED_TOP_ADDR [UNLISTED_TOP] = '{8'h04, 8'h05, 8'h06, 8'h07, 8'h10, 8'h13, 8'h18,
+                                                              8'h22, 8'h41, 8'h80, 8'h8F, 8'hFF};
+
+  function automatic logic [31:0] map_step(int copy);
+    return 32'(7'h15 + 7'(13 * copy));
+  endfunction
+
+  task automatic check_top_registers(input logic [31:0] control, input string when);
+    ring_check(TOP_NODE, TOP_ID_ADDR, TOP_ID_VALUE, {"ID ", when});
+    ring_check(TOP_NODE, SEQ_CONTROL_ADDR, control, {"SEQ_CONTROL ", when});
+    ring_check(TOP_NODE, SEQ_COMMAND_ADDR, 32'd0, {"SEQ_COMMAND ", when});
+    ring_check(TOP_NODE, SEQ_STATUS_ADDR, 32'd0, {"SEQ_STATUS ", when});
+    for (int copy = 0; copy < 8; copy++) begin
+      ring_check(TOP_NODE, RASTER_STEP_ADDR + 8'(copy), map_step(copy), {"RASTER_STEP ", when});
+    end
+  endtask
+
+  task automatic check_top_map();
+    logic [31:0] control;
+    control = 32'h0000_0155;
+    ring_write(TOP_NODE, SEQ_CONTROL_ADDR, control);
+    for (int copy = 0; copy < 8; copy++) begin
+      ring_write(TOP_NODE, RASTER_STEP_ADDR + 8'(copy), map_step(copy));
+    end
+
+    // Command bits left clear, so the write starts nothing
+    ring_write(TOP_NODE, SEQ_COMMAND_ADDR, 32'h7FFF_F000);
+    check_top_registers(control, "after a write to SEQ_COMMAND");
+
+    foreach (UNLISTED_TOP_ADDR[i]) begin
+      ring_check(TOP_NODE, UNLISTED_TOP_ADDR[i], 32'd0, $sformatf("unused address %h", UNLISTED_TOP_ADDR[i]));
+      ring_write(TOP_NODE, UNLISTED_TOP_ADDR[i], 32'hFFFF_FFFF);
+      ring_check(TOP_NODE, UNLISTED_TOP_ADDR[i], 32'd0,
+                 $sformatf("unused address %h after a write", UNLISTED_TOP_ADDR[i]));
+    end
+    ring_write(TOP_NODE, TOP_ID_ADDR, 32'hFFFF_FFFF);
+    ring_write(TOP_NODE, SEQ_STATUS_ADDR, 32'hFFFF_FFFF);
+    check_top_registers(control, "after writes to unused addresses, ID and SEQ_STATUS");
+
+    ring_write(TOP_NODE, SEQ_CONTROL_ADDR, SEQ_CONTROL_RESET);
+    for (int copy = 0; copy < 8; copy++) begin
+      ring_write(TOP_NODE, RASTER_STEP_ADDR + 8'(copy), 32'd0);
+    end
+  endtask
+
   // Register reset values and access rules
   task automatic check_register_resets();
     logic [31:0] value;
@@ -1237,8 +1285,7 @@ module ssb_top_tb;
     ring_check(TOP_NODE, TOP_ID_ADDR, TOP_ID_VALUE, "ID after a write");
     ring_write(TOP_NODE, SEQ_STATUS_ADDR, 32'hFFFF_FFFF);
     ring_check(TOP_NODE, SEQ_STATUS_ADDR, 32'd0, "SEQ_STATUS after a write");
-    ring_check(TOP_NODE, 8'h05, 32'd0, "unused address 05");
-    ring_check(TOP_NODE, 8'hFF, 32'd0, "unused address FF");
+    check_top_map();
     ring_write(copy_node(2), PERIOD_ADDR, 32'hFFFF_FFFF);
     ring_check(copy_node(2), PERIOD_ADDR, 32'h0001_FFFF, "PERIOD unused bits");
     ring_write(copy_node(2), PERIOD_ADDR, PERIOD_RESET);
@@ -1791,6 +1838,42 @@ module ssb_top_tb;
     $display("ring_rst_n swept over %0d ring cycles of node %0d's access, %0d frames came back", last + 1, node, returned);
   endtask
 
+  // rst_n holds a write in its node before the clk side takes it, and ring_rst_n then drops the request,
+  // reach ring cycles after the frame was sent. Both resets end, in either order; the write is lost and
+  // never answered.
+  task automatic lost_write(input logic [3:0] node, input logic [7:0] address, input logic [31:0] reset_value,
+                            input int reach, input bit rst_first);
+    logic [31:0] value;
+    bit answered;
+    @(negedge clk);
+    rst_n = 1'b0;
+    fork
+      ring_access(1'b1, node, address, reset_value ^ 32'h0000_00A5, 1'b1, value, answered);
+      begin
+        wait_ring(reach + 1);
+        ring_rst_n = 1'b0;
+        if (rst_first) begin
+          wait_ring(2);
+          @(negedge clk);
+          rst_n = 1'b1;
+          wait_ring(RING_RST_CYCLES - 2);
+          ring_rst_n = 1'b1;
+        end
+        else begin
+          wait_ring(RING_RST_CYCLES);
+          ring_rst_n = 1'b1;
+          wait_clk(8);
+          rst_n = 1'b1;
+        end
+      end
+    join
+    if (answered) begin
+      fail($sformatf("node %0d answered a write that rst_n held and ring_rst_n dropped", node));
+    end
+    wait_ring(2);
+    ring_check(node, address, reset_value, "after a write lost to rst_n and ring_rst_n");
+  endtask
+
   task automatic test_sweep();
     longint launched;
     int round_trip;
@@ -1820,6 +1903,10 @@ module ssb_top_tb;
 
     ring_write(TOP_NODE, SEQ_CONTROL_ADDR, 32'd99);
     sweep_ring_rst(TOP_NODE, SEQ_CONTROL_ADDR, round_trip / 10 + 3);
+
+    // Writes that rst_n holds in their node until ring_rst_n drops them
+    lost_write(TOP_NODE, SEQ_CONTROL_ADDR, SEQ_CONTROL_RESET, 4, 1'b1);
+    lost_write(copy_node(0), PEAK_THRESHOLD_ADDR, PEAK_THRESHOLD_RESET, 8, 1'b0);
     stop_background();
   endtask
 
