@@ -88,11 +88,11 @@
       "+test=resets +case=top_lists +seed=5",
       "+test=capture +case=top_request +seed=6",
       "+test=restart +seed=7",
-      "+test=overrun_gap +seed=8",
-      "+test=overrun_reset +seed=9",
-      "+test=overrun_clear +seed=10",
-      "+test=overrun_nominal +case=top_workload +seed=11",
-      "+test=overrun_ring_first +seed=12"
+      "+test=bist_launch +seed=8",
+      "+test=peak_reads +seed=9",
+      "+test=overrun_gap +case=top_workload +seed=10",
+      "+test=overrun_reset +seed=11",
+      "+test=overrun_clear +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

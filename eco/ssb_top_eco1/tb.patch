@@ -1,95 +1,64 @@
 diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 --- a/tb/ssb_top_overrun.svh
 +++ b/tb/ssb_top_overrun.svh
-@@ -0,0 +1,745 @@
+@@ -0,0 +1,722 @@
 +// IQ overrun flag runs, included in ssb_top_tb
 +
 +  localparam int OVERRUN_HOLDOFF = 31;
 +  localparam logic [31:0] CLEAR_OVERRUN = 32'h0000_0800;
 +
-+  // A valid in the first edges after rst_n rises may still meet the synchronized reset, so the model
-+  // lets it be taken or ignored
-+  localparam int OVERRUN_RELEASE_EDGES = 3;
++  // The top's clk side leaves reset two cycles after rst_n rises, so iq_valid in the cycle in which
++  // rst_n rises and in the next is not taken
++  localparam int RST_END_CYCLES = 2;
 +
-+  // Bench model of SEQ_STATUS.iq_overrun, kept as bounds on the counter and the flag. A clear narrows
-+  // the flag to the overruns seen while its ring access was in flight, since its cycle is not known here.
-+  int holdoff_low = 0;
-+  int holdoff_high = 0;
++  // Bench model of SEQ_STATUS.iq_overrun, kept as bounds on the flag. A clear narrows the flag to the
++  // overruns seen while its ring access was in flight, since its cycle is not known here.
++  int holdoff = 0;
++  int rst_end_edges = 0;
 +  bit overrun_low = 1'b0;
 +  bit overrun_high = 1'b0;
 +  bit overrun_seen = 1'b0;
 +  bit overrun_in_clear = 1'b0;
 +  bit clear_in_flight = 1'b0;
-+  int release_edges = 0;
 +  int overrun_resets = 0;
 +  int overrun_count = 0;
 +  int status_reads = 0;
 +
 +  always @(posedge clk) begin
-+    bit uncertain;
 +    if (rst_n !== 1'b1) begin
-+      holdoff_low = 0;
-+      holdoff_high = 0;
++      holdoff = 0;
 +      overrun_low = 1'b0;
 +      overrun_high = 1'b0;
 +      overrun_in_clear = 1'b0;
-+      release_edges = OVERRUN_RELEASE_EDGES;
++      rst_end_edges = RST_END_CYCLES;
 +      overrun_resets++;
 +    end
-+    else begin
-+      uncertain = release_edges > 0;
-+      if (release_edges > 0) begin
-+        release_edges--;
++    else if (rst_end_edges > 0) begin
++      rst_end_edges--;
++    end
++    else if (iq_valid === 1'b1) begin
++      if (holdoff > 0) begin
++        overrun_low = 1'b1;
++        overrun_high = 1'b1;
++        overrun_in_clear |= clear_in_flight;
++        overrun_count++;
 +      end
-+      if (iq_valid === 1'b1) begin
-+        if (holdoff_high > 0) begin
-+          overrun_high = 1'b1;
-+          overrun_in_clear |= clear_in_flight;
-+        end
-+        if (!uncertain && holdoff_low > 0) begin
-+          overrun_low = 1'b1;
-+          overrun_count++;
-+        end
-+        holdoff_high = OVERRUN_HOLDOFF;
-+        if (!uncertain) begin
-+          holdoff_low = OVERRUN_HOLDOFF;
-+        end
-+        else if (holdoff_low > 0) begin
-+          holdoff_low--;
-+        end
-+      end
-+      else begin
-+        if (holdoff_low > 0) begin
-+          holdoff_low--;
-+        end
-+        if (holdoff_high > 0) begin
-+          holdoff_high--;
-+        end
-+      end
++      holdoff = OVERRUN_HOLDOFF;
++    end
++    else if (holdoff > 0) begin
++      holdoff--;
 +    end
 +    overrun_seen |= overrun_high;
 +  end
 +
 +  // SEQ_STATUS read, with bit 2 held to the model's bounds over the access
-+  task automatic read_status(input bit end_ring_reset, input bit may_drop, output logic [31:0] value,
-+                             output bit answered);
++  task automatic read_status(input bit may_drop, output logic [31:0] value, output bit answered);
 +    bit lowest;
 +    int resets;
 +    lowest = overrun_low;
 +    resets = overrun_resets;
 +    overrun_seen = overrun_high;
-+    if (end_ring_reset) begin
-+      fork
-+        begin
-+          @(negedge ring_clk);
-+          ring_rst_n = 1'b1;
-+        end
-+        ring_access(1'b0, TOP_NODE, SEQ_STATUS_ADDR, 32'd0, may_drop, value, answered);
-+      join
-+    end
-+    else begin
-+      ring_access(1'b0, TOP_NODE, SEQ_STATUS_ADDR, 32'd0, may_drop, value, answered);
-+    end
++    ring_access(1'b0, TOP_NODE, SEQ_STATUS_ADDR, 32'd0, may_drop, value, answered);
 +    if (!answered) begin
 +      return;
 +    end
@@ -106,24 +75,13 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +    end
 +  endtask
 +
-+  // SEQ_COMMAND write; with bit 11 the model keeps only the overruns met during the access
-+  task automatic write_command(input logic [31:0] command, input bit end_ring_reset, input bit may_drop,
-+                               output bit answered);
++  // SEQ_COMMAND write; with bit 11 the model keeps only the overruns met during the access. A clear whose
++  // answer was lost may or may not have acted.
++  task automatic write_command(input logic [31:0] command, input bit may_drop, output bit answered);
 +    logic [31:0] unused;
 +    overrun_in_clear = 1'b0;
 +    clear_in_flight = 1'b1;
-+    if (end_ring_reset) begin
-+      fork
-+        begin
-+          @(negedge ring_clk);
-+          ring_rst_n = 1'b1;
-+        end
-+        ring_access(1'b1, TOP_NODE, SEQ_COMMAND_ADDR, command, may_drop, unused, answered);
-+      join
-+    end
-+    else begin
-+      ring_access(1'b1, TOP_NODE, SEQ_COMMAND_ADDR, command, may_drop, unused, answered);
-+    end
++    ring_access(1'b1, TOP_NODE, SEQ_COMMAND_ADDR, command, may_drop, unused, answered);
 +    clear_in_flight = 1'b0;
 +    if (command[11]) begin
 +      overrun_low = 1'b0;
@@ -135,7 +93,7 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +
 +  task automatic clear_overrun();
 +    bit answered;
-+    write_command(CLEAR_OVERRUN, 1'b0, 1'b0, answered);
++    write_command(CLEAR_OVERRUN, 1'b0, answered);
 +  endtask
 +
 +  // The flag as the test expects it; the model must agree, or the test itself is wrong
@@ -146,7 +104,7 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +      fail($sformatf("bench model gives iq_overrun %b to %b %s, the test expects %b", overrun_low, overrun_high,
 +                     when, expected));
 +    end
-+    read_status(1'b0, 1'b0, value, answered);
++    read_status(1'b0, value, answered);
 +    if (value[2] !== expected) begin
 +      fail($sformatf("iq_overrun %b %s, expected %b", value[2], when, expected));
 +    end
@@ -269,20 +227,36 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +        stream_done = 1'b1;
 +      end
 +      while (!stream_done) begin
-+        read_status(1'b0, 1'b0, value, answered);
++        read_status(1'b0, value, answered);
 +      end
 +    join
 +    check_overrun(1'b1, "after a stream with one sample 31 apart");
 +    clear_overrun();
 +    check_overrun(1'b0, "after the stream's clear");
 +    $display("overrun gaps: %0d overruns, %0d SEQ_STATUS reads checked", overrun_count, status_reads);
++
++    nominal_stream();
 +  endtask
 +
-+  // ring_rst_n held for all but its last cycle, which the next access ends
-+  task automatic ring_rst_until_last_edge();
++  // ring_rst_n at its minimum length, released so that the next ring access presents its frame offset
++  // ring_clk cycles after the cycle in which ring_rst_n rises
++  task automatic ring_rst_before_frame(input int offset);
 +    @(negedge ring_clk);
 +    ring_rst_n = 1'b0;
 +    repeat (RING_RST_CYCLES - 1) @(negedge ring_clk);
++    if (offset == 0) begin
++      fork
++        begin
++          @(negedge ring_clk);
++          ring_rst_n = 1'b1;
++        end
++      join_none
++    end
++    else begin
++      @(negedge ring_clk);
++      ring_rst_n = 1'b1;
++      wait_ring(offset - 1);
++    end
 +  endtask
 +
 +  localparam int RING_SETTLE_CYCLES = 2;
@@ -306,44 +280,79 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +  localparam int RESET_RST_N_AND_RING = 3;
 +  localparam int RESET_ALL = 4;
 +
++  // rst_n at its minimum length, then valid cycles counted from the falling edge of clk on which it rises
++  task automatic valids_after_rst(input int offsets [$]);
++    longint cycles [$];
++    pulse_rst();
++    foreach (offsets[i]) begin
++      cycles.push_back(clk_cycle + longint'(offsets[i]));
++    end
++    send_valid_cycles(cycles);
++  endtask
++
++  // Frames presented in the cycle in which ring_rst_n rises and in the next are dropped, and one in the
++  // cycle after those is taken
++  task automatic ring_rst_end();
++    logic [31:0] value;
++    bit answered;
++    set_overrun();
++    for (int offset = 0; offset <= RING_SETTLE_CYCLES; offset++) begin
++      ring_rst_before_frame(offset);
++      read_status(1'b1, value, answered);
++      if (answered != (offset == RING_SETTLE_CYCLES)) begin
++        fail($sformatf("SEQ_STATUS read presented in ring cycle R+%0d (ring_rst_n rises in R) was %s", offset,
++                       answered ? "answered, expected its frame dropped" : "dropped, expected it taken"));
++      end
++      else if (answered && value[2] !== 1'b1) begin
++        fail($sformatf("SEQ_STATUS %h read in ring cycle R+%0d, expected iq_overrun set", value, offset));
++      end
++    end
++    for (int offset = 0; offset <= RING_SETTLE_CYCLES; offset++) begin
++      ring_rst_before_frame(offset);
++      write_command(CLEAR_OVERRUN, 1'b1, answered);
++      if (answered != (offset == RING_SETTLE_CYCLES)) begin
++        fail($sformatf("clear presented in ring cycle R+%0d (ring_rst_n rises in R) was %s", offset,
++                       answered ? "answered, expected its frame dropped" : "dropped, expected it taken"));
++      end
++      if (offset < RING_SETTLE_CYCLES) begin
++        read_status(1'b0, value, answered);
++        if (value[2] !== 1'b1) begin
++          fail($sformatf("SEQ_STATUS %h after a clear presented in ring cycle R+%0d, expected iq_overrun still set",
++                         value, offset));
++        end
++      end
++    end
++    check_overrun(1'b0, $sformatf("after a clear presented in ring cycle R+%0d", RING_SETTLE_CYCLES));
++  endtask
++
 +  task automatic test_overrun_reset();
 +    logic [31:0] value;
 +    bit answered;
 +    string name;
 +    bit kept;
-+    int after_release [3] = '{0, 2, 8};
++    int after_release [3] = '{RST_END_CYCLES, RST_END_CYCLES + 1, 8};
 +    extend_deadline(3.0e5);
 +
-+    // First valid in the first cycle after rst_n
-+    pulse_rst();
-+    send_burst('{32}, 1'b1);
-+    check_overrun(1'b0, "after samples 32 apart from the first cycle after rst_n");
-+    send_burst('{31}, 1'b0);
-+    check_overrun(1'b1, "after samples 31 apart following rst_n");
-+
 +    // rst_n clears a set flag
++    set_overrun();
 +    pulse_rst();
 +    check_overrun(1'b0, "after rst_n cleared a set flag");
 +
-+    // A valid in the first cycle after rst_n may still be inside the synchronized reset
-+    pulse_rst();
-+    send_burst('{31}, 1'b1);
-+    read_status(1'b0, 1'b0, value, answered);
-+    $display("a valid in the first cycle after rst_n followed by one 31 cycles later %s the flag",
-+             value[2] ? "sets" : "does not set");
-+    if (value[2]) begin
-+      clear_overrun();
-+    end
++    // Valids in the cycle in which rst_n rises and in the next are not taken, the first one taken after them
++    // sets nothing, and one 31 cycles after that sets the flag
++    valids_after_rst('{0, 1, 2});
++    check_overrun(1'b0, "after valids in the cycle in which rst_n rises and the next two");
++    valids_after_rst('{0, 1, 2, 33});
++    check_overrun(1'b1, "after valids in the cycle in which rst_n rises, the next two, and 31 cycles later");
++    valids_after_rst('{1, 32});
++    check_overrun(1'b0, "after valids in the cycle after rst_n rises and 31 cycles later");
 +
 +    // Valids before and soon after rst_n
 +    foreach (after_release[i]) begin
 +      send_one(1'b0);
-+      pulse_rst();
-+      wait_clk(after_release[i]);
-+      send_one(1'b1);
-+      check_overrun(1'b0, $sformatf("after valids before rst_n and %0d cycles after it", after_release[i]));
++      valids_after_rst('{after_release[i]});
++      check_overrun(1'b0, $sformatf("after valids before rst_n and %0d cycles after it rose", after_release[i]));
 +    end
-+
 +    // A valid during rst_n is ignored, so one 11 cycles later sets nothing
 +    fork
 +      pulse_rst();
@@ -356,8 +365,7 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +    send_one(1'b1);
 +    check_overrun(1'b0, "after a valid during rst_n and one after it");
 +
-+    // ring_rst_n alone and trst_n alone leave a set flag set. Accesses wait for the third ring_clk edge after
-+    // ring_rst_n here, since overrun_ring_first checks the first cycle on its own.
++    // ring_rst_n alone and trst_n alone leave a set flag set
 +    set_overrun();
 +    pulse_ring_rst();
 +    wait_ring(RING_SETTLE_CYCLES);
@@ -368,7 +376,7 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +    // Ring accesses in the first cycle after trst_n
 +    set_overrun();
 +    pulse_trst();
-+    read_status(1'b0, 1'b0, value, answered);
++    read_status(1'b0, value, answered);
 +    if (value[2] !== 1'b1) begin
 +      fail($sformatf("SEQ_STATUS %h read in the first cycle after trst_n, expected iq_overrun set", value));
 +    end
@@ -382,7 +390,7 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +      pulse_rst();
 +      begin
 +        wait_clk(RST_CYCLES - 8);
-+        read_status(1'b0, 1'b0, value, answered);
++        read_status(1'b0, value, answered);
 +      end
 +    join
 +    if (value[2] !== 1'b0) begin
@@ -420,7 +428,7 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +            default: pulse_all_resets();
 +          endcase
 +        end
-+        read_status(1'b0, 1'b1, value, answered);
++        read_status(1'b1, value, answered);
 +      join
 +      wait_ring(RING_SETTLE_CYCLES);
 +      case (kind)
@@ -439,43 +447,11 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +    stop_background();
 +    tap_idle();
 +    tap_check_idcode("after the overrun resets");
++
++    // The end of ring_rst_n
++    ring_rst_end();
 +    $display("overrun resets: %0d overruns, %0d SEQ_STATUS reads checked, %0d frames dropped", overrun_count,
 +             status_reads, ring_drops);
-+  endtask
-+
-+  // Ring accesses in the first ring_clk cycle after ring_rst_n ends, which must be taken normally, then
-+  // the first cycle in which the node takes a frame
-+  task automatic test_overrun_ring_first();
-+    logic [31:0] value;
-+    bit answered;
-+    string taken;
-+    extend_deadline(1.0e5);
-+    set_overrun();
-+    ring_rst_until_last_edge();
-+    read_status(1'b1, 1'b0, value, answered);
-+    if (answered && value[2] !== 1'b1) begin
-+      fail($sformatf("SEQ_STATUS %h read in the first cycle after ring_rst_n, expected iq_overrun set", value));
-+    end
-+    ring_rst_until_last_edge();
-+    write_command(CLEAR_OVERRUN, 1'b1, 1'b0, answered);
-+    wait_ring(RING_SETTLE_CYCLES);
-+    check_overrun(1'b0, "after a clear in the first cycle after ring_rst_n");
-+
-+    taken = "";
-+    for (int cycles = 0; cycles <= 3; cycles++) begin
-+      if (cycles == 0) begin
-+        ring_rst_until_last_edge();
-+        read_status(1'b1, 1'b1, value, answered);
-+      end
-+      else begin
-+        pulse_ring_rst();
-+        wait_ring(cycles - 1);
-+        read_status(1'b0, 1'b1, value, answered);
-+      end
-+      taken = {taken, $sformatf(" %0d:%0s", cycles + 1, answered ? "taken" : "dropped")};
-+      wait_ring(RING_SETTLE_CYCLES);
-+    end
-+    $display("frames presented in ring_clk cycle N after ring_rst_n rises:%s", taken);
 +  endtask
 +
 +  // The clear against an overrun. The clear's frame is launched at a set phase of ring_clk against clk,
@@ -545,7 +521,7 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +    fork
 +      begin
 +        wait_ring(LAUNCH_RING_CYCLES - 1);
-+        write_command(CLEAR_OVERRUN, 1'b0, 1'b0, answered);
++        write_command(CLEAR_OVERRUN, 1'b0, answered);
 +      end
 +      begin
 +        @(negedge clk);
@@ -554,7 +530,7 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +    join
 +    launched = int'((ring_launch_ns - anchor_ns) / clk_period_ns);
 +    returned = int'((ring_return_ns - anchor_ns) / clk_period_ns);
-+    read_status(1'b0, 1'b0, value, answered);
++    read_status(1'b0, value, answered);
 +    flag = value[2];
 +  endtask
 +
@@ -644,7 +620,7 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +    ring_write(TOP_NODE, RASTER_STEP_ADDR + 8'd2, 32'h0000_0811);
 +    ring_write(TOP_NODE, SEQ_STATUS_ADDR, 32'hFFFF_FFFF);
 +    ring_write(copy_node(0), PEAK_THRESHOLD_ADDR, PEAK_THRESHOLD_RESET | CLEAR_OVERRUN);
-+    ring_read(TOP_NODE, SEQ_COMMAND_ADDR, value);
++    ring_check(TOP_NODE, SEQ_COMMAND_ADDR, 32'd0, "SEQ_COMMAND with iq_overrun set");
 +    check_overrun(1'b1, "after writes with bit 11 set to other registers");
 +    ring_check(TOP_NODE, TOP_ID_ADDR, TOP_ID_VALUE, "ID with iq_overrun set");
 +    ring_check(TOP_NODE, SEQ_CONTROL_ADDR, 32'h0000_0003, "SEQ_CONTROL with iq_overrun set");
@@ -654,30 +630,30 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +
 +    // Clear alone
 +    clear_overrun();
-+    read_status(1'b0, 1'b0, value, answered);
++    read_status(1'b0, value, answered);
 +    if (value !== 32'd0) begin
 +      fail($sformatf("SEQ_STATUS %h after a clear alone while idle, expected 0", value));
 +    end
 +
 +    // Clear with START
 +    set_overrun();
-+    write_command(CLEAR_OVERRUN | 32'h1, 1'b0, 1'b0, answered);
++    write_command(CLEAR_OVERRUN | 32'h1, 1'b0, answered);
 +    check_overrun(1'b0, "after a clear with START");
-+    read_status(1'b0, 1'b0, value, answered);
++    read_status(1'b0, value, answered);
 +    check_sequencer(value, 1'b1, 0, "after a clear with START");
 +
 +    // While busy, a clear alone is not counted, and with START only the START is ignored
 +    set_overrun();
 +    clear_overrun();
 +    check_overrun(1'b0, "after a clear alone while busy");
-+    read_status(1'b0, 1'b0, value, answered);
++    read_status(1'b0, value, answered);
 +    check_sequencer(value, 1'b1, 0, "after a clear alone while busy");
 +    set_overrun();
 +    seq_command(32'h1);
 +    check_overrun(1'b1, "after a START without the clear bit");
-+    write_command(CLEAR_OVERRUN | 32'h1, 1'b0, 1'b0, answered);
++    write_command(CLEAR_OVERRUN | 32'h1, 1'b0, answered);
 +    check_overrun(1'b0, "after a clear with START while busy");
-+    read_status(1'b0, 1'b0, value, answered);
++    read_status(1'b0, value, answered);
 +    check_sequencer(value, 1'b1, 2, "after two STARTs while busy");
 +    pulse_rst();
 +
@@ -706,7 +682,7 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +  localparam int NOMINAL_SAMPLES = 1024;
 +  localparam int NOMINAL_TAIL = 256;
 +
-+  task automatic test_overrun_nominal();
++  task automatic nominal_stream();
 +    logic [31:0] value;
 +    bit answered;
 +    bit stream_done;
@@ -736,33 +712,32 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +        stream_done = 1'b1;
 +      end
 +      while (!stream_done) begin
-+        read_status(1'b0, 1'b0, value, answered);
++        read_status(1'b0, value, answered);
 +        if (value[2] !== 1'b0) begin
 +          fail($sformatf("SEQ_STATUS %h during the nominal stream", value));
 +        end
 +      end
 +    join
 +    check_overrun(1'b0, "at the end of the nominal stream");
-+    read_status(1'b0, 1'b0, value, answered);
++    read_status(1'b0, value, answered);
 +    check_sequencer(value, 1'b1, 0, "at the end of the nominal stream");
-+    $display("overrun nominal: %0d samples, %0d SEQ_STATUS reads checked", samples_sent + NOMINAL_TAIL, status_reads);
++    $display("overrun nominal: %0d samples, %0d SEQ_STATUS reads checked", samples_sent + NOMINAL_TAIL,
++             status_reads);
 +  endtask
 diff -ruN a/tb/ssb_top_runs.txt b/tb/ssb_top_runs.txt
 --- a/tb/ssb_top_runs.txt
 +++ b/tb/ssb_top_runs.txt
-@@ -5,3 +5,8 @@
- +test=resets +case=top_lists +seed=5
- +test=capture +case=top_request +seed=6
+@@ -7,3 +7,6 @@
  +test=restart +seed=7
-++test=overrun_gap +seed=8
-++test=overrun_reset +seed=9
-++test=overrun_clear +seed=10
-++test=overrun_nominal +case=top_workload +seed=11
-++test=overrun_ring_first +seed=12
+ +test=bist_launch +seed=8
+ +test=peak_reads +seed=9
+++test=overrun_gap +case=top_workload +seed=10
+++test=overrun_reset +seed=11
+++test=overrun_clear +seed=12
 diff -ruN a/tb/ssb_top_tb.sv b/tb/ssb_top_tb.sv
 --- a/tb/ssb_top_tb.sv
 +++ b/tb/ssb_top_tb.sv
-@@ -1859,6 +1859,8 @@
+@@ -2106,6 +2106,8 @@
      check_seq_idle(1, 0);
    endtask
  
@@ -771,15 +746,13 @@ diff -ruN a/tb/ssb_top_tb.sv b/tb/ssb_top_tb.sv
    // Main sequence
    initial begin
      #0;
-@@ -1876,6 +1878,11 @@
-       "resets": test_resets();
+@@ -2125,6 +2127,9 @@
        "sweep": test_sweep();
        "restart": test_restart();
+       "peak_reads": test_peak_reads();
 +      "overrun_gap": test_overrun_gap();
 +      "overrun_reset": test_overrun_reset();
 +      "overrun_clear": test_overrun_clear();
-+      "overrun_ring_first": test_overrun_ring_first();
-+      "overrun_nominal": test_overrun_nominal();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_clk(200);
