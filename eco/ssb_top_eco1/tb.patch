@@ -1,7 +1,7 @@
 diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 --- a/tb/ssb_top_overrun.svh
 +++ b/tb/ssb_top_overrun.svh
-@@ -0,0 +1,722 @@
+@@ -0,0 +1,723 @@
 +// IQ overrun flag runs, included in ssb_top_tb
 +
 +  localparam int OVERRUN_HOLDOFF = 31;
@@ -353,6 +353,7 @@ diff -ruN a/tb/ssb_top_overrun.svh b/tb/ssb_top_overrun.svh
 +      valids_after_rst('{after_release[i]});
 +      check_overrun(1'b0, $sformatf("after valids before rst_n and %0d cycles after it rose", after_release[i]));
 +    end
++
 +    // A valid during rst_n is ignored, so one 11 cycles later sets nothing
 +    fork
 +      pulse_rst();
