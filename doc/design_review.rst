@@ -423,14 +423,16 @@ which already behaved as the fixed text says.
      - moderate
      - each reset ends at the top two cycles of its synchronizer after the
        pin rises; the interface states what is dropped and what is taken
-     - ECO bench ``+test=overrun_reset``
+     - ECO bench ``+test=overrun_reset`` (both resets' ends, each checked
+       one cycle on either side)
    * - R5-5
      - ``rst_n`` holds a requested access, then ``ring_rst_n`` drops the
        request: the access is lost, where the interface said each domain
        resets as it does alone.
      - moderate
      - the interface and the specification state the loss
-     - top bench ``+test=resets``
+     - top bench ``+test=sweep`` (a held write at the top and at copy 0,
+       with either reset ending first)
    * - R5-6
      - ``reg_wdata[11]`` is a new flop fed from the ``ring_clk`` frame,
        where the plan said the clear adds no crossing.
@@ -451,8 +453,8 @@ which already behaved as the fixed text says.
      - moderate
      - all 8 address bits are decoded, unlisted addresses read 0 and writes
        to them are ignored
-     - top bench ``+test=tap``; the ECO's sign-off ``equiv`` and ``rtl``
-       checks
+     - top bench ``+test=tap`` (twelve unlisted addresses, each one bit
+       from a listed one); the ECO's sign-off ``equiv`` and ``rtl`` checks
    * - R5-9
      - A chain that gains an odd number of flops changes its unload
        polarity.
