@@ -16,6 +16,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_iq_overrun.*", "u_ring_node.reg_wdata\\[11\\]*"]
 reason = "the new flops of the overrun flag and the clear bit join the top's clk tree as sinks"
 
+# The workload for power is the top's workload run. The overrun runs replay part of the same
+# case at the stream's rate with the copies mostly idle, and their name matches it too.
+[power]
+workload = "test=workload,case=top_workload"
+
 [[goal]]
 figure = "cells_moved"
 max = 0
