@@ -269,6 +269,16 @@ being written in the working tree.
      - as top_route_5
      - as top_route_5
      - ea05ae7
+   * - `top_eco1_1 <top_eco1_1.rst>`_
+     - ssb_top, ECO
+     - release 1.2 ECO, routed
+     - +84.4
+     - 0
+     - +12.1
+     - incremental
+     - 0
+     - 2046.6, 92.14 %
+     - 04c99f3
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
@@ -319,3 +329,9 @@ a fresh clone of the release 1.1 commit, with an empty build folder.
 `mutants_1 <mutants_1.rst>`_ takes up the mutants that survived release 1.0.
 The top bench's new restart run catches one, three are shown equivalent, and
 mutant 0 of the top's draw stays open.
+
+`top_correlation_1 <top_correlation_1.rst>`_ finds why sign-off timed copy 2's
+clock tap 28 ps later than the top's ECO did (the extractors place a long
+wire's coupling differently), and gives the ECO stage sign-off's extractor.
+`top_eco1_1 <top_eco1_1.rst>`_ is the release 1.2 ECO on the signed-off top,
+with its whole sign-off run and the project's scripts on its layout.
