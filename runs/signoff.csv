@@ -37,3 +37,22 @@ ssb_top,sss_lane_cycles,128520
 ssb_top,synth_cells,9258
 ssb_top,timed_endpoints,36592
 ssb_top,wire_length_um,285806
+ssb_top_eco1,bench_bist_cycles,5129
+ssb_top_eco1,bench_llr_latency_cycles,10
+ssb_top_eco1,bench_pss_block_cycles,46845
+ssb_top_eco1,bench_sss_cycles,9180
+ssb_top_eco1,bench_sss_lanes,14
+ssb_top_eco1,cell_area_um2,2046.64
+ssb_top_eco1,core_area_um2,151383
+ssb_top_eco1,die_area_um2,152610
+ssb_top_eco1,excepted_endpoints,10228
+ssb_top_eco1,exceptions,32
+ssb_top_eco1,hold_slack_ns,0.01206
+ssb_top_eco1,max_delays_ns,0.941
+ssb_top_eco1,period_ns,0.941
+ssb_top_eco1,power_mw,227.059
+ssb_top_eco1,setup_slack_ns,0.084385
+ssb_top_eco1,sss_lane_cycles,128520
+ssb_top_eco1,synth_cells,9269
+ssb_top_eco1,timed_endpoints,36648
+ssb_top_eco1,wire_length_um,286726

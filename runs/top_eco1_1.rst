@@ -74,8 +74,11 @@ place). Each session ended with no router marker.
 Sign-off
 --------
 
-``signoff run signoff/ssb_top_eco1.toml`` judged the layout against the
-locked top limits, with the frozen table on the signed-off database::
+``signoff run signoff/ssb_top_eco1.toml -j 12 --record`` gave ``SIGNOFF PASS
+ssb_top_eco1: 30 passed`` (excerpt in ``top_eco1_1.txt``), with 227.06 mW on
+the workload and mutants and coverage on the patched bench. It judged the
+layout against the locked top limits, with the frozen table on the signed-off
+database::
 
     pass ports: 0 changes
     pass placement: 0 changes
