@@ -312,7 +312,7 @@ signoff:
 	signoff run signoff/ssb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_part || status=1; \
 	$(MAKE) eco-top gds-top bumps-top || status=1; \
 	signoff run signoff/ssb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_top || status=1; \
-	$(MAKE) eco-top-eco1 gds-top-eco1 || status=1; \
+	$(MAKE) eco1-src eco-top-eco1 gds-top-eco1 || status=1; \
 	signoff run signoff/ssb_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_top_eco1 || status=1; \
 	for target in metrics-part metrics-top flat-timing bist-netlist bist-netlist-fault handoff-part handoff-top; do \
 	  $(MAKE) $$target || { echo "signoff: make $$target failed"; status=1; }; \
