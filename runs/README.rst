@@ -325,6 +325,9 @@ utilization counts the copies as macros. top_flat_4 is flat timing on the
 layouts before the ECO's scan_in delay cells, whose paths it passes anyway.
 `release_1_1 <release_1_1.rst>`_ is ``make signoff`` with the release bars in
 a fresh clone of the release 1.1 commit, with an empty build folder.
+`release_1_2 <release_1_2.rst>`_ is the same for release 1.2, with the ECO'd
+top signed off and judged beside the partition and the release 1.1 top. Its
+first attempt failed because the recipe had not applied the bench patch.
 
 `mutants_1 <mutants_1.rst>`_ takes up the mutants that survived release 1.0.
 The top bench's new restart run catches one, three are shown equivalent, and
