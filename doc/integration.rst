@@ -21,8 +21,9 @@ there.
 
 The ports are described in the Esja-SSB interface document and the design in
 the Esja-SSB specification. Every figure here names the run that gave it. The
-partition is signed off (part_signoff_6, the same layout as part_signoff_5)
-and so is the top (top_signoff_2), on the layouts of one commit.
+partition and the ECO'd top of release 1.2 are signed off together, from a
+clean checkout of one commit (release_1_2), as was the release 1.1 top
+before them.
 
 Outline and the row
 -------------------
