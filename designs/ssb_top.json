@@ -32,7 +32,8 @@
     "rtl/top/ssb_sequencer.sv",
     "rtl/top/ssb_tap.sv",
     "rtl/top/ssb_top.sv",
-    "rtl/top/ssb_top_regs.sv"
+    "rtl/top/ssb_top_regs.sv",
+    "rtl/top/ssb_version_bit.sv"
   ],
   "inc": [],
   "clocks": [

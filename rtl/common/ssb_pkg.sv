@@ -28,7 +28,9 @@ package ssb_pkg;
   localparam logic [31:0] CAPTURE_THRESHOLD_RESET = 32'h0020_0000;
   localparam logic [31:0] TOP_ID = 32'h55B0_0000;
   localparam logic [31:0] COPY_ID = 32'h55B1_0000;
-  localparam logic [31:0] IDCODE = 32'h155B_0001;
+  // IDCODE: the version field comes from tie cells (ssb_version_bit) and changes with each layout
+  localparam logic [3:0] IDCODE_VERSION = 4'h2;
+  localparam logic [27:0] IDCODE_PART = 28'h55B_0001;
 
   // Sequencer commands on seq_op
   localparam logic [1:0] SEQ_START = 2'd0;

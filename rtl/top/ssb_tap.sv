@@ -115,6 +115,33 @@ module ssb_tap
     .sync_out(done_sync)
   );
 
+  // IDCODE version from tie cell pairs
+  logic [3:0] version;
+
+  ssb_version_bit #(
+    .VALUE(IDCODE_VERSION[0])
+  ) u_version_0 (
+    .value_out(version[0])
+  );
+
+  ssb_version_bit #(
+    .VALUE(IDCODE_VERSION[1])
+  ) u_version_1 (
+    .value_out(version[1])
+  );
+
+  ssb_version_bit #(
+    .VALUE(IDCODE_VERSION[2])
+  ) u_version_2 (
+    .value_out(version[2])
+  );
+
+  ssb_version_bit #(
+    .VALUE(IDCODE_VERSION[3])
+  ) u_version_3 (
+    .value_out(version[3])
+  );
+
   // One shift register serves every data register and shifts the selected length
   logic [STATUS_BITS-1:0] dr_shift;
   logic [STATUS_BITS-1:0] status_capture;
@@ -126,7 +153,7 @@ module ssb_tap
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE: dr_shift <= {17'd0, IDCODE};
+        IR_IDCODE: dr_shift <= {17'd0, version, IDCODE_PART};
         IR_BIST_CTRL: dr_shift <= {48'd0, bist_select};
         IR_BIST_STATUS: dr_shift <= status_capture;
         default: dr_shift <= '0;
