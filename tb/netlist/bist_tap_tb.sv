@@ -3,7 +3,7 @@
 
 module bist_tap_tb;
 
-  localparam logic [31:0] IDCODE = 32'h155B_0001;
+  localparam logic [31:0] BASE_IDCODE = 32'h255B_0001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
@@ -174,11 +174,35 @@ module bist_tap_tb;
     tap_steps(1'b0, 1);
   endtask
 
+  // The layout's IDCODE, set by +idcode=HHHHHHHH for a layout other than the base
+  logic [31:0] expected_idcode = BASE_IDCODE;
+
+  task automatic read_idcode_plusarg();
+    string text;
+    bit valid;
+    if (!$value$plusargs("idcode=%s", text)) begin
+      note($sformatf("expecting IDCODE %h, the base's", expected_idcode));
+      return;
+    end
+
+    // A malformed value fails the run, since falling back to the base could pass the wrong layout
+    valid = text.len() == 8;
+    for (int i = 0; i < text.len(); i++) begin
+      valid &= text[i] inside {["0":"9"], ["a":"f"], ["A":"F"]};
+    end
+    if (!valid) begin
+      fail($sformatf("+idcode=%s is not 8 hex digits", text));
+      return;
+    end
+    expected_idcode = 32'(text.atohex());
+    note($sformatf("expecting IDCODE %h from +idcode", expected_idcode));
+  endtask
+
   task automatic check_idcode(input string when);
     logic [63:0] value;
     tap_dr(32, 64'd0, value);
-    if (value[31:0] !== IDCODE) begin
-      fail($sformatf("IDCODE %h %s, expected %h", value[31:0], when, IDCODE));
+    if (value[31:0] !== expected_idcode) begin
+      fail($sformatf("IDCODE %h %s, expected %h", value[31:0], when, expected_idcode));
     end else begin
       note($sformatf("IDCODE %h %s", value[31:0], when));
     end
@@ -281,6 +305,7 @@ module bist_tap_tb;
       note($sformatf("expecting fail bits %h", expected_fail));
     end
     one_scan = $test$plusargs("one_scan_launch");
+    read_idcode_plusarg();
 
     reset_all();
 
