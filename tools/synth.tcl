@@ -92,6 +92,12 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# The IDCODE version's tie cells stay as instantiated, the unconnected one of each pair too
+set ties [get_cells -hierarchical -quiet {*u_tie_high *u_tie_low}]
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 synthesize -effort high
 report_results
 write_netlist $out_dir/$top.v
