@@ -26,6 +26,11 @@ place_ports_below $scan_ports M5 0.048 0.012
 global_connect
 save_stage $build_dir 3_3_stitched
 
+# Spare cells beside the units' flops, off the chains
+add_spare_cells [spare_places $spare_units $spare_flops_per_cluster $spare_merge_distance] \
+  $spare_mix $spare_tie_cell $spare_tie_fanout $macro_halo
+global_connect
+
 # Legal placement with buffered high-fanout nets (scan_en among them)
 estimate_parasitics -placement
 repair_design

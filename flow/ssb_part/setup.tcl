@@ -7,6 +7,7 @@ set sdc_file constraints/ssb_part_func.sdc
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
+source flow/lib/spares.tcl
 set_thread_count 6
 
 # Floorplan
@@ -34,6 +35,15 @@ set scan_no_end {*stage1*}
 
 # Placement
 set place_density 0.68
+
+# Spare cells: a cluster for every 300 flops of a unit, at the centre of its flops
+set spare_units {
+  {u_front.*} {u_search.u_fft_engine.*} {u_search.u_ring_writer.*} {u_search.u_pss_peak.*} {u_search.*}
+  {u_backend.u_sss.*} {u_backend.u_dmrs.*} {u_backend.*} {u_results.*} {u_peak_list.*} {u_ring_node.*}
+  {u_regs.*} {u_ctrl.*} {u_bist.*} {u_llr.*} {*}
+}
+set spare_flops_per_cluster 300
+set spare_merge_distance 10.0
 
 # Clock tree and repair (ps)
 set clock_root_buffer BUFx12_ASAP7_75t_R

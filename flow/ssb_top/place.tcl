@@ -36,6 +36,12 @@ place_ports_below $south_ports M5 0.048 0.012
 global_connect
 save_stage $build_dir 3_3_stitched
 
+# Spare cells beside the units' flops, off the chains, and the IDCODE version ties in pairs
+add_spare_cells [spare_places $spare_units $spare_flops_per_cluster $spare_merge_distance] \
+  $spare_mix $spare_tie_cell $spare_tie_fanout $block_halo
+place_version_ties u_tap.u_version_*
+global_connect
+
 # Port buffers
 # buffer_ports leaves out the clocks and the inputs under case analysis (test_mode, scan_en), so
 # any port whose net still meets a cell other than a buffer gets one by insert_buffer.

@@ -8,6 +8,7 @@ set sdc_file constraints/ssb_top_func.sdc
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
+source flow/lib/spares.tcl
 source flow/ssb_top/segments.tcl
 source flow/ssb_top/trunk.tcl
 source $::env(LAYOUT_HOOKS)
@@ -42,6 +43,16 @@ set scan_exit_cost 20.0
 # Placement
 set place_density 0.70
 
+# Spare cells: a cluster for every 200 flops of a unit, at the centre of its flops; the IQ
+# fan-out's flops spread along the strip, so they form one unit that the others absorb
+set spare_units {
+  {u_llr_west.*} {u_llr_east.*} {iq_*_pin*} {iq_*_half* seq_*_half* bist_*_half* part_rst_*}
+  {u_sequencer.*} {u_ring_node.*} {u_regs.*} {u_merge_0.*} {u_merge_1.*} {u_merge_2.*} {u_merge_3.*}
+  {u_merge_4.*} {u_merge_5.*} {u_merge_6.*} {u_tap.* u_bist_ctrl.*}
+}
+set spare_flops_per_cluster 200
+set spare_merge_distance 20.0
+
 # Clock tree and repair (ps)
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
@@ -56,8 +67,6 @@ set setup_margin 10
 set hold_margin 10
 set route_hold_margin 10
 set eco_hold_margin 12
-set scan_in_delay_cell HB2xp67_ASAP7_75t_R
-set scan_in_hold_margin 30
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # Corners: the slow one alone, unless the stage sets others before this file
