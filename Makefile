@@ -206,17 +206,26 @@ $(TOP)/5_3_fill.odb: $(TOP)/route.sha
 	@grep -E "^(slow|fast|utilization|worst|total)" $(TOP)/route.log
 $(TOP)/5_3_fill.spef $(TOP)/5_3_fill.v: $(TOP)/5_3_fill.odb
 
-# ECO in func, then hold in shift and in capture, each mode in a session of its own
+# ECO one mode and corner a session, timed as sign-off times them: slew and setup in func at the
+# slow corner, then hold at the fast corner in func, shift and capture
 eco-top: $(TOP)/6_final.odb
-$(TOP)/6_1_func.odb: $(TOP)/5_3_fill.odb flow/ssb_top/eco.tcl $(TOP_SDC)
-	BUILD_DIR=$(TOP) PART_DIR=$(PART) ECO_MODE=func ECO_FROM=5_3_fill ECO_TO=6_1_func $(LAYOUT) flow/ssb_top/eco.tcl > $(TOP)/eco_func.log 2>&1 || (tail -20 $(TOP)/eco_func.log; exit 1)
-	@grep -E "^(eco|slow|fast)" $(TOP)/eco_func.log
-$(TOP)/6_2_shift.odb: $(TOP)/6_1_func.odb
-	BUILD_DIR=$(TOP) PART_DIR=$(PART) ECO_MODE=shift ECO_FROM=6_1_func ECO_TO=6_2_shift $(LAYOUT) flow/ssb_top/eco.tcl > $(TOP)/eco_shift.log 2>&1 || (tail -20 $(TOP)/eco_shift.log; exit 1)
-	@grep -E "^(eco|slow|fast)" $(TOP)/eco_shift.log
-$(TOP)/6_final.odb: $(TOP)/6_2_shift.odb
-	BUILD_DIR=$(TOP) PART_DIR=$(PART) ECO_MODE=capture ECO_FROM=6_2_shift ECO_TO=6_final $(LAYOUT) flow/ssb_top/eco.tcl > $(TOP)/eco_capture.log 2>&1 || (tail -20 $(TOP)/eco_capture.log; exit 1)
-	@grep -E "^(eco|slow|fast)" $(TOP)/eco_capture.log
+TOP_ECO_TIMING := flow/ssb_top/eco_timing.tcl flow/extract_rc.tcl tools/extraction_hooks.tcl
+
+# Arguments: mode, corner, from stage, to stage
+define top_eco
+	BUILD_DIR=$(TOP) PART_DIR=$(PART) ECO_MODE=$(1) ECO_CORNER=$(2) ECO_FROM=$(3) ECO_TO=$(4) \
+	  $(LAYOUT) flow/ssb_top/eco.tcl > $(TOP)/eco_$(4).log 2>&1 || (tail -20 $(TOP)/eco_$(4).log; exit 1)
+	@grep -E "^(eco|slow|fast)" $(TOP)/eco_$(4).log
+endef
+
+$(TOP)/6_1_func_slow.odb: $(TOP)/5_3_fill.odb flow/ssb_top/eco.tcl $(TOP_ECO_TIMING) $(TOP_SDC)
+	$(call top_eco,func,slow,5_3_fill,6_1_func_slow)
+$(TOP)/6_2_func_fast.odb: $(TOP)/6_1_func_slow.odb
+	$(call top_eco,func,fast,6_1_func_slow,6_2_func_fast)
+$(TOP)/6_3_shift.odb: $(TOP)/6_2_func_fast.odb
+	$(call top_eco,shift,fast,6_2_func_fast,6_3_shift)
+$(TOP)/6_final.odb: $(TOP)/6_3_shift.odb
+	$(call top_eco,capture,fast,6_3_shift,6_final)
 $(TOP)/6_final.def $(TOP)/6_final.spef $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 # Bump sites as sign-off's supply sources, from the top's final grid

@@ -1,39 +1,26 @@
-# Top ECO on the routed layout, one mode a session (ECO_MODE, from stage ECO_FROM to ECO_TO): slew,
-# setup and hold on extracted wires in func, hold alone in the test modes, then the router's markers
-set corners {slow SS fast FF}
+# Top ECO on the routed layout, one mode and corner a session as sign-off times them (ECO_MODE,
+# ECO_CORNER, from stage ECO_FROM to ECO_TO): slew and setup in func at the slow corner, hold at
+# the fast corner in every mode, then the router's markers
+set corner $::env(ECO_CORNER)
+set corners [list $corner [dict get {slow SS fast FF} $corner]]
 source flow/ssb_top/setup.tcl
+source flow/ssb_top/eco_timing.tcl
 set mode $::env(ECO_MODE)
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 set mode_sdc constraints/ssb_top_$mode.sdc
 
-load_stage $build_dir $from $mode_sdc $platform_dir 1
+read_db $build_dir/$from.odb
 
-proc corner_slacks {} {
-  set lines {}
-  foreach corner {slow fast} {
-    lappend lines [format "%s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-  }
-  return [join $lines \n]
+proc slacks {} {
+  global corner
+  format "%s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]
 }
 
-proc read_extracted {build_dir name platform_dir} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
-}
-
-# Extracted timing before any change
-# The port budgets count from a register that the SDC picks when it is read, so it is read again
-# on the extracted wires, as sign-off reads it
-read_extracted $build_dir ${to}_before $platform_dir
-read_sdc $mode_sdc
-set_propagated_clock [all_clocks]
-puts "eco: $mode before\n[corner_slacks]"
+# Extracted timing before any change, with sign-off's extraction and its order of reading
+load_signoff_corners $build_dir ${to}_before $mode_sdc $platform_dir $part_dir
+puts "eco: $mode before\n[slacks]"
 
 # Repair
 # scan_en and test_mode are held by case analysis in every mode, which leaves their trees without
@@ -42,10 +29,10 @@ puts "eco: $mode before\n[corner_slacks]"
 # repaired in sessions of their own.
 remove_fillers
 global_route -start_incremental
-if {$mode eq "func"} {
+if {$corner eq "slow"} {
   # The earlier stages padded hold on estimated wires, which put the clock's branches up to 35 ps
   # apart from where extraction puts them, and left paths such as copy 7 into the east LLR stage
-  # 70 ps over the margin at FF. Their hold buffers go, and every mode pads again from here.
+  # 70 ps over the margin at FF. Their hold buffers go, and the fast sessions pad again.
   set hold_names [lmap inst [[ord::get_db_block] getInsts] { expr {[regexp {^hold[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]} }]
   if {[llength $hold_names]} {
     remove_buffers {*}[get_cells $hold_names]
@@ -55,40 +42,15 @@ if {$mode eq "func"} {
   repair_design -slew_margin 5
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 5
+} else {
+  # The copies' scan_in pins are ordinary hold ends here. Timed as sign-off times them, only
+  # those under the margin get hold cells (38 of 144 on release 1.1's layout); the others keep
+  # their plain port buffers.
+  unset_dont_use [get_lib_cells $hold_cells]
+  layout_repair_hold_missed $eco_hold_margin
 }
-
-unset_dont_use [get_lib_cells $hold_cells]
-layout_repair_hold_missed $eco_hold_margin
-
-# Hold into the copies' scan_in pins. A port buffer feeds each pin straight, and sign-off read
-# these paths up to 18 ps shorter than the ECO reads them: copy 2's trunk tap came 28 ps later in
-# sign-off's timing at FF, and scan_in[37] missed by 3.3 ps where the ECO read +14.3 ps. So the
-# port buffer of every such pin under a margin that covers that gap becomes a delay cell.
-if {$mode eq "func"} {
-  set delay_master [[ord::get_db] findMaster $scan_in_delay_cell]
-  set padded 0
-  foreach pin [get_pins u_part_*/scan_in*] {
-    if {[get_property $pin slack_min] >= $scan_in_hold_margin} continue
-    # Back through the hold repair's buffers to the port buffer, which the port itself drives
-    set net [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin name]]
-    set net [$net getNet]
-    set inst NULL
-    for {set step 0} {$step < 8 && $inst eq "NULL"} {incr step} {
-      set driver ""
-      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-      if {$driver eq ""} break
-      set input [[$driver findITerm A] getNet]
-      if {[llength [$input getBTerms]] && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-        set inst $driver
-      }
-      set net $input
-    }
-    if {$inst eq "NULL"} { error "eco: [get_full_name $pin] has no port buffer to slow" }
-    $inst swapMaster $delay_master
-    $inst rename hold_port_[incr padded]
-  }
-  puts "eco: $padded copy scan_in paths slowed by a delay cell in place of the port buffer"
-}
+set padded [llength [lmap inst [[ord::get_db_block] getInsts] { expr {[regexp {^hold[0-9]+$} [$inst getName]] ? 1 : [continue]} }]]
+puts "eco: $padded hold buffers in the layout after this session"
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/$to.eco.drc.rpt
@@ -124,16 +86,14 @@ global_connect
 check_placement -verbose
 save_stage $build_dir $to
 
-# Timing, the netlist and the SPEF of the stage
+# Timing, the netlist and the SPEF of the stage, from sign-off's extraction
 write_verilog $build_dir/$to.v
-read_extracted $build_dir $to $platform_dir
-read_sdc $mode_sdc
-set_propagated_clock [all_clocks]
+load_signoff_corners $build_dir $to $mode_sdc $platform_dir $part_dir
 report_stage $build_dir $to
-puts "eco: $mode after\n[corner_slacks]"
-report_checks -path_delay min -group_path_count 3 -format end -corner fast > $build_dir/reports/$to.hold.txt
-if {$mode eq "func"} {
+puts "eco: $mode after\n[slacks]"
+report_checks -path_delay [expr {$corner eq "fast" ? "min" : "max"}] -group_path_count 5 -format end > $build_dir/reports/$to.ends.txt
+if {$corner eq "slow"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  report_check_types -max_slew -max_capacitance -violators -corner slow > $build_dir/reports/$to.slew.txt
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$to.slew.txt
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
