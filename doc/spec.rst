@@ -725,7 +725,7 @@ boundary-scan register, since the block's ports are inside the modem.
      - data register
    * - 0001
      - IDCODE (after reset)
-     - 32 bits, ``32'h155B_0001``
+     - 32 bits, version in bits 31:28, then ``28'h55B_0001``
    * - 1000
      - BIST_CTRL
      - 2 bits: bit 0 BIST select, bit 1 launch
@@ -751,6 +751,15 @@ the grid and 3 for the peak list) and the
 synchronizer, and the fail bits and count are stable while it is high. The
 bench measures ``FIGURE bist_cycles`` from the count read through the TAP.
 The manufacturer field of the IDCODE is left at zero.
+
+The IDCODE's version field tells a tester which layout it holds. Each of its
+four bits comes from a pair of tie cells (``ssb_version_bit``), one high and
+one low, placed side by side beside the IDCODE register, and only one of the
+pair drives the bit. A metal-only change therefore sets any version without
+touching the base layers. The base of release 1.3 reads version 2
+(``32'h255B_0001``), and its metal-only ECO reads version 3. Release 1.1's
+top and release 1.2's ECO'd top read version 1, because release 1.2 changed
+no IDCODE bit, so the test program cannot tell those two apart.
 
 Test structure
 --------------
@@ -880,6 +889,122 @@ The latches are outside the 100 ps skew target, since each sits on a timed
 half-cycle path, and the target is measured over the edge-triggered
 registers of both levels.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a fix
+after tape-out can be made in metal alone. A spare's inputs are tied low and
+its outputs are open until a metal change uses it.
+
+Every cluster holds the same mix. Release 1.2's overrun flag (``runs/top_eco1_1.rst``)
+placed 7 flops and 27 gates, and its gates were inverters, ``AND2`` to
+``AND4``, ``OR2``, ``AOI21``, ``AO32``, ``AO331``, ``OA222``, ``OA331`` and
+``XNOR2``. A cluster has one of each of those gates, with two ``AO32``
+(the cones used six) and three inverters. Two ``NAND2`` and a ``NOR2``
+serve any other logic, a buffer and two hold cells serve repair, and three
+scan flops can join a chain.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - ``SDFHx1``
+     - 3
+     - flops, on a chain once used
+   * - ``INVx1``, ``NAND2xp5``, ``NOR2xp33``
+     - 3, 2, 1
+     - any logic
+   * - ``AND2x2``, ``AND3x1``, ``AND4x1``, ``OR2x2``, ``AOI21x1``, ``AO331x1``,
+       ``OA222x2``, ``OA331x1``, ``XNOR2x2``
+     - 1 each
+     - the kinds of release 1.2's cones
+   * - ``AO32x1``
+     - 2
+     - the same
+   * - ``BUFx2``, ``HB1xp67``
+     - 1, 2
+     - slew and hold repair
+   * - ``TIELOx1``
+     - 3
+     - each holds up to 24 spare inputs low
+
+A cluster is 23 spare cells and 3 ties, 3.06 um2 (all RVT). The clusters
+follow the data flow. After global placement the flow groups each level's
+flops by unit and puts a cluster at the centre of each unit's flops, one
+cluster for every 300 flops in the partition and every 200 at the top (a
+unit gets at least one). Places closer than 10 um in the partition, or
+20 um at the top, join at their mean. On release 1.1's global placement that
+rule gives 24 clusters in the partition: one beside each of the port registers, the ring node, the
+registers, the copy controller, the BIST engine, the result table, the peak
+list, the search control, the PSS peak test, the ring writer and the LLR
+stage, two in the front end, two in the DMRS test, four in the FFT engine
+and five among the SSS lanes. At the top it gave 10 along the strip and at
+its ends: beside the IQ pin registers with the TAP and BIST controller, the
+ring node with the top's registers, the sequencer with the last merge node,
+the merge nodes 0, 1 with 4, 2 with 5, and 3, and one at each LLR stage. The
+IQ fan-out's flops lie among these and join them. The clusters are legalized
+with the rest of the cells, so a cluster stays within a few rows of its
+place.
+
+.. list-table:: What the spares cost
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare area
+     - share of the level's cells
+     - reach
+   * - partition
+     - 24
+     - 73.5 um2
+     - 1.2 % of about 6,100 um2, 0.5 points of utilization
+     - 30 um at most
+   * - top
+     - 10
+     - 30.6 um2
+     - 1.5 % of about 2,050 um2
+     - 80 um at most
+
+The reach is the greatest Manhattan distance from any flop of the level to
+the nearest spare flop. At 941 ps, 80 um of wire costs less than 20 ps, so a
+used spare flop meets timing wherever it stands. 1 to 2 % of the cell area is
+the usual share. The partition's share is lower because its flops lie
+denser, so fewer clusters reach them all. The partition stays in its locked outline, at about 62 % utilization once
+routed. Spare hold cells and buffers are not counted as hold buffers, spare
+flops are not counted as chain flops, and every target of the
+requirements is measured on the functional cells.
+
+Spare flops stay off the chains and off the clock tree in the base: their
+clock, data, scan input and scan enable pins are tied low, and their state
+is never read. Gates and ties are ``dont_touch``, so that no repair sizes or
+removes them. The flops are not, because a ``dont_touch`` flop stops the
+tree builder, and nothing else in the flow touches an unloaded flop. The
+placement stage adds the clusters after the chains are stitched, and moves
+the unconnected tie of each IDCODE version pair beside its partner. Both
+ties of a pair are ``dont_touch`` as well, so no repair removes the one that
+drives nothing.
+
+A metal-only change uses spares as follows:
+
+- A gate's inputs are lifted off their tie and joined to the new nets, and
+  its output drives the new net.
+- A flop's clock pin joins the leaf net of the tree that clocks the nearest
+  flop whose clock is the ``clk`` port itself, so it is never on a gated leaf.
+  One sink more on a leaf of about 20 sinks moves that leaf's arrival by well
+  under 1 ps. Its scan enable joins the ``scan_en`` net of that same flop.
+- A used flop joins the nearest chain with room, behind the chain's last
+  flop and ahead of its ``scan_out`` port buffer, so that every chain still
+  holds 405 to 413 flops. At the top the chains with room are those that end
+  in an exit segment, as in release 1.2.
+- Timing is repaired with the cluster's own buffer and hold cells only, timed
+  as sign-off times each mode and corner.
+- Wires are routed with every base layer held, and the ECO's sign-off
+  configuration holds M8 and M9, the supply layers, as well. Signal layers M1
+  to M7 may change, since a spare's pins are on M1 and the router reaches
+  them from above.
+
 Port budgets
 ------------
 
@@ -980,6 +1105,52 @@ rerouted, set from this plan: about 40 cells of logic and flops, up to 40
 hold buffers, so at most 150 cells added (sign-off does not count filler
 cells); and about 100 nets with new or changed pins, so at most 400 nets
 rerouted, since the router also rips up neighbours.
+
+Release 1.3 metal-only ECO
+--------------------------
+
+Release 1.3 rebuilds both levels with spare cells (see Spare cells) from the
+frozen RTL, whose only change is the IDCODE version, and then makes release
+1.2's IQ overrun flag again as a metal-only ECO on the new top. The base
+keeps release 1.1's function, so the metal-only ECO and release 1.2's
+all-layer ECO make the same change and can be compared cell for cell. The
+hand-off of release 1.3 is the partition with spares and the metal-ECO'd top.
+
+The patch in ``eco/ssb_top_eco2/`` is release 1.2's RTL and bench patch with
+IDCODE version 3. ``make`` applies it to a copy of ``rtl/`` and ``tb/``, and
+``rtl/`` and ``tb/`` keep the base. The ECO stage (``flow/ssb_top_eco2/``)
+works on the signed-off top database and writes ``build/ssb_top_eco2``:
+
+#. The patched RTL is synthesized with the frozen script. That netlist is
+   the one that equivalence compares with the ECO's.
+#. The same RTL is synthesized again with every cell barred but the spare
+   kinds, and the new registers' fan-in cones are taken from that netlist,
+   back to register outputs and ports, as in release 1.2. Where the layout
+   already holds a cell with the same function on the same inputs, the patch
+   uses that cell and takes no spare.
+#. Each mapped cell goes to the nearest free spare of its kind, counted from
+   the mean place of the cells that it connects to, flops first. The patch
+   stops if a kind runs out within the reach.
+#. The used spares' inputs are lifted off their ties and joined to the new
+   nets. Each used flop joins a clock leaf, ``scan_en`` and a chain as the
+   Spare cells section gives. The IDCODE's bit 28 moves from its low tie to
+   its high tie (version 2 to 3).
+#. Each mode and corner is timed as sign-off times it. A hold miss is
+   mended by a spare hold cell of the nearest cluster in front of the
+   missing pin, and a slew or setup miss by the cluster's buffer. No cell is
+   added, removed, moved or resized.
+#. The changed nets lose their wires and are routed again incrementally,
+   with every cell locked.
+
+Its sign-off configuration, ``signoff/ssb_top_eco2.toml``, includes the top's
+locked limits and bump file. Its ``[frozen]`` table starts from the signed-off
+base and keeps the ports, pins, pin order, outline, base layers and clock
+tree, and the layers ``V7``, ``M8``, ``V8`` and ``M9``. The clock tree's
+except names the used spare flops, which become sinks. Its goals are no cell
+added, removed, moved or resized, and at most 400 nets rerouted: about 35
+cells' nets, the tie nets that lose pins, the clock leaves, ``scan_en`` and
+chain nets that gain one, and the neighbours that the router rips up, as in
+release 1.2 (99).
 
 Figures measured by the benches
 -------------------------------
