@@ -1,10 +1,12 @@
-# Synthesis of one level at the SS corner: gatesyn tools/synth.tcl TOP OUT_DIR SDC [-block LIB | -blackbox MODULE]... FILE...
+# Synthesis of one level at the SS corner:
+# gatesyn tools/synth.tcl TOP OUT_DIR SDC [-block LIB | -blackbox MODULE | -only CELL]... FILE...
 
 set top [lindex $argv 0]
 set out_dir [lindex $argv 1]
 set sdc_file [lindex $argv 2]
 set block_libs {}
 set black_boxes {}
+set only_cells {}
 set sources {}
 set words [lrange $argv 3 end]
 while {[llength $words]} {
@@ -12,6 +14,7 @@ while {[llength $words]} {
   switch -- $word {
     -block { set words [lassign $words lib]; lappend block_libs $lib }
     -blackbox { set words [lassign $words module]; lappend black_boxes $module }
+    -only { set words [lassign $words cell]; lappend only_cells $cell }
     default { lappend sources $word }
   }
 }
@@ -53,6 +56,11 @@ foreach lib $block_libs {
 # falling-edge and latch cells are barred. Scan flops, clock gates, the asynchronous flop and the
 # lockup latch only come from the RTL or from the scan insertion after the floorplan.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF*}
+# A metal-only ECO maps its cones onto the spare cells' kinds alone
+if {[llength $only_cells]} {
+  set_dont_use [get_lib_cells *]
+  unset_dont_use $only_cells
+}
 
 set_thread_count 6
 set_design_rules -same_polarity
