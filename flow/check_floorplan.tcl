@@ -192,6 +192,7 @@ foreach net {VDD VSS} {
 # Scan: no plain flop left, chains of equal length from scan_in to scan_out
 set plain {}
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^DFFHQN} $master]} {
@@ -199,9 +200,18 @@ foreach inst [$block getInsts] {
     foreach pattern $scan_exclude { if {[string match $pattern [$inst getName]]} { set kept 1 } }
     if {!$kept} { lappend plain [$inst getName] }
   }
-  if {[string match SDFH* $master]} { dict set scan_flops [$inst getName] 0 }
+  # A spare flop stays off the chains while its clock is tied low; once used, it is a scan flop
+  if {[string match SDFH* $master]} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {[string match spare_* [$inst getName]] && $clock ne "NULL" && [string match spare_*_low_* [$clock getName]]} {
+      lappend spare_flops [$inst getName]
+    } else {
+      dict set scan_flops [$inst getName] 0
+    }
+  }
 }
 check [expr {[llength $plain] == 0}] "every flop outside the exclusions is a scan flop ([llength $plain] plain)"
+puts "info [llength $spare_flops] spare flops off the chains, clocks tied low"
 
 proc scan_successors {net} {
   set found {}

@@ -1,9 +1,10 @@
 # Spare cells for metal-only changes: clusters beside the units' flops, inputs tied low, outputs open
 
-# One cluster, the same at both levels: release 1.2's cone kinds, logic, repair cells and scan flops
+# One cluster, the same at both levels: release 1.2's cone kinds, the universal gates that a synthesis
+# onto these kinds leans on (at x1, since they drive wires between clusters), repair cells and scan flops
 set spare_mix {
-  SDFHx1_ASAP7_75t_R 3 INVx1_ASAP7_75t_R 3 NAND2xp5_ASAP7_75t_R 2 NOR2xp33_ASAP7_75t_R 1
-  AND2x2_ASAP7_75t_R 1 AND3x1_ASAP7_75t_R 1 AND4x1_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 3 INVx1_ASAP7_75t_R 6 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 3
+  AND2x2_ASAP7_75t_R 2 AND3x1_ASAP7_75t_R 2 AND4x1_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 2
   AOI21x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 2 AO331x1_ASAP7_75t_R 1 OA222x2_ASAP7_75t_R 1
   OA331x1_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 2
 }

@@ -44,14 +44,15 @@ set scan_exit_cost 20.0
 set place_density 0.70
 
 # Spare cells: a cluster for every 200 flops of a unit, at the centre of its flops; the IQ
-# fan-out's flops spread along the strip, so they form one unit that the others absorb
+# fan-out's flops spread along the strip, so they form one unit that the others absorb. Places
+# within 30 um join, which keeps the top's spares under 2 % of its cells.
 set spare_units {
   {u_llr_west.*} {u_llr_east.*} {iq_*_pin*} {iq_*_half* seq_*_half* bist_*_half* part_rst_*}
   {u_sequencer.*} {u_ring_node.*} {u_regs.*} {u_merge_0.*} {u_merge_1.*} {u_merge_2.*} {u_merge_3.*}
   {u_merge_4.*} {u_merge_5.*} {u_merge_6.*} {u_tap.* u_bist_ctrl.*}
 }
 set spare_flops_per_cluster 200
-set spare_merge_distance 20.0
+set spare_merge_distance 30.0
 
 # Clock tree and repair (ps)
 set clock_root_buffer BUFx12_ASAP7_75t_R
