@@ -1,8 +1,8 @@
 # Flat timing of the chip: the top's routed netlist linked with each copy's, every level with its
-# own SPEF, in one mode at one corner a session
-# Needs MODE, CORNER, TOP_NETLIST, TOP_SPEF, PART_NETLIST, PART_SPEF and REPORT
+# own SPEF from sign-off's extraction, in one mode at one corner a session
+# Needs MODE, CORNER, TOP_NETLIST, TOP_DEF, TOP_SPEF, PART_NETLIST, PART_DEF, PART_SPEF and REPORT
 source flow/lib/common.tcl
-set_thread_count 6
+set_thread_count 4
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -14,9 +14,21 @@ proc check {ok text} {
   lappend results "[expr {$ok ? "PASS" : "FAIL"}] $text"
 }
 
-foreach name {TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF} {
+foreach name {TOP_NETLIST TOP_DEF TOP_SPEF PART_NETLIST PART_DEF PART_SPEF} {
   if {![file readable $::env($name)]} { error "flat timing: $name $::env($name) is not readable" }
 }
+
+# The layout tool's own SPEF reads the long clock wires 28 to 32 ps early, so each SPEF must come
+# from sign-off's extraction of its level's DEF, which leaves its log beside the SPEF
+foreach level {TOP PART} {
+  set spef $::env(${level}_SPEF)
+  set log [file rootname $spef].extract.log
+  if {![file exists $log] || [file mtime $spef] < [file mtime $::env(${level}_DEF)]} {
+    error "flat timing: $spef is not sign-off's extraction of $::env(${level}_DEF) (no $log, or older than the DEF)"
+  }
+}
+set parasitics "parasitics by sign-off's extraction: top $::env(TOP_SPEF) from $::env(TOP_DEF), partition $::env(PART_SPEF) from $::env(PART_DEF)"
+puts $parasitics
 
 # Netlists
 read_libraries $platform_dir {} [list $corner [dict get {slow SS typical TT fast FF} $corner]]
@@ -150,6 +162,8 @@ if {[llength $top_times] && [llength $copy_times]} {
 set file [open $::env(REPORT) w]
 puts $file "flat timing, mode $mode, corner $corner"
 puts $file [join $results \n]
+puts $file ""
+puts $file $parasitics
 puts $file ""
 close $file
 # The ten worst ends of each path group, setup then hold

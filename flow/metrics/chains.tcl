@@ -1,6 +1,7 @@
 # Scan chains of a saved stage, traced from scan_in to scan_out and written as the test hand-off file
 # Needs BUILD_DIR and STAGE; the top also needs PART_CHAINS, the partition's hand-off file.
 source flow/lib/common.tcl
+source flow/metrics/spare_cells.tcl
 set_thread_count 1
 
 read_db $::env(BUILD_DIR)/$::env(STAGE).odb
@@ -310,15 +311,32 @@ dict for {chain trace} $traces {
     if {[string match DFFASR* $master]} { lappend forbidden "$level/$name" }
   }
 }
-set strays 0
-set doubles 0
+# A free spare flop has its clock tied low and stays off the chains; a used one is a scan flop
+# like any other
+set strays {}
+set doubles {}
+set free_spares {}
+set used_spares {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [master_of $inst]]} continue
-  set count [expr {[dict exists $seen [$inst getName]] ? [dict get $seen [$inst getName]] : 0}]
-  if {$count == 0} { incr strays }
-  if {$count > 1} { incr doubles }
+  set name [$inst getName]
+  if {[spare_kind $inst] eq "flop"} {
+    if {![spare_used $inst]} {
+      lappend free_spares $name
+      continue
+    }
+    lappend used_spares $name
+  }
+  set count [expr {[dict exists $seen $name] ? [dict get $seen $name] : 0}]
+  if {$count == 0} { lappend strays $name }
+  if {$count > 1} { lappend doubles $name }
 }
-check [expr {$strays == 0 && $doubles == 0}] "each scan flop of $design on exactly one chain ($strays on none, $doubles on several)"
+puts "unused spare flops, on no chain and not counted: [llength $free_spares]"
+if {[llength $free_spares]} { puts "  [join [lsort -dictionary $free_spares] { }]" }
+puts "used spare flops, counted as scan flops: [llength $used_spares]"
+if {[llength $used_spares]} { puts "  [join [lsort -dictionary $used_spares] { }]" }
+check [expr {[llength $strays] == 0 && [llength $doubles] == 0}] \
+  "each scan flop of $design on exactly one chain ([llength $strays] on none, [llength $doubles] on several; [llength $used_spares] used spare flops among them, [llength $free_spares] free ones apart)[listed [concat $strays $doubles]]"
 check [expr {[llength $forbidden] == 0}] "no TAP or reset synchronizer flop on a chain[listed $forbidden]"
 
 # Lockup latches: between two flops of different clocks or levels, a low-transparent latch on

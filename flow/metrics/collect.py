@@ -12,14 +12,21 @@ CLOSING = {
     "cell shares": re.compile(r"^shares \S+ \S+: \d+ failures$"),
 }
 
+# Targets that a finished report must hold, each as a PASS or FAIL line
+REQUIRED = {
+    "scan chains": ["each scan flop of"],
+    "scan shift": [],
+    "cell shares": ["spare share", "spare reach"],
+}
+
 
 def cell_and_hold_area(path):
-    """Standard-cell and hold-buffer area (um2) from a shares.tcl report, or None."""
+    """Functional cell and hold-buffer area (um2) from a shares.tcl report, or None."""
     cells = hold = None
     try:
         with open(path) as report:
             for line in report:
-                found = re.match(r"^standard cells \d+, ([0-9.]+) um2", line)
+                found = re.match(r"^functional cells \d+, ([0-9.]+) um2", line)
                 if found:
                     cells = float(found.group(1))
                 found = re.match(r"^hold buffers \d+ by name, ([0-9.]+) um2", line)
@@ -63,9 +70,14 @@ def main():
         except OSError:
             lines = []
         sections.append((title, path, lines))
+        found = [line for line in lines if re.match(r"^(PASS|FAIL) ", line)]
         if not any(CLOSING[title].match(line) for line in lines):
             targets.append(f"FAIL {title}: the script did not finish (see {path})")
-        targets += [line for line in lines if re.match(r"^(PASS|FAIL) ", line)]
+        else:
+            for target in REQUIRED[title]:
+                if not any(line[5:].startswith(target) for line in found):
+                    targets.append(f"FAIL {title}: no '{target}' target in {path}")
+        targets += found
 
     if args.block_shares:
         targets.append(chip_hold_share(args.shares, args.block_shares, args.copies, args.hold_limit))

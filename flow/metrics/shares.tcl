@@ -1,6 +1,7 @@
-# SLVT, hold buffer, utilization and scan wiring shares of a saved stage
+# Spare cells and the SLVT, hold buffer, utilization and scan wiring shares of a saved stage
 # Needs BUILD_DIR and STAGE
 source flow/lib/common.tcl
+source flow/metrics/spare_cells.tcl
 set_thread_count 1
 
 read_db $::env(BUILD_DIR)/$::env(STAGE).odb
@@ -13,6 +14,8 @@ set hold_limit 8.0
 set scan_wiring_limit 4.0
 set utilization_target 54.0
 set utilization_tolerance 1.0
+set spare_share_range {1.0 2.0}
+set spare_reach_limit [dict get {ssb_part 30.0 ssb_top 80.0} $design]
 
 set results {}
 proc target {ok text} {
@@ -29,17 +32,41 @@ proc is_physical {master} {
         [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}
 }
 
-# Standard cells by Vt
+# Functional cells by Vt; spares, used or free, and their ties are counted apart
 set cells 0
 set cell_area 0.0
 set counts [dict create R 0 L 0 SL 0]
 set areas [dict create R 0.0 L 0.0 SL 0.0]
 set hold_count 0
 set hold_area 0.0
+set spares [dict create]
+foreach kind {free used tie} {
+  dict set spares $kind count 0
+  dict set spares $kind area 0.0
+}
+set flop_points {}
+set spare_flops {}
+set used_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [is_physical $master]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set box [$inst getBBox]
+  set centre [list [um [$box xCenter]] [um [$box yCenter]] [$inst getName]]
+  set flop [regexp {^(SDF|DFF)} [$master getName]]
+  set kind [spare_kind $inst]
+  if {$kind ne ""} {
+    set state [expr {$kind eq "tie" ? "tie" : ([spare_used $inst] ? "used" : "free")}]
+    dict set spares $state count [expr {[dict get $spares $state count] + 1}]
+    dict set spares $state area [expr {[dict get $spares $state area] + $area}]
+    if {$flop && $state eq "free"} { lappend spare_flops $centre }
+    if {$flop && $state eq "used"} {
+      lappend used_flops $centre
+      lappend flop_points $centre
+    }
+    continue
+  }
+  if {$flop} { lappend flop_points $centre }
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour] && [dict exists $counts $flavour]} {
@@ -53,14 +80,20 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + $area}]
   }
 }
+set spare_count 0
+set spare_area 0.0
+foreach state {free used tie} {
+  incr spare_count [dict get $spares $state count]
+  set spare_area [expr {$spare_area + [dict get $spares $state area]}]
+}
 puts "design $design, stage $::env(STAGE)"
-puts [format "standard cells %d, %.1f um2 (taps, fillers and macros left out)" $cells $cell_area]
+puts [format "functional cells %d, %.1f um2 (spares and their ties, taps, fillers and macros left out)" $cells $cell_area]
 foreach flavour {R L SL} name {RVT LVT SLVT} {
   puts [format "  %-4s %6d cells %5.1f %%, %8.1f um2 %5.1f %%" $name [dict get $counts $flavour] \
     [percent [dict get $counts $flavour] $cells] [dict get $areas $flavour] [percent [dict get $areas $flavour] $cell_area]]
 }
 set slvt [percent [dict get $counts SL] $cells]
-target [expr {$cells > 0 && $slvt <= $slvt_limit}] [format "SLVT share of standard cells %.1f %% (at most %.0f %%)" $slvt $slvt_limit]
+target [expr {$cells > 0 && $slvt <= $slvt_limit}] [format "SLVT share of functional cells %.1f %% (at most %.0f %%)" $slvt $slvt_limit]
 
 # Hold buffers, by name, against the counts in the repair's log lines
 set logged 0
@@ -74,9 +107,60 @@ foreach log [glob -nocomplain $::env(BUILD_DIR)/*.log] {
 set hold_share [percent $hold_area $cell_area]
 puts [format "hold buffers %d by name, %.1f um2 (the stage logs of %s count %d inserted, up to the last stage run)" \
   $hold_count $hold_area $::env(BUILD_DIR) $logged]
-target [expr {$cells > 0 && $hold_share < $hold_limit}] [format "hold buffer share of cell area %.2f %% (under %.0f %%)" $hold_share $hold_limit]
+target [expr {$cells > 0 && $hold_share < $hold_limit}] [format "hold buffer share of functional cell area %.2f %% (under %.0f %%)" $hold_share $hold_limit]
 
-# Utilization: cells, taps and macros over the core; fillers and decaps are left out
+# Spare cells: their area, used or free, with the ties, over the functional cells
+foreach state {free used tie} name {"free spares" "used spares" "spare ties"} {
+  puts [format "%-12s %4d cells, %6.2f um2" $name [dict get $spares $state count] [dict get $spares $state area]]
+}
+set spare_share [percent $spare_area $cell_area]
+lassign $spare_share_range share_low share_high
+target [expr {$spare_count > 0 && $spare_share >= $share_low && $spare_share <= $share_high}] \
+  [format "spare share of functional cell area %.2f %% (%d cells, %.1f um2 over %.1f um2; %.0f to %.0f %%)" \
+    $spare_share $spare_count $spare_area $cell_area $share_low $share_high]
+
+# Reach: from each functional flop, used spares among them, to the nearest free spare flop, centre
+# to centre
+proc nearest_spare {point spare_points} {
+  lassign $point x y
+  set best Inf
+  foreach spare $spare_points {
+    lassign $spare sx sy
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$distance < $best} { set best $distance }
+  }
+  return $best
+}
+proc reach {flop_points spare_points} {
+  set worst -1.0
+  set farthest ""
+  foreach point $flop_points {
+    set distance [nearest_spare $point $spare_points]
+    if {$distance > $worst} {
+      set worst $distance
+      set farthest [lindex $point 2]
+    }
+  }
+  return [list $worst $farthest]
+}
+puts "spare flops: [llength $spare_flops] free, [llength $used_flops] used; [llength $flop_points] functional flops"
+if {[llength $spare_flops] && [llength $flop_points]} {
+  lassign [reach $flop_points $spare_flops] worst farthest
+  target [expr {$worst <= $spare_reach_limit}] \
+    [format "spare reach %.1f um from %s to the nearest free spare flop (at most %.0f um)" $worst $farthest $spare_reach_limit]
+  if {[llength $used_flops]} {
+    set base_points {}
+    foreach point $flop_points {
+      if {[lsearch -exact -index 2 $used_flops [lindex $point 2]] < 0} { lappend base_points $point }
+    }
+    lassign [reach $base_points [concat $spare_flops $used_flops]] base_worst base_farthest
+    puts [format "spare reach of the base, used spare flops counted as spares: %.1f um from %s" $base_worst $base_farthest]
+  }
+} else {
+  target 0 "spare reach: no free spare flop or no functional flop ([llength $spare_flops] and [llength $flop_points]), so no reach (at most [format %.0f $spare_reach_limit] um)"
+}
+
+# Utilization: cells, spares among them, taps and macros over the core; fillers and decaps are left out
 set taps_and_macros 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -84,7 +168,7 @@ foreach inst [$block getInsts] {
     set taps_and_macros [expr {$taps_and_macros + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-set utilization [percent [expr {$cell_area + $taps_and_macros}] [core_area]]
+set utilization [percent [expr {$cell_area + $spare_area + $taps_and_macros}] [core_area]]
 puts [format "utilization %.2f %% of the core at %s" $utilization $::env(STAGE)]
 if {$design eq "ssb_part"} {
   # The outline is sized at the floorplan; the flow's report of that stage uses the same sum
@@ -190,6 +274,8 @@ if {$enable_port ne "NULL" && [$enable_port getNet] ne "NULL"} {
 }
 
 set total 0.0
+set tie_wiring 0.0
+set tie_nets 0
 set chain_wiring 0.0
 set enable_wiring 0.0
 set pure_wiring 0.0
@@ -197,15 +283,20 @@ set routed 0
 set nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  incr nets
   set points [pin_points $net {}]
   set estimate [half_perimeter $points]
   set length $estimate
   set wire [$net getWire]
-  if {$wire ne "NULL" && ![catch {$wire getLength} wire_length]} {
-    set length $wire_length
-    incr routed
+  set has_wire [expr {$wire ne "NULL" && ![catch {$wire getLength} wire_length]}]
+  if {$has_wire} { set length $wire_length }
+  # The spares' tie nets hold spare SI pins beside other inputs, so they would count as chain wiring
+  if {[spare_tie_net $net]} {
+    set tie_wiring [expr {$tie_wiring + $length}]
+    incr tie_nets
+    continue
   }
+  incr nets
+  if {$has_wire} { incr routed }
   set total [expr {$total + $length}]
   if {[dict exists $enable_nets [$net getName]]} {
     set enable_wiring [expr {$enable_wiring + $length}]
@@ -228,7 +319,8 @@ set basis [expr {$routed ? "routed length on $routed of $nets nets, half perimet
 set total_um [um $total]
 set chain_um [um $chain_wiring]
 set enable_um [um $enable_wiring]
-puts [format "signal wire length %.0f um over %d nets (%s)" $total_um $nets $basis]
+puts [format "signal wire length %.0f um over %d nets (%s), the spares' %d tie nets (%.0f um) left out" \
+  $total_um $nets $basis $tie_nets [um $tie_wiring]]
 puts [format "  chain stitching %.0f um %.2f %% (%.0f um on nets of scan loads alone), scan_en tree %.0f um %.2f %%" \
   $chain_um [percent $chain_um $total_um] [um $pure_wiring] $enable_um [percent $enable_um $total_um]]
 # scan_en is a tree like a reset's, so the target counts the chains' own wiring
