@@ -1,20 +1,23 @@
 include = ["signoff/ssb_top.limits.toml", "signoff/ssb_top.bumps.toml"]
-design = "designs/ssb_top_eco1.json"
+design = "designs/ssb_top_eco2.json"
 
-# Release 1.2: the IQ overrun flag, added by the ECO stage to the signed-off top of release 1.1.
-# The synthesized netlist is the patched RTL's, which equivalence compares with the ECO's netlist.
+# Release 1.3: the IQ overrun flag and IDCODE version 3, made in metal by the ECO stage on the
+# signed-off top with spares. The synthesized netlist is the patched RTL's, which equivalence
+# compares with the ECO's netlist.
 [files]
-synth = "build/ssb_top_eco1/synth/ssb_top.v"
-def = "build/ssb_top_eco1/6_final.def"
-gds = "build/ssb_top_eco1/6_final.gds"
+synth = "build/ssb_top_eco2/synth/ssb_top.v"
+def = "build/ssb_top_eco2/6_final.def"
+gds = "build/ssb_top_eco2/6_final.gds"
 
-# The signed-off database of release 1.1 is the start. The seven new flops take clock pins on
-# the top's tree, so its sinks change by exactly those.
+# The signed-off base is the start. No cell is added, removed, moved or resized, and the supply
+# layers above M7 keep every shape; the signal layers M1 to M7 carry the new wiring. The used
+# spare flops take clock pins on the top's tree, so its sinks change by exactly those.
 [frozen]
 start = "build/ssb_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_iq_overrun.*", "u_ring_node.reg_wdata\\[11\\]*"]
-reason = "the new flops of the overrun flag and the clear bit join the top's clk tree as sinks"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["spare_*"]
+reason = "the used spare flops join the top's clk tree as sinks; the supply layers and every cell stay as signed off"
 
 # The workload for power is the top's workload run. The overrun runs replay part of the same
 # case at the stream's rate with the copies mostly idle, and their name matches it too.
@@ -22,12 +25,20 @@ reason = "the new flops of the overrun flag and the clear bit join the top's clk
 workload = "test=workload,case=top_workload"
 
 [[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-max = 150
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"

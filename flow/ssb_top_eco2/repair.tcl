@@ -1,19 +1,25 @@
-# Timing repair of the patched top, one mode and corner a session as sign-off times them
-# (ECO_MODE, ECO_CORNER, from stage ECO_FROM to ECO_TO): slew and setup in func at the slow
-# corner, hold at the fast corner in every mode. Only ends that miss the margins are touched, so
-# the signed-off paths keep their cells unless they miss.
+# Timing repair of the metal-ECO'd top with spare cells alone, one mode and corner a session as
+# sign-off times them (ECO_MODE, ECO_CORNER, from stage ECO_FROM to ECO_TO). A hold end under the
+# margin gets the nearest free spare hold cell in front of its pin, a round at a time. The slow
+# corner repairs nothing: a setup or slew miss there stops the stage, since a spare buffer on a
+# signed-off path would need a plan of its own.
 set corner $::env(ECO_CORNER)
 set corners [list $corner [dict get {slow SS fast FF} $corner]]
 source flow/ssb_top/setup.tcl
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 6}]
 source flow/ssb_top/eco_timing.tcl
-source flow/ssb_top_eco1/fill.tcl
+source flow/ssb_top_eco2/spares.tcl
 set mode $::env(ECO_MODE)
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 set mode_sdc constraints/ssb_top_$mode.sdc
+set spare_reach 80.0
+set spare_hold_margin 5
+set hold_cell HB1xp67_ASAP7_75t_R
 
 read_db $build_dir/$from.odb
+set block [ord::get_db_block]
+collect_free_spares
 
 proc slacks {} {
   global corner
@@ -25,89 +31,54 @@ load_signoff_corners $build_dir ${to}_before $mode_sdc $platform_dir $part_dir
 puts "eco: $mode before\n[slacks]"
 report_checks -path_delay [expr {$corner eq "fast" ? "min" : "max"}] -group_path_count 5 -format end > $build_dir/reports/${to}_before.ends.txt
 
-# Room for repair: the fillers step aside around each end that misses a margin, since hold
-# repair puts a cell only into free sites
-set points {}
-set checks [expr {$corner eq "fast" ? [list min $eco_hold_margin] : [list max 5]}]
-foreach {delay margin} $checks {
-  foreach path [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
-    set cell [get_cells -of_objects [$path pin]]
-    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-    if {$inst ne "NULL"} { lappend points [$inst getLocation] }
-  }
-}
-set room [fill_step_aside $points 10.0 2.2]
-puts "eco: [llength $points] ends under a margin, [llength $room] filler cells stepped aside for repair"
-
-# Repair
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] { dict set before $inst [[$inst getMaster] getName] }
-global_route -start_incremental
 if {$corner eq "slow"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 5
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$to.slew.txt
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin 5
+  set file [open $build_dir/reports/$to.slew.txt]
+  set violators [regexp -all -line {VIOLATED} [read $file]]
+  close $file
+  if {$violators || [worst_slack -max] < 0} {
+    error "eco: $violators slew or capacitance violators and [format %.1f [worst_slack -max]] ps of setup at the slow corner"
+  }
 } else {
-  unset_dont_use [get_lib_cells $hold_cells]
-  layout_repair_hold_missed $eco_hold_margin
+  # A hold cell a round, in front of each end under the margin, nearest spare first
+  set inserted 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $spare_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+      set pin [$path pin]
+      set cells [get_cells -quiet -of_objects $pin]
+      if {![llength $cells]} { error "eco: hold end [get_full_name $pin] is a port, which the spares do not reach" }
+      set inst [$block findInst [get_full_name $cells]]
+      lappend ends [list [get_full_name $pin] [$path slack] [$inst findITerm [get_property $pin lib_pin_name]]]
+    }
+    if {![llength $ends]} break
+    foreach end $ends {
+      lassign $end name slack iterm
+      set net [$iterm getNet]
+      lassign [nearest_spare $hold_cell [location [$iterm getInst]]] spare gap
+      set padded [new_net eco2_hold_[incr inserted]]
+      take_spare $spare [list A $net Y $padded]
+      touched $net
+      $iterm disconnect
+      $iterm connect $padded
+      puts [format "eco: round %d, %s at %.1f ps gets %s (%.1f um away)" $round $name [sta::time_sta_ui $slack] [$spare getName] [um $gap]]
+    }
+    route_changed_nets $build_dir/reports/$to.round$round.drc.rpt
+    load_signoff_corners $build_dir ${to}_round$round $mode_sdc $platform_dir $part_dir
+    puts "eco: round $round\n[slacks]"
+  }
+  if {[worst_slack -min] < 0} { error "eco: hold still misses by [format %.1f [worst_slack -min]] ps after three rounds" }
+  puts "eco: $inserted spare hold cells used in this session"
 }
 
-# New and resized cells are legalized among the locked others
-set added {}
-set changed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $before $inst]} {
-    lappend added $inst
-    lappend changed $inst
-  } elseif {[dict get $before $inst] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-set aside [concat [fill_step_aside [lmap inst $changed { $inst getLocation }]] $room]
-if {[llength $changed]} { legalize_only $changed }
-fill_restore $aside $changed
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/$to.eco.drc.rpt
-puts "eco: [llength $added] cells added and [expr {[llength $changed] - [llength $added]}] resized by repair"
-global_connect
-
-# Markers: each signal net in one is routed again on fresh guides
-drt::check_drc -output_file $build_dir/reports/$to.before.drc.rpt
-set file [open $build_dir/reports/$to.before.drc.rpt]
-set text [read $file]
-close $file
-set nets {}
-foreach name [lsort -unique [regexp -all -inline -line {net:[^ ]+} $text]] {
-  set net [[ord::get_db_block] findNet [string range $name 4 end]]
-  if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
-}
-puts "eco: [regexp -all -line {^violation type:} $text] markers before, [llength $nets] signal nets in them"
-if {[llength $nets]} {
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/$to.reroute.drc.rpt
-}
-drt::check_drc -output_file $build_dir/reports/$to.drc.rpt
-set file [open $build_dir/reports/$to.drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $file]]
-close $file
-puts "eco: $markers markers after"
-if {$markers} { error "eco: $markers markers are left in $to" }
 check_placement -verbose
 save_stage $build_dir $to
 
-# Timing, the netlist and the SPEF of the stage, from sign-off's extractor
+# Timing, the netlist and the SPEF of the stage, from sign-off's extraction
 write_verilog $build_dir/$to.v
 load_signoff_corners $build_dir $to $mode_sdc $platform_dir $part_dir
 report_stage $build_dir $to
 puts "eco: $mode after\n[slacks]"
 report_checks -path_delay [expr {$corner eq "fast" ? "min" : "max"}] -group_path_count 5 -format end > $build_dir/reports/$to.ends.txt
-if {$corner eq "slow"} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$to.slew.txt
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-}
