@@ -481,3 +481,102 @@ START while idle, a ``SEQ_STATUS`` read in the cycle the flag sets,
 just after, the chain lengths against the 2 % rule and 500 flops, the new
 flops' skew, hold on the new stitches, and about 41 cells and 100 nets
 against the ECO's bounds.
+
+Findings on the spare cell plan (release 1.3)
+---------------------------------------------
+
+A fresh reviewer read the requirements and the specification with the spare
+cell plan, the IDCODE version field and the metal-only ECO, and worked the
+overrun cones, stitches, clock leaves, chains, ties, equivalence and fill
+through them on release 1.1's placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - Release 1.2's 27 placed gates held five ``AND3`` and an ``AND5``; with
+       one ``AND3`` a cluster, the sixth lands 154 um from its target and
+       the ECO stops, and the plan did not say how the ``read_data[2]``
+       term is built.
+     - serious
+     - the mix was derived again from the cones that the synthesis onto the
+       spare kinds gives (two ``AND2``, two ``OR2``, four ``NAND2``, three
+       ``NOR2``, four inverters a cluster), and the status term is written
+       out in the specification from spare kinds
+     - ECO stage log (every cell within the 80 um reach) and the ECO's
+       sign-off ``equiv``
+   * - R6-2
+     - Each new flop connects only to new cone cells, so "the mean place of
+       the cells that it connects to" has no start, and release 1.2's
+       fallback to ``read_data[2]`` puts the holdoff flops 85 um from
+       ``iq_valid_pin``.
+     - moderate
+     - every patch cell is anchored at its cone's fixed ends (the driver
+       alone for a net of many pins), relaxed over its patch neighbours,
+       and then takes the nearest spare
+     - ECO stage log (distance of each spare from its target)
+   * - R6-3
+     - With the ECO's 12 ps hold margin, eight east LLR ends at +10.8 ps
+       would each need a hold cell, and the east cluster holds two.
+     - moderate
+     - the spare repair mends only ends under 5 ps in the correlated
+       timing, so the base's own ends (repaired to 12 ps) are left alone
+     - ECO repair logs and the ECO's sign-off ``slack``
+   * - R6-4
+     - "80 um of wire costs less than 20 ps" counts the wire alone; an x1
+       spare driving 80 um takes about 100 ps more.
+     - minor
+     - the specification gives about 100 ps a hop from an x1 spare, and the
+       ``NAND2`` and ``NOR2`` spares are x1, not the weaker xp5 and xp33
+     - the ECO's sign-off ``slack`` and ``electrical``
+   * - R6-5
+     - At the LLR ends the nearest ``clk`` flop is alone on a BUFx4 leaf, so
+       one more sink moves it about 1.5 ps at SS, not well under 1 ps.
+     - minor
+     - the bound is stated as 2 ps, with that case named
+     - ``make flat-timing`` on the ECO'd top
+   * - R6-6
+     - Full scan says every flop but the TAP's and the synchronizers' is on a
+       chain, and the partition's floorplan check at ``3_place`` counted the
+       72 spare flops as strays.
+     - moderate
+     - spare flops with their clock tied low are named as the exception;
+       the check leaves out exactly those and counts them
+     - ``make check-floorplan-part``, ``make metrics-part`` and
+       ``make metrics-top``
+   * - R6-7
+     - The synthesis "with every cell barred but the spare kinds" cannot map
+       the synchronizers, the clock gates, ties or plain flops.
+     - minor
+     - the specification lists the kinds that the synthesis may use and
+       says that each plain flop takes a spare scan flop
+     - ECO stage log
+   * - R6-8
+     - The lists of clusters did not follow the rule (five FFT clusters, not
+       four; the sequencer and merge node 6 are 21.8 um apart).
+     - minor
+     - the specification gives the rule and the counts that the flow's own
+       run reports, not a list by hand
+     - placement log of each level (``spares:`` lines)
+   * - R6-9
+     - The release 1.3 section did not say that the ECO writes its own chain
+       file, though a chain that gains an odd number of flops flips its
+       inversion.
+     - minor
+     - the section says so
+     - ``make handoff-top-eco2`` and ``make metrics-top`` on the ECO'd top
+
+The reviewer also worked the cases that held: shift hold on a new stitch at
+FF (two spare hold cells give about 32 ps, and the ``scan_out`` budget starts
+at 0), the leaf rule against gated leaves, the 35 free places in the exit
+segments against 7 flops, ties and antennas (the kit's LEFs carry no antenna
+rules), equivalence and LVS with open outputs and the free tie of each
+version pair, fill under a metal-only change, the cluster area and shares,
+the reach figures (27.2 um and 74.0 um on release 1.1's placement) and about
+125 rerouted nets against the bound of 400.

@@ -896,13 +896,18 @@ Both levels carry clusters of spare cells in their base layers, so that a fix
 after tape-out can be made in metal alone. A spare's inputs are tied low and
 its outputs are open until a metal change uses it.
 
-Every cluster holds the same mix. Release 1.2's overrun flag (``runs/top_eco1_1.rst``)
-placed 7 flops and 27 gates, and its gates were inverters, ``AND2`` to
-``AND4``, ``OR2``, ``AOI21``, ``AO32``, ``AO331``, ``OA222``, ``OA331`` and
-``XNOR2``. A cluster has one of each of those gates, with two ``AO32``
-(the cones used six) and three inverters. Two ``NAND2`` and a ``NOR2``
-serve any other logic, a buffer and two hold cells serve repair, and three
-scan flops can join a chain.
+Every cluster holds the same mix. Release 1.2's overrun flag
+(``runs/top_eco1_1.rst``) placed 7 flops and 27 gates, among them inverters,
+``AND2`` to ``AND5``, ``OR2``, ``NOR2``, ``AOI21``, ``AO32``, ``AO331``,
+``OA331`` and ``XNOR2``. A metal-only ECO synthesizes its cones onto the
+spare kinds alone, and that synthesis leans on inverters, ``AND2``, ``OR2``
+and the two-input ``NAND`` and ``NOR``. Its overrun cones came to 45 gates
+and 7 flops, among them 20 inverters, 7 ``AND2``, 6 ``AO32`` and 4 ``OR2``
+(about 6 of them found in the layout). The mix holds the kinds of both, in
+counts that let the three or four clusters nearest to a unit of a few
+hundred flops take such a change. ``NAND2`` and ``NOR2`` are x1, because a
+spare drives wires between clusters: an xp33 ``NOR2`` on 7 fF gave 190 to
+300 ps a stage in the first trial.
 
 .. list-table:: One spare cluster
    :header-rows: 1
@@ -913,42 +918,39 @@ scan flops can join a chain.
    * - ``SDFHx1``
      - 3
      - flops, on a chain once used
-   * - ``INVx1``, ``NAND2xp5``, ``NOR2xp33``
-     - 3, 2, 1
+   * - ``INVx1``, ``NAND2x1``, ``NOR2x1``
+     - 6, 4, 3
      - any logic
-   * - ``AND2x2``, ``AND3x1``, ``AND4x1``, ``OR2x2``, ``AOI21x1``, ``AO331x1``,
-       ``OA222x2``, ``OA331x1``, ``XNOR2x2``
+   * - ``AND2x2``, ``AND3x1``, ``OR2x2``, ``AO32x1``
+     - 2 each
+     - the kinds that cones use most
+   * - ``AND4x1``, ``AOI21x1``, ``AO331x1``, ``OA222x2``, ``OA331x1``,
+       ``XNOR2x2``
      - 1 each
-     - the kinds of release 1.2's cones
-   * - ``AO32x1``
-     - 2
-     - the same
+     - the other kinds of release 1.2's cones (an ``AND5`` is made of two)
    * - ``BUFx2``, ``HB1xp67``
      - 1, 2
      - slew and hold repair
    * - ``TIELOx1``
-     - 3
+     - 4
      - each holds up to 24 spare inputs low
 
-A cluster is 23 spare cells and 3 ties, 3.06 um2 (all RVT). The clusters
+A cluster is 33 spare cells and 4 ties, 3.94 um2, all RVT. The clusters
 follow the data flow. After global placement the flow groups each level's
 flops by unit and puts a cluster at the centre of each unit's flops, one
 cluster for every 300 flops in the partition and every 200 at the top (a
-unit gets at least one). Places closer than 10 um in the partition, or
-20 um at the top, join at their mean. On release 1.1's global placement that
-rule gives 24 clusters in the partition: one beside each of the port registers, the ring node, the
-registers, the copy controller, the BIST engine, the result table, the peak
-list, the search control, the PSS peak test, the ring writer and the LLR
-stage, two in the front end, two in the DMRS test, four in the FFT engine
-and five among the SSS lanes. At the top it gave 10 along the strip and at
-its ends: beside the IQ pin registers with the TAP and BIST controller, the
-ring node with the top's registers, the sequencer with the last merge node,
-the merge nodes 0, 1 with 4, 2 with 5, and 3, and one at each LLR stage. The
-IQ fan-out's flops lie among these and join them. The clusters are legalized
-with the rest of the cells, so a cluster stays within a few rows of its
-place.
+unit gets at least one). The partition's units are the front end, the FFT
+engine, the ring writer, the PSS peak test, the search control, the SSS
+lanes, the DMRS test, the rest of the back end, the result table, the peak
+list, the ring node, the registers, the copy controller, the BIST engine, the
+LLR stage and the port registers. The top's are the two LLR stages, the IQ pin
+registers, the IQ and command fan-out, the sequencer, the ring node, the
+registers, each merge node, and the TAP with the BIST controller. Places
+closer than 10 um in the partition, or 30 um at the top, join at their mean,
+and the clusters are legalized with the other cells, so each stays within a
+few rows of its place. The placement log lists every cluster with its place.
 
-.. list-table:: What the spares cost
+.. list-table:: What the spares cost (runs/spares_1.rst)
    :header-rows: 1
 
    * - level
@@ -958,27 +960,29 @@ place.
      - reach
    * - partition
      - 24
-     - 73.5 um2
-     - 1.2 % of about 6,100 um2, 0.5 points of utilization
+     - 94.5 um2
+     - 1.5 % of about 6,100 um2, 0.6 points of utilization
      - 30 um at most
    * - top
-     - 10
-     - 30.6 um2
-     - 1.5 % of about 2,050 um2
+     - 9
+     - 35.4 um2
+     - 1.7 % of about 2,050 um2
      - 80 um at most
 
 The reach is the greatest Manhattan distance from any flop of the level to
-the nearest spare flop. At 941 ps, 80 um of wire costs less than 20 ps, so a
-used spare flop meets timing wherever it stands. 1 to 2 % of the cell area is
-the usual share. The partition's share is lower because its flops lie
-denser, so fewer clusters reach them all. The partition stays in its locked outline, at about 62 % utilization once
+the nearest spare flop. An x1 spare driving 80 um takes about 100 ps more
+than driving its neighbour, so a change whose logic is a few gates deep meets
+941 ps across one such hop, and the ECO takes no spare farther than the reach
+from its target. 1 to 2 % of the cell area is the usual share, and the top
+merges its places at 30 um to stay under 2 %. The partition stays in its locked outline, at about 62 % utilization once
 routed. Spare hold cells and buffers are not counted as hold buffers, spare
 flops are not counted as chain flops, and every target of the
 requirements is measured on the functional cells.
 
 Spare flops stay off the chains and off the clock tree in the base: their
 clock, data, scan input and scan enable pins are tied low, and their state
-is never read. Gates and ties are ``dont_touch``, so that no repair sizes or
+is never read. They are the one exception to full scan, and the floorplan
+check leaves out exactly the spare flops whose clock is tied. Gates and ties are ``dont_touch``, so that no repair sizes or
 removes them. The flops are not, because a ``dont_touch`` flop stops the
 tree builder, and nothing else in the flow touches an unloaded flop. The
 placement stage adds the clusters after the chains are stitched, and moves
@@ -992,8 +996,9 @@ A metal-only change uses spares as follows:
   its output drives the new net.
 - A flop's clock pin joins the leaf net of the tree that clocks the nearest
   flop whose clock is the ``clk`` port itself, so it is never on a gated leaf.
-  One sink more on a leaf of about 20 sinks moves that leaf's arrival by well
-  under 1 ps. Its scan enable joins the ``scan_en`` net of that same flop.
+  One sink more on a leaf of about 20 sinks moves that leaf's arrival by
+  about 0.5 ps. At the LLR ends the nearest such flop is alone on a small
+  leaf, which one sink more moves by up to 2 ps. Its scan enable joins the ``scan_en`` net of that same flop.
 - A used flop joins the nearest chain with room, behind the chain's last
   flop and ahead of its ``scan_out`` port buffer, so that every chain still
   holds 405 to 413 flops. At the top the chains with room are those that end
@@ -1124,23 +1129,37 @@ works on the signed-off top database and writes ``build/ssb_top_eco2``:
 #. The patched RTL is synthesized with the frozen script. That netlist is
    the one that equivalence compares with the ECO's.
 #. The same RTL is synthesized again with every cell barred but the spare
-   kinds, and the new registers' fan-in cones are taken from that netlist,
+   kinds, the plain flop ``DFFHQNx1`` (each takes a spare ``SDFHx1``), the
+   ties and the base's own asynchronous flop and clock gate, which no cone
+   holds. The new registers' fan-in cones are taken from that netlist,
    back to register outputs and ports, as in release 1.2. Where the layout
    already holds a cell with the same function on the same inputs, the patch
    uses that cell and takes no spare.
-#. Each mapped cell goes to the nearest free spare of its kind, counted from
-   the mean place of the cells that it connects to, flops first. The patch
-   stops if a kind runs out within the reach.
+#. Each mapped cell starts at the mean place of the layout cells on its
+   nets (the driver alone for a net of more than 12 pins), pulled toward its
+   patch neighbours over 20 rounds. The flops then take the nearest free
+   spare flops, and each gate in cone order the nearest free spare of its
+   kind, counted from its neighbours' places as they stand by then. The
+   patch stops if no spare of a kind is left within the 80 um reach.
 #. The used spares' inputs are lifted off their ties and joined to the new
    nets. Each used flop joins a clock leaf, ``scan_en`` and a chain as the
    Spare cells section gives. The IDCODE's bit 28 moves from its low tie to
    its high tie (version 2 to 3).
-#. Each mode and corner is timed as sign-off times it. A hold miss is
-   mended by a spare hold cell of the nearest cluster in front of the
-   missing pin, and a slew or setup miss by the cluster's buffer. No cell is
-   added, removed, moved or resized.
-#. The changed nets lose their wires and are routed again incrementally,
-   with every cell locked.
+#. The status term at ``read_data[2]`` is written out from spare kinds: an
+   ``AND4`` of address bits 7 to 4 read as 0, an ``AND3`` of bits 3 and 2
+   with the clk side out of reset, a ``NOR2`` of bits 1 and 0 read as 1 and
+   a ``NOR2`` of ``reg_valid`` and the flag, joined by two ``NAND2`` and a
+   ``NOR2``, and an ``OR2`` with the kept next state.
+#. Each mode and corner is timed as sign-off times it. A hold end under
+   5 ps is mended by a spare hold cell of the nearest cluster in front of
+   its pin, so the base's own ends, repaired to 12 ps, are left alone. A
+   slew or setup miss at the slow corner stops the stage. No cell is added,
+   removed, moved or resized.
+#. The changed nets lose their wires and are routed again incrementally.
+   Routing moves no cell.
+#. The ECO writes its own database, GDS, views and chain file. A chain that
+   gains an odd number of flops changes its inversion, which the chain file
+   gives for each cell.
 
 Its sign-off configuration, ``signoff/ssb_top_eco2.toml``, includes the top's
 locked limits and bump file. Its ``[frozen]`` table starts from the signed-off
