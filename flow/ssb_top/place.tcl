@@ -36,9 +36,31 @@ place_ports_below $south_ports M5 0.048 0.012
 global_connect
 save_stage $build_dir 3_3_stitched
 
-# Spare cells beside the units' flops, off the chains, and the IDCODE version ties in pairs
-add_spare_cells [spare_places $spare_units $spare_flops_per_cluster $spare_merge_distance] \
-  $spare_mix $spare_tie_cell $spare_tie_fanout $block_halo
+# Spare cells beside the units' flops, off the chains, and the IDCODE version ties in pairs.
+# Where a flop lies farther than the cover distance from every place (the strip's stretches
+# between units), one more cluster goes beside the farthest such flop.
+set places [spare_places $spare_units $spare_flops_per_cluster $spare_merge_distance]
+set flop_points {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend flop_points [list [um $x] [um $y]]
+}
+while {1} {
+  set farthest {}
+  set farthest_gap 0.0
+  foreach point $flop_points {
+    set gap Inf
+    foreach place $places {
+      set gap [expr {min($gap, abs([lindex $point 0] - [lindex $place 0]) + abs([lindex $point 1] - [lindex $place 1]))}]
+    }
+    if {$gap > $farthest_gap} { set farthest $point; set farthest_gap $gap }
+  }
+  if {$farthest_gap <= $spare_cover} break
+  lappend places $farthest
+  puts [format "spares: a cluster more at %.1f %.1f um, %.1f um from every other place" {*}$farthest $farthest_gap]
+}
+add_spare_cells $places $spare_mix $spare_tie_cell $spare_tie_fanout $block_halo
 place_version_ties u_tap.u_version_*
 global_connect
 

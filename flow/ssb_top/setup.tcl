@@ -53,6 +53,8 @@ set spare_units {
 }
 set spare_flops_per_cluster 200
 set spare_merge_distance 30.0
+# Within the plan's reach of 80 um, less a few um for legalization
+set spare_cover 75.0
 
 # Clock tree and repair (ps)
 set clock_root_buffer BUFx12_ASAP7_75t_R
