@@ -948,7 +948,10 @@ registers, the IQ and command fan-out, the sequencer, the ring node, the
 registers, each merge node, and the TAP with the BIST controller. Places
 closer than 10 um in the partition, or 30 um at the top, join at their mean,
 and the clusters are legalized with the other cells, so each stays within a
-few rows of its place. The placement log lists every cluster with its place.
+few rows of its place. At the top, where a flop then lies more than 75 um
+from every place (a stretch of the strip between units), one more cluster
+goes beside the farthest such flop, until none does. The placement log lists
+every cluster with its place.
 
 .. list-table:: What the spares cost (runs/spares_1.rst)
    :header-rows: 1
@@ -964,9 +967,9 @@ few rows of its place. The placement log lists every cluster with its place.
      - 1.5 % of about 6,100 um2, 0.6 points of utilization
      - 30 um at most
    * - top
-     - 9
-     - 35.4 um2
-     - 1.7 % of about 2,050 um2
+     - 10
+     - 39.4 um2
+     - 1.9 % of about 2,060 um2
      - 80 um at most
 
 The reach is the greatest Manhattan distance from any flop of the level to

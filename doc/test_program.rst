@@ -29,7 +29,8 @@ but leave the launch register as it was.
 ==========  ============  ======  ============================================  ==============================
 code        instruction   length  Capture-DR loads                              Update-DR
 ==========  ============  ======  ============================================  ==============================
-``0001``    IDCODE        32      ``0x155B_0001``                               no effect
+``0001``    IDCODE        32      the layout's version in bits 31:28, then      no effect
+                                  ``0x55B_0001`` (see below)
 ``1000``    BIST_CTRL     2       bit 0 the current BIST select, bit 1 zero     sets the select from bit 0,
                                                                                 and a 1 in bit 1 toggles the
                                                                                 launch request
@@ -37,6 +38,23 @@ code        instruction   length  Capture-DR loads                              
                                   seen, all zeros before
 any other   BYPASS        1       0                                             no effect
 ==========  ============  ======  ============================================  ==============================
+
+The IDCODE's version field tells the program which layout it holds. Each bit
+comes from a pair of tie cells beside the IDCODE register, so a metal-only
+change can set it.
+
+=====================================  =======  ===============
+layout                                 version  IDCODE
+=====================================  =======  ===============
+top of releases 1.0 and 1.1            1        ``0x155B_0001``
+ECO'd top of release 1.2               1        ``0x155B_0001``
+base top of release 1.3 (spares)       2        ``0x255B_0001``
+metal-ECO'd top of release 1.3         3        ``0x355B_0001``
+=====================================  =======  ===============
+
+Release 1.2's all-layer ECO changed no IDCODE bit, so its top reads release
+1.1's version and a program cannot tell the two apart by IDCODE. Every later
+layout has a version of its own.
 
 Any code not listed, ``1111`` among them, selects the 1-bit bypass register.
 
@@ -289,12 +307,13 @@ name, with their clocks mapped to the top's clock ports. The partition's file
 is needed only to test a copy alone. The checksums of both files are in the
 release record, and a program is built only from files that match them.
 
-Release 1.2 adds seven top flops, the IQ overrun flag's and the ring node's
-``reg_wdata[11]``. They sit at the ends of four exit segments, just ahead of
-``scan_out``: four in chain 64 (409 to 413 flops) and one each in chains 50
-(411 to 412), 66 and 67 (412 to 413). A program for release 1.2 is built
-from the ECO'd top's chain file, since these chains shift longer and three
-of them change their inversion.
+The metal-ECO'd top of release 1.3 uses seven spare flops for the IQ overrun
+flag and the ring node's ``reg_wdata[11]``. Each sits at the end of an exit
+segment, just ahead of ``scan_out``, one each in chains 50, 64, 66, 67, 68, 69
+and 70, which go from 412 to 413 flops. The spare flops keep their ``spare_NN_SDFHx1_n`` names. A program for
+the metal-ECO'd top is built from its own chain file, since these chains
+shift longer and change their inversion. The base's chain file lists no
+spare flop, because a spare flop is on no chain until a change uses it.
 
 The file is plain text with one record a line and fields separated by spaces.
 Its first line is a comment saying that it is generated, and the header
