@@ -246,7 +246,8 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds flow/gds.py
 	@tail -1 $(TOP)/gds.log
 
 # Hand-off views of both levels in build/handoff/<level>: GDS, LEF, Liberty at each corner,
-# netlist, SPEF and the SDC of each mode, with the chain definitions and a checksum list
+# netlist, SPEF and the SDC of each mode, with the chain definitions, the spare cell inventory and a
+# checksum list
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff handoff-part handoff-top handoff-top-eco2
 
@@ -264,6 +265,7 @@ define level_handoff
 	@mkdir -p $(2)/handoff
 	BUILD_DIR=$(2) STAGE=6_final $(4) $(LAYOUT) flow/metrics/chains.tcl > $(HANDOFF)/$(5)/chains.log 2>&1 || { tail -5 $(HANDOFF)/$(5)/chains.log; exit 1; }
 	cp $(2)/handoff/chains.txt $(HANDOFF)/$(5)/$(1)_chains.txt
+	BUILD_DIR=$(2) STAGE=6_final OUT=$(HANDOFF)/$(5)/$(1)_spares.txt $(LAYOUT) flow/spare_inventory.tcl > $(HANDOFF)/$(5)/spares.log 2>&1 || { tail -5 $(HANDOFF)/$(5)/spares.log; exit 1; }
 	cp $(3) $(HANDOFF)/$(5)/$(1).gds
 	cp $(2)/6_final.spef $(HANDOFF)/$(5)/$(1).spef
 	@rm $(HANDOFF)/$(5)/*.log
@@ -556,7 +558,7 @@ $(ECO2)/7_1_patch.odb: $(ECO2)/patch.sha
 # Repair with spares alone, one mode and corner a session, then its GDS
 ECO2_REPAIR = BUILD_DIR=$(ECO2) PART_DIR=$(PART) $(LAYOUT) flow/ssb_top_eco2/repair.tcl
 .PHONY: eco-top-eco2 gds-top-eco2
-eco-top-eco2: $(ECO2)/6_final.odb
+eco-top-eco2: $(ECO2)/6_final.odb $(ECO2)/synth/ssb_top.v
 gds-top-eco2: $(ECO2)/6_final.gds
 
 # Arguments: mode, corner, from stage, to stage

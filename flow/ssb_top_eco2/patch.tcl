@@ -176,7 +176,7 @@ puts "eco: status term at [$status_register getName]/D, [expr {[llength $term_ce
 # nearest free spare flops first, then each gate in cone order takes the nearest free spare of
 # its kind, counted from its neighbours' places as they stand by then.
 # Cells whose output nothing reads any more (behind a reset net that the layout gave) are dropped
-set cells [drop_unread $cells $flops]
+set cells [drop_unread $cells $flops [list [dict get $term_nets next]]]
 lassign [map_onto_spares [concat $flops $cells]] patch used
 if {[llength $substituted]} { puts "eco: [llength $substituted] cells made of other spare kinds: [join $substituted {, }]" }
 set farthest 0.0

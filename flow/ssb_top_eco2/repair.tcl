@@ -1,8 +1,8 @@
 # Timing repair of the metal-ECO'd top with spare cells alone, one mode and corner a session as
 # sign-off times them (ECO_MODE, ECO_CORNER, from stage ECO_FROM to ECO_TO). A hold end under the
-# margin gets the nearest free spare hold cell in front of its pin, a round at a time. The slow
-# corner repairs nothing: a setup or slew miss there stops the stage, since a spare buffer on a
-# signed-off path would need a plan of its own.
+# margin gets the nearest free spare hold cell in front of its pin, a round at a time. At the slow
+# corner a slew miss on a net that the patch joined puts the patch's loads behind a spare buffer;
+# a setup miss stops the stage.
 set corner $::env(ECO_CORNER)
 set corners [list $corner [dict get {slow SS fast FF} $corner]]
 source flow/ssb_top/setup.tcl
@@ -32,15 +32,51 @@ puts "eco: $mode before\n[slacks]"
 report_checks -path_delay [expr {$corner eq "fast" ? "min" : "max"}] -group_path_count 5 -format end > $build_dir/reports/${to}_before.ends.txt
 
 if {$corner eq "slow"} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$to.slew.txt
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  set file [open $build_dir/reports/$to.slew.txt]
-  set violators [regexp -all -line {VIOLATED} [read $file]]
-  close $file
-  if {$violators || [worst_slack -max] < 0} {
-    error "eco: $violators slew or capacitance violators and [format %.1f [worst_slack -max]] ps of setup at the slow corner"
+  # A slew or capacitance miss on a net that the patch joined: the used spares on it move behind
+  # the nearest free spare buffer, so that the net's own driver sees one load again
+  for {set round 1} {1} {incr round} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$to.slew.txt
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set file [open $build_dir/reports/$to.slew.txt]
+    set text [read $file]
+    close $file
+    set missed {}
+    foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} { error "eco: slew miss at $name, which is no cell pin" }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {[lsearch -exact $missed $net] < 0} { lappend missed $net }
+    }
+    if {![llength $missed]} break
+    if {$round > 2} { error "eco: [llength $missed] nets still miss slew or capacitance after two rounds" }
+    foreach net $missed {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^spare_[0-9]+_} [[$iterm getInst] getName]]} { lappend loads $iterm }
+      }
+      if {![llength $loads]} { error "eco: [$net getName] misses slew with no spare on it, so the patch did not cause it" }
+      set point [mean_point [lmap iterm $loads { location [$iterm getInst] }]]
+      lassign [nearest_spare BUFx2_ASAP7_75t_R $point] spare gap
+      set branch [new_net eco2_slew_[$spare getName]]
+      take_spare $spare [list A $net Y $branch]
+      foreach iterm $loads {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        touched $net
+        $iterm disconnect
+        $iterm connect $branch
+        $load setDoNotTouch $kept
+      }
+      puts [format "eco: round %d, %d spare loads of %s behind %s (%.1f um from them)" $round [llength $loads] [$net getName] [$spare getName] [um $gap]]
+    }
+    route_changed_nets $build_dir/reports/$to.slew$round.drc.rpt
+    load_signoff_corners $build_dir ${to}_slew$round $mode_sdc $platform_dir $part_dir
+    puts "eco: round $round\n[slacks]"
   }
+  if {[worst_slack -max] < 0} { error "eco: setup misses by [format %.1f [worst_slack -max]] ps at the slow corner" }
 } else {
   # A hold cell a round, in front of each end under the margin, nearest spare first
   set inserted 0
@@ -61,8 +97,12 @@ if {$corner eq "slow"} {
       set padded [new_net eco2_hold_[incr inserted]]
       take_spare $spare [list A $net Y $padded]
       touched $net
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $padded
+      $load setDoNotTouch $kept
       puts [format "eco: round %d, %s at %.1f ps gets %s (%.1f um away)" $round $name [sta::time_sta_ui $slack] [$spare getName] [um $gap]]
     }
     route_changed_nets $build_dir/reports/$to.round$round.drc.rpt

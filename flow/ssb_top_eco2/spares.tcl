@@ -135,10 +135,12 @@ proc truth_table {function inputs tables} {
   return [expr {$y & $m}]
 }
 
-# Patch cells without the ones whose output no other cell or flop reads
-proc drop_unread {cells flops} {
+# Patch cells without the ones whose output no other cell or flop reads, nor the layout once the
+# patch is joined (the nets given)
+proc drop_unread {cells flops {kept_nets {}}} {
   while {1} {
     set read [dict create]
+    foreach net $kept_nets { dict set read $net 1 }
     foreach entry [concat $cells $flops] {
       lassign $entry name master connections
       dict for {pin net} $connections {
