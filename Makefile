@@ -567,7 +567,8 @@ define eco2_repair
 	@grep -E "^(eco|slow|fast)" $(ECO2)/repair_$(4).log
 endef
 
-$(ECO2)/7_2_func_slow.odb: $(ECO2)/7_1_patch.odb flow/ssb_top_eco2/repair.tcl $(ECO2_EDITS) $(TOP_ECO_TIMING) $(TOP_SDC)
+ECO2_SDC := constraints/ssb_top_eco2_ring.sdc constraints/ssb_top_eco2_shift.sdc constraints/ssb_top_eco2_capture.sdc
+$(ECO2)/7_2_func_slow.odb: $(ECO2)/7_1_patch.odb flow/ssb_top_eco2/repair.tcl $(ECO2_EDITS) $(TOP_ECO_TIMING) $(TOP_SDC) $(ECO2_SDC)
 	$(call eco2_repair,func,slow,7_1_patch,7_2_func_slow)
 $(ECO2)/7_3_func_fast.odb: $(ECO2)/7_2_func_slow.odb
 	$(call eco2_repair,func,fast,7_2_func_slow,7_3_func_fast)

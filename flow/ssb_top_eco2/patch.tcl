@@ -36,15 +36,27 @@ foreach entry $patch_registers {
   dict set register_qn $name [new_net ${prefix}[regsub -all {[^A-Za-z0-9_]} $name _]_qn]
 }
 
+# A port's signal as the layout carries it: behind its port buffer, where it has one, so that no
+# patch cell loads a port directly
+proc port_signal {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "eco: no port $name" }
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
+    return [[output_iterm [[lindex $loads 0] getInst]] getNet]
+  }
+  return $net
+}
+
 # A patch input: a register's output or a port in the database, or a net of the patch
 set patch_map [dict create]
 proc resolve {ref} {
   global block patch_map register_qn
   switch -- [lindex $ref 0] {
     port {
-      set bterm [$block findBTerm [lindex $ref 1]]
-      if {$bterm eq "NULL"} { error "eco: no port [lindex $ref 1]" }
-      return [$bterm getNet]
+      return [port_signal [lindex $ref 1]]
     }
     pin {
       if {[dict exists $register_qn [lindex $ref 1]]} { return [dict get $register_qn [lindex $ref 1]] }
@@ -74,7 +86,7 @@ set running [[output_iterm $reset_mux] getNet]
 # function of those three alone is compared with the mux by its truth table (bit i is the value at
 # test_mode, rst_n and the synchronizer's QN given by bits 2, 1 and 0 of i), and the layout's net,
 # or an inverter that the layout already has on it, stands in.
-set tables [dict create [[$block findBTerm test_mode] getNet] 0xF0 [[$block findBTerm rst_n] getNet] 0xCC \
+set tables [dict create [port_signal test_mode] 0xF0 [port_signal rst_n] 0xCC \
   [flop_qn u_rst_sync.u_stage2] 0xAA]
 set running_table [expr {(0xF0 & 0xCC) | (~0xF0 & 0xAA & 0xFF)}]
 set reset_twin [layout_twin INVx1_ASAP7_75t_R [list A $running]]

@@ -12,7 +12,9 @@ source flow/ssb_top_eco2/spares.tcl
 set mode $::env(ECO_MODE)
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
-set mode_sdc constraints/ssb_top_$mode.sdc
+# The ECO's own mode SDC where it has one (the test modes), else the top's
+set mode_sdc constraints/ssb_top_eco2_$mode.sdc
+if {![file exists $mode_sdc]} { set mode_sdc constraints/ssb_top_$mode.sdc }
 set spare_reach 80.0
 set spare_hold_margin 5
 set hold_cell HB1xp67_ASAP7_75t_R
