@@ -236,10 +236,12 @@ if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2 || ($open_net ne "N
 }
 $low setDoNotTouch 0
 $high setDoNotTouch 0
+# The two ties swap nets, so that the low one keeps the open net that the high one had and no
+# cell is left without a connection (sign-off would count it as removed)
 [$low findITerm L] disconnect
 if {$open_net ne "NULL"} {
   [$high findITerm H] disconnect
-  odb::dbNet_destroy $open_net
+  connect $low L $open_net
 }
 connect $high H $bit_net
 $low setDoNotTouch 1
