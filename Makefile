@@ -295,7 +295,7 @@ FLAT := $(JUDGED_TOP)/flat
 FLAT_CORNERS := slow fast
 flat_part_stage = $(basename $(notdir $(lastword $(wildcard $(PART)/5_3_fill.odb $(PART)/6_final.odb))))
 
-flat-timing: $(JUDGED_TOP)/6_final.odb flow/flat_timing.tcl flow/metrics/extract.tcl tools/extraction_hooks.tcl flow/extract_rc.tcl $(TOP_SDC)
+flat-timing: $(JUDGED_TOP)/6_final.odb $(wildcard constraints/$(notdir $(JUDGED_TOP))_*.sdc) flow/flat_timing.tcl flow/metrics/extract.tcl tools/extraction_hooks.tcl flow/extract_rc.tcl $(TOP_SDC)
 	@stage=$(flat_part_stage); \
 	if [ -z "$$stage" ]; then echo "flat timing: no routed stage in $(PART)"; exit 1; fi; \
 	for file in $(PART)/$$stage.def $(JUDGED_TOP)/6_final.def $(JUDGED_TOP)/6_final.v $(PART)/abstract/ssb_part.lef; do \
@@ -314,7 +314,7 @@ flat-timing: $(JUDGED_TOP)/6_final.odb flow/flat_timing.tcl flow/metrics/extract
 	  grep -h '^extract:' $(FLAT)/extract_part.log $(FLAT)/extract_top.log; } > $(FLAT)/summary.txt; \
 	status=0; \
 	for mode in $(MODES); do for corner in $(FLAT_CORNERS); do \
-	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(JUDGED_TOP)/6_final.v TOP_DEF=$(JUDGED_TOP)/6_final.def TOP_SPEF=$(FLAT)/ssb_top.spef \
+	  MODE=$$mode CORNER=$$corner JUDGED_NAME=$(notdir $(JUDGED_TOP)) TOP_NETLIST=$(JUDGED_TOP)/6_final.v TOP_DEF=$(JUDGED_TOP)/6_final.def TOP_SPEF=$(FLAT)/ssb_top.spef \
 	    PART_NETLIST=$(FLAT)/ssb_part.v PART_DEF=$(FLAT)/ssb_part.def PART_SPEF=$(FLAT)/ssb_part.spef REPORT=$(FLAT)/$${mode}_$$corner.txt \
 	    $(LAYOUT) flow/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  if [ -f $(FLAT)/$${mode}_$$corner.txt ]; then sed -n '1,/^$$/p' $(FLAT)/$${mode}_$$corner.txt | sed '/^$$/d' >> $(FLAT)/summary.txt; \

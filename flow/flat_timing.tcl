@@ -45,9 +45,13 @@ foreach copy $copies {
   read_spef -path $copy $::env(PART_SPEF)
 }
 
-# Constraints, with the clocks propagated through both levels
+# Constraints, with the clocks propagated through both levels. A top after an ECO with mode SDCs of
+# its own (constraints/<its folder>_<mode>.sdc) is timed with those.
+set mode_sdc constraints/$::env(JUDGED_NAME)_$mode.sdc
+if {![file exists $mode_sdc]} { set mode_sdc constraints/ssb_top_$mode.sdc }
+puts "flat timing: constraints $mode_sdc"
 set clock_tree_built 1
-read_sdc constraints/ssb_top_$mode.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
 # Rising-edge arrival at a clock pin, midway between early and late, or "" if the clock does not reach it
@@ -74,7 +78,7 @@ foreach clock {clk ring_clk tck} {
   puts [format "ports on %s count from %s, %.1f ps from the mean of %d top registers (%.1f ps)" \
     $clock [lindex $nearest 1] [lindex $nearest 0] [llength $times] $mean]
 }
-read_sdc constraints/ssb_top_$mode.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
 # Each copy's ring node takes the exceptions of the partition's own test modes
