@@ -8,9 +8,13 @@ set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 
 if {[info exists ::env(MODE)]} {
-  load_stage $build_dir 6_final constraints/${design}_$::env(MODE).sdc $platform_dir 1
+  # A layout after an ECO with mode SDCs of its own (constraints/<its folder>_<mode>.sdc) is written
+  # with those
+  set mode_sdc constraints/[file tail $build_dir]_$::env(MODE).sdc
+  if {![file exists $mode_sdc]} { set mode_sdc constraints/${design}_$::env(MODE).sdc }
+  load_stage $build_dir 6_final $mode_sdc $platform_dir 1
   write_sdc -no_timestamp $out_dir/${design}_$::env(MODE).sdc
-  puts "views: $design $::env(MODE).sdc in $out_dir"
+  puts "views: $design $::env(MODE).sdc from $mode_sdc in $out_dir"
   exit
 }
 
