@@ -11,19 +11,18 @@ stage at each end of the die and one in each copy, and leaves on the east
 edge. Every other port is on the south edge. The block runs at 1.0625 GHz
 (941 ps) at the SS corner, 0.63 V, 100 C.
 
-From release 1.2 the block is the top after a functional ECO that adds the
-IQ overrun flag (``SEQ_STATUS`` bit 2, cleared by ``SEQ_COMMAND`` bit 11).
-Its ports, pins, outline and every signed-off cell are those of release 1.1,
-so a chip floorplan made for release 1.1 holds. Its hand-off views are in
-``build/handoff/ssb_top_eco1`` and replace the release 1.1 top's. Software
-that reads bit 2 as 0 on release 1.1 sees no change, since the bit read 0
-there.
+From release 1.3 both levels carry spare cells, so that a later fix can be
+made in metal alone (the Esja-SSB specification, Spare cells). The block is
+the top of that base after a metal-only ECO that adds the IQ overrun flag
+(``SEQ_STATUS`` bit 2, cleared by ``SEQ_COMMAND`` bit 11), as release 1.2
+added it with all layers, and sets the IDCODE to ``0x355B_0001``. Its ports,
+pins and outline are those of release 1.1, so a chip floorplan made for
+release 1.1 holds. Its hand-off views are in ``build/handoff/ssb_top_eco2``
+and the partition's in ``build/handoff/ssb_part``. Software that reads bit 2
+as 0 on release 1.1 sees no change, since the bit read 0 there.
 
 The ports are described in the Esja-SSB interface document and the design in
-the Esja-SSB specification. Every figure here names the run that gave it. The
-partition and the ECO'd top of release 1.2 are signed off together, from a
-clean checkout of one commit (release_1_2), as was the release 1.1 top
-before them.
+the Esja-SSB specification. Every figure here names the run that gave it.
 
 Outline and the row
 -------------------
@@ -349,13 +348,16 @@ SDC      ``ssb_top_func.sdc``, and likewise bist, shift, capture  as resolved on
 chains   ``ssb_top_chains.txt``                                   each chain's ports and cells in order, the
                                                                   shift conditions and the capture rule
 BIST     ``ssb_top_bist_netlist.txt``                             top only, BIST and TAP run on routed netlists
+spares   ``ssb_top_spares.txt``                                   every spare's instance, cell, place and state (free,
+                                                                  used or tie)
 =======  =======================================================  ====================================================
 
-The ECO'd top's views have the same names and replace the top's in a
-release 1.2 hand-off. Its chain file differs from release 1.1's in four
-chains: chain 64 gains four flops (409 to 413) and chains 50, 66 and 67
-gain one each, at the end of their exit segments, so those chains'
-inversion and unload order change (the Esja-SSB test program).
+The metal-ECO'd top's views have the same names and replace the base top's
+in a release 1.3 hand-off. Its spare inventory marks the spares that the ECO
+used, and its chain file differs from the base's in six chains, which gain
+spare flops at the end of their exit segments (chain 45 from 410 to 412
+flops, chains 66 to 70 from 412 to 413), so their unload order changes, and
+the inversion of chains 66 to 70 (the Esja-SSB test program). A spare flop is on no chain until a change uses it.
 
 The top's chain file holds the chip's 150 chains of 405 to 413 flops: 144
 through one chain of a copy each, 34 of them with an exit segment of top
@@ -378,8 +380,8 @@ What was not checked
   part_signoff_5, not on the sample.
 - Flat timing did not cover the typical corner or ``ring_clk`` skew across
   the levels (top_flat_3).
-- The top's scan wiring is 5.47 % of its signal wirelength against 4 %
-  (top_signoff_2's layout, ``make metrics-top``), and stands open.
+- No change has been mapped onto the partition's spares; their share and
+  reach are measured (``make metrics-part``), their use only planned.
 - ``part_id`` is taken as static by the crossing check, not verified
   (part_signoff_1).
 - The BIST netlist simulation has zero delay (release_1).

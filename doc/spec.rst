@@ -901,9 +901,10 @@ Every cluster holds the same mix. Release 1.2's overrun flag
 ``AND2`` to ``AND5``, ``OR2``, ``NOR2``, ``AOI21``, ``AO32``, ``AO331``,
 ``OA331`` and ``XNOR2``. A metal-only ECO synthesizes its cones onto the
 spare kinds alone, and that synthesis leans on inverters, ``AND2``, ``OR2``
-and the two-input ``NAND`` and ``NOR``. Its overrun cones came to 45 gates
-and 7 flops, among them 20 inverters, 7 ``AND2``, 6 ``AO32`` and 4 ``OR2``
-(about 6 of them found in the layout). The mix holds the kinds of both, in
+and the two-input ``NAND`` and ``NOR``. On the final base its overrun cones
+came to 53 gates and 7 flops, among them 18 inverters, 7 ``AND2``, 6 ``OR2``
+and 5 ``AOI21`` (6 gates found in the layout, and the reset's cells taken
+from it, ``runs/top_eco2_1.rst``). The mix holds the kinds of both, in
 counts that let the three or four clusters nearest to a unit of a few
 hundred flops take such a change. ``NAND2`` and ``NOR2`` are x1, because a
 spare drives wires between clusters: an xp33 ``NOR2`` on 7 fF gave 190 to
@@ -1137,7 +1138,10 @@ works on the signed-off top database and writes ``build/ssb_top_eco2``:
    holds. The new registers' fan-in cones are taken from that netlist,
    back to register outputs and ports, as in release 1.2. Where the layout
    already holds a cell with the same function on the same inputs, the patch
-   uses that cell and takes no spare.
+   uses that cell and takes no spare. A port input is taken behind the port's
+   buffer, and every cone net that is a function of ``rst_n``, ``test_mode``
+   and the reset synchronizer alone is compared by truth table with the
+   layout's reset mux, whose net (or one spare inverter on it) stands in.
 #. Each mapped cell starts at the mean place of the layout cells on its
    nets (the driver alone for a net of more than 12 pins), pulled toward its
    patch neighbours over 20 rounds. The flops then take the nearest free
@@ -1156,8 +1160,17 @@ works on the signed-off top database and writes ``build/ssb_top_eco2``:
 #. Each mode and corner is timed as sign-off times it. A hold end under
    5 ps is mended by a spare hold cell of the nearest cluster in front of
    its pin, so the base's own ends, repaired to 12 ps, are left alone. A
-   slew or setup miss at the slow corner stops the stage. No cell is added,
-   removed, moved or resized.
+   slew miss at the slow corner on a net that the patch joined puts the
+   patch's loads on it behind the nearest free spare buffer, and a setup
+   miss stops the stage. No cell is added, removed, moved or resized.
+#. The clear bit's ``reg_wdata[11]`` is a spare flop, so the ring node's
+   test-mode exception on the frame copies, which names them, does not
+   reach it. The ECO's own shift and capture SDCs give the held frame into
+   the spare flops the same bound with no hold check
+   (``constraints/ssb_top_eco2_ring.sdc``), and the ECO's crossing entry
+   for the frame names the spare flops too. Without it, the hold repair in
+   ``shift`` padded that path with three hold cells, which cost 219 ps of
+   setup in ``func`` at sign-off.
 #. The changed nets lose their wires and are routed again incrementally.
    Routing moves no cell.
 #. The ECO writes its own database, GDS, views and chain file. A chain that

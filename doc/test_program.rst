@@ -309,10 +309,11 @@ release record, and a program is built only from files that match them.
 
 The metal-ECO'd top of release 1.3 uses seven spare flops for the IQ overrun
 flag and the ring node's ``reg_wdata[11]``. Each sits at the end of an exit
-segment, just ahead of ``scan_out``, one each in chains 50, 64, 66, 67, 68, 69
-and 70, which go from 412 to 413 flops. The spare flops keep their ``spare_NN_SDFHx1_n`` names. A program for
-the metal-ECO'd top is built from its own chain file, since these chains
-shift longer and change their inversion. The base's chain file lists no
+segment, just ahead of ``scan_out``: two in chain 45 (410 to 412 flops) and
+one each in chains 66 to 70 (412 to 413). The spare flops keep their
+``spare_NN_SDFHx1_n`` names. A program for the metal-ECO'd top is built from
+its own chain file, since these six chains shift longer, and chains 66 to
+70, which gain one inverting flop each, change their inversion. The base's chain file lists no
 spare flop, because a spare flop is on no chain until a change uses it.
 
 The file is plain text with one record a line and fields separated by spaces.

@@ -279,6 +279,46 @@ being written in the working tree.
      - 0
      - 2046.6, 92.14 %
      - 04c99f3
+   * - `base_1_3 <base_1_3.rst>`_ (partition)
+     - ssb_part
+     - routed with spares, sign-off
+     - +31.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 6140.9, 61.2 %
+     - 78088f4
+   * - `base_1_3 <base_1_3.rst>`_ (top)
+     - ssb_top
+     - routed with spares, sign-off
+     - +65.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 2094.7, 81.3 %
+     - a4fcd38
+   * - `base_1_3 <base_1_3.rst>`_ (flat)
+     - chip, flat
+     - flat timing, all modes
+     - +31.0
+     - 0
+     - +9.9
+     - as the top
+     - as the top
+     - as the top
+     - a4fcd38
+   * - `top_eco2_1 <top_eco2_1.rst>`_
+     - ssb_top, metal-only ECO
+     - release 1.3 ECO, routed, sign-off
+     - +20.0
+     - 0
+     - +12.0
+     - incremental
+     - 0
+     - 2094.7, 81.3 %
+     - 66f1e10
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
@@ -338,3 +378,12 @@ clock tap 28 ps later than the top's ECO did (the extractors place a long
 wire's coupling differently), and gives the ECO stage sign-off's extractor.
 `top_eco1_1 <top_eco1_1.rst>`_ is the release 1.2 ECO on the signed-off top,
 with its whole sign-off run and the project's scripts on its layout.
+
+`spares_1 <spares_1.rst>`_ records the trials that set the spare cells' mix
+against the metal-only ECO's cones. `base_1_3 <base_1_3.rst>`_ is both
+levels rebuilt with spares and signed off whole with ``--record``, with the
+project's scripts on them (excerpt in ``base_1_3.txt``), and `top_eco2_1
+<top_eco2_1.rst>`_ the release 1.3 ECO made in metal alone on that base, with
+its failed sign-off runs, its passing one and the scripts on its layout
+(excerpt in ``top_eco2_1.txt``). The utilization of both tops counts the
+copies as macros.

@@ -87,25 +87,31 @@ Figures
      - top
    * - clusters (the placement log's ``spares:`` lines)
      - 24
-     - 9
+     - 9, then 10
    * - spare cells with ties
      - 888
-     - 333
+     - 333, then 370 with the cover rule (10 clusters)
    * - share of the functional cells (``make metrics-part``, ``metrics-top``)
      - 1.56 %, 94.5 um2
-     - see release_1_3
+     - 1.92 %, 39.4 um2
    * - reach to the nearest free spare flop
      - 26.4 um
-     - see release_1_3
-   * - setup in the flow's own timing after the ECO stage (release 1.1:
-       +40.5 ps)
-     - +27.8 ps
-     - the top's ECO stage, with sign-off's timing: +74 to +79 ps
+     - 84.0 um with 9 clusters (a fail), 69.0 um with 10
+   * - setup after the post-route repair (release 1.1: +40.5 ps in the flow,
+       +40.8 and +84.4 ps at sign-off)
+     - +27.8 ps in the flow, +31.3 ps at sign-off
+     - +65.9 ps at sign-off (base_1_3)
 
 The partition's setup margin fell from +40.5 ps to between +25.8 and +30.4 ps
 in the flow's own timing over the trials: the clusters take rows among the
 FFT's and the DMRS test's cells and the placement around them changes. Its
 worst path stayed in the DMRS test and the PSS peak test.
+
+The top's first base with this mix had 9 clusters, and ``make metrics-top``
+failed its reach at 84.0 um (``iq_data_half[47]``, on the strip between the
+IQ fan-out's cluster and merge node 3's). The top's placement now adds a
+cluster beside the farthest flop while any flop lies more than 75 um from
+every place, which gave one more cluster at 567.5 um and a reach of 69.0 um.
 
 What was not run
 ----------------
