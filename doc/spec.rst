@@ -1042,7 +1042,10 @@ Release 1.2 ECO
 ---------------
 
 Release 1.2 adds the IQ overrun flag to the signed-off top of release 1.1 as
-a functional ECO. The partition, the top's RTL in ``rtl/`` and every script
+a functional ECO. Its patch, ECO stage and sign-off configuration are at its
+release commit (see the README), and release 1.3 makes the same change in
+metal alone (Release 1.3 metal-only ECO). This section describes release 1.2
+as it was built. The partition, the top's RTL in ``rtl/`` and every script
 of release 1.1 stay as they are, so ``make`` still rebuilds the signed-off
 database. The change is a patch in ``eco/ssb_top_eco1/`` that ``make``
 applies to a copy of ``rtl/`` and ``tb/``, and the ECO stage
