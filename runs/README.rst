@@ -387,3 +387,6 @@ project's scripts on them (excerpt in ``base_1_3.txt``), and `top_eco2_1
 its failed sign-off runs, its passing one and the scripts on its layout
 (excerpt in ``top_eco2_1.txt``). The utilization of both tops counts the
 copies as macros.
+`top_skew_1 <top_skew_1.rst>`_ traces the base top's 31.8 ps lead of its
+registers on the copies' at SS to the tree stage's wire estimates, and is no
+run of the flow.
