@@ -334,7 +334,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their final layouts,
 one folder a level with a checksum list. The partition's files are named
-like the top's.
+like the top's. The views of release 1.3 were written by its release run
+(release_1_3), whose record lists their SHA-256.
 
 =======  =======================================================  ====================================================
 view     files                                                    notes

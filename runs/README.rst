@@ -387,6 +387,12 @@ project's scripts on them (excerpt in ``base_1_3.txt``), and `top_eco2_1
 its failed sign-off runs, its passing one and the scripts on its layout
 (excerpt in ``top_eco2_1.txt``). The utilization of both tops counts the
 copies as macros.
+
 `top_skew_1 <top_skew_1.rst>`_ traces the base top's 31.8 ps lead of its
 registers on the copies' at SS to the tree stage's wire estimates, and is no
 run of the flow.
+
+`release_1_3 <release_1_3.rst>`_ is ``make signoff`` with the release bars in
+a fresh clone of the release 1.3 commit with an empty build folder: the
+partition, the base top and the metal-ECO'd top each passed whole, and every
+project script passed on all three (excerpt in ``release_1_3.txt``).

@@ -31,10 +31,12 @@ stage put the patch's loads on two nets behind the clusters' spare buffers
 (a ``reg_addr`` output that the status term loaded 33 um away missed slew by
 15 to 19 ps) and needed no hold cell.
 
-Used spares by cluster: ``spare_03`` 25, ``spare_04`` 18, ``spare_06`` 18,
-``spare_01`` 5. By kind: 13 inverters, 9 ``NOR2``, 7 ``AND2``, 7 ``OR2``, 7
-flops, 6 ``NAND2``, 4 ``AND3``, 3 ``AO32``, 3 ``AOI21``, 2 ``AND4`` and 2
-buffers. 264 spares stay free.
+Used spares by cluster, from the hand-off's spare inventory: ``spare_03`` 23,
+``spare_04`` 18, ``spare_06`` 18, ``spare_01`` 4. By kind: 13 inverters, 9
+``NOR2``, 7 ``AND2``, 7 ``OR2``, 7 flops, 6 ``NAND2``, 4 ``AND3``, 3 ``AO32``,
+3 ``AOI21``, 2 ``AND4`` and 2 buffers, 63 in all. 267 spares stay free. (This
+record first gave 66 used and 264 free, a miscount that the release run's
+inventory corrected.)
 
 Failed attempts
 ---------------
@@ -95,8 +97,8 @@ at aae3765, the hand-off at 4944377):
 - ``make bist-netlist`` with ``IDCODE=355B0001``: 5,129 cycles and no fail
   bit with the launch in two scans and in one, and the IDCODE of version 3;
   ``make bist-netlist-fault``: only fail bit ``00200000``.
-- ``make handoff-top-eco2`` wrote the views with the spare inventory (66
-  spares used, 264 free, 40 ties).
+- ``make handoff-top-eco2`` wrote the views with the spare inventory (63
+  spares used, 267 free, 40 ties).
 
 Against the all-layer ECO
 -------------------------
