@@ -889,6 +889,131 @@ The latches are outside the 100 ps skew target, since each sits on a timed
 half-cycle path, and the target is measured over the edge-triggered
 registers of both levels.
 
+Power
+-----
+
+Release 1.4 brings the power of a copy and of the top down by at least 10 %
+from release 1.3 (27.49 mW a copy, 225.93 mW for the top) on the same
+workload runs, at the same clock and with every target kept. The goals are
+24.74 mW for the partition and 203.3 mW for the top. The top's figure is its
+own cells plus eight times the copy's, so most of the top's saving comes from
+the copy.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of release 1.3 is in ``runs/power_1.rst``, made by
+``flow/power_breakdown.py`` from sign-off's power table. Sign-off's
+``macro_power_mw`` of a copy is 19.06 mW. Of that, 7.1 mW is the fixed SRAM
+estimate of the requirements, and 11.96 mW is what the SRAMs' own Liberty
+views give: each view charges 1.345 pJ on each rising and each falling clock
+edge, whatever the chip enable, so every macro draws 2.86 mW while its clock
+runs. The cells draw the other 8.43 mW, of which the clock tree's buffers take
+2.10 mW and the registers 4.80 mW. Cell leakage is 0.03 mW, and the
+combinational cells take 1.52 mW (sign-off leaves glitch power out).
+
+At the top the cells draw 6.02 mW. The clock tree takes 2.12 mW, and the
+seven merge nodes' registers 1.80 mW, although the merge only works at the
+end of a search window.
+
+Measures
+~~~~~~~~
+
+Every measure gates a clock through the clock-gate wrapper, whose enable is
+ORed with its domain's reset and whose test enable is ``scan_en``. A gated
+bank loads in exactly the cycles in which its ungated version changed value,
+so the function at the ports is unchanged. The expected savings come from the
+breakdown and from the enables' duty on the workload run, read from sign-off's
+activity of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - gated
+     - enable
+     - breakdown figure
+     - expected saving
+   * - SRAM clock gates
+     - the clock pin of each of the four macros, in its wrapper
+     - the chip enable after the BIST multiplexer
+     - 2.86 mW of clock-pin energy a macro; chip enables high 25.6 %
+       (bank A), 20.6 % (bank B), 6.9 % (grid) and under 0.01 % (peak list)
+       of the workload
+     - 9.9 mW (estimate, from the SRAM views)
+   * - result table
+     - the four entries and their count
+     - insertion, clear
+     - 0.42 mW
+     - 0.35 mW
+   * - peak test and ring writer
+     - the square, magnitude and maximum stages, the peak entry, the word
+       assembly and the pending word
+     - the valid of each stage's input, a write of the ring
+     - 0.71 mW
+     - 0.5 mW
+   * - FFT engine and front end
+     - the registers still on the free-running clock that hold data between
+       transforms or between input samples
+     - the engine's job, the input sample's valid
+     - 1.46 mW
+     - 0.5 mW
+   * - register file, control and peak list
+     - the configuration registers, the copy control's held words, the peak
+       list's search registers
+     - a ring write, a command, a peak-list operation
+     - 0.56 mW
+     - 0.3 mW
+   * - top merge nodes and candidate registers
+     - each node's two input registers and its output register
+     - a transfer into the register
+     - 1.80 mW
+     - 1.5 mW
+   * - top sequencer, BIST controller and register file
+     - their held words
+     - a command, the BIST select, a ring write
+     - 0.47 mW
+     - 0.2 mW
+
+The leaf buffers behind each new gate stop with it, which adds to each
+saving above. Without the SRAM clock gates the cell measures are expected to
+save about 2.5 mW a copy, about 9 %, which alone would fall short of the goal.
+The SRAM figure rests on the macros' views, which are abstract models, so it
+is an estimate, as every SRAM figure in this design is.
+
+We do not take three candidates. Operand isolation ahead of the multipliers
+and wide adders gains little, because their operands come from registers that
+the measures above already hold still while idle, and the combinational cells
+draw only 1.52 mW in all. A higher threshold voltage gains nothing, because
+cell leakage is 0.03 mW. Downsizing on the routed database would spend slack
+that the guard band below keeps.
+
+Guard band
+~~~~~~~~~~
+
+The new gates shorten the clock paths of their registers' enables and move
+leaves of the tree, so the layout is rebuilt from synthesis. No worst setup
+slack of release 1.4 may end below +20 ps at SS (about 2 % of the 941 ps
+period), at either level and in flat timing, so that the margin that timing
+closure bought is kept for the tree's and extraction's spread between builds.
+Hold keeps its own margins.
+
+The SRAM's clock now arrives one gate after its registers' leaf. Its read
+path has several hundred picoseconds to spare, because the read data is
+registered before any arithmetic, and the extra delay lands on hold at the
+macro's inputs, which the hold repair covers with the buffers it already
+places there.
+
+Clock lead
+~~~~~~~~~~
+
+The top's registers are meant to lead the copies' by 10 ps at SS. The tree
+stage sizes the delay line on estimated clock wires, and release 1.3 routed
+to a lead of 31.8 ps (``runs/top_skew_1.rst``). Release 1.4 trims the line
+in the post-route repair's slow session, which times with sign-off's
+extraction, so that the lead at SS ends within 5 ps of the aim, or within
+the finest step of the line's cells.
+
 Spare cells
 -----------
 

@@ -396,3 +396,7 @@ run of the flow.
 a fresh clone of the release 1.3 commit with an empty build folder: the
 partition, the base top and the metal-ECO'd top each passed whole, and every
 project script passed on all three (excerpt in ``release_1_3.txt``).
+
+`power_1 <power_1.rst>`_ breaks release 1.3's sign-off power down by unit,
+clock tree and macro at both levels, as the basis of release 1.4's power
+plan, and is no run of the flow.
