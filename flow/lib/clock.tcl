@@ -1,6 +1,7 @@
 # Clock tree helpers shared by both levels
 
-# Clock pins of hard macros (SRAMs, copies) that hang on a clock port, as {instance pin port}
+# Clock pins of hard macros (SRAMs, copies) that hang on a clock port through buffers alone, as
+# {instance pin port}. A pin behind a clock gate stays on it, since the gate is a register sink.
 proc macro_clock_pins {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -9,11 +10,28 @@ proc macro_clock_pins {} {
       set pin [[$iterm getMTerm] getName]
       if {![string match -nocase *clk* $pin] || [$iterm getNet] eq "NULL"} continue
       set port [clock_root $iterm]
-      if {$port eq ""} continue
+      if {$port eq "" || [behind_clock_gate $iterm]} continue
       lappend found [list [$inst getName] $pin $port]
     }
   }
   return $found
+}
+
+proc behind_clock_gate {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} { return 0 }
+    set iterm [$driver findITerm A]
+  }
+  return 0
 }
 
 proc detach_pins {pins} {

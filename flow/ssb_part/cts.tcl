@@ -5,9 +5,10 @@ source flow/ssb_part/setup.tcl
 load_stage $build_dir 3_place $sdc_file $platform_dir
 
 # SRAM clock pins
-# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
-# registers that read them. They leave the clk net for the build and go onto the nearest
-# register leaf after it.
+# Each SRAM is clocked through its own clock gate, which the tree builder takes as a register
+# sink, so the list below is empty. A macro pin on the clk net itself would get a macro tree of
+# its own, clocked well ahead of the registers that read it: such a pin leaves the net for the
+# build and goes onto the nearest register leaf after it.
 set sram_clock_pins [macro_clock_pins]
 detach_pins $sram_clock_pins
 

@@ -136,6 +136,7 @@ module ssb_part
 
   ssb_sram_256x64 u_bank_a (
     .clk       (clk),
+    .scan_en   (scan_en),
     .ce        (bank_a_ce),
     .we        (bank_a_we),
     .addr      (bank_a_addr),
@@ -150,6 +151,7 @@ module ssb_part
 
   ssb_sram_256x64 u_bank_b (
     .clk       (clk),
+    .scan_en   (scan_en),
     .ce        (bank_b_ce),
     .we        (bank_b_we),
     .addr      (bank_b_addr),
@@ -164,6 +166,7 @@ module ssb_part
 
   ssb_sram_256x128 u_grid (
     .clk       (clk),
+    .scan_en   (scan_en),
     .ce        (grid_ce),
     .we        (grid_we),
     .addr      (grid_addr),
@@ -178,6 +181,7 @@ module ssb_part
 
   ssb_sram_64x28 u_peaks (
     .clk       (clk),
+    .scan_en   (scan_en),
     .ce        (peaks_ce),
     .we        (peaks_we),
     .addr      (peaks_addr),
