@@ -460,7 +460,7 @@ define bist_build
 	@part=$(call routed_stage,$(PART)); top=$(call routed_stage,$(JUDGED_TOP)); \
 	mkdir -p $(1) $(JUDGED_TOP)/reports; \
 	if [ -z "$$part" ] || [ -z "$$top" ]; then echo "FAIL bist_tap: no routed stage" | tee $(2); exit 1; fi; \
-	echo "bist-netlist: ssb_part at $$part, ssb_top at $$top" | tee $(2); \
+	echo "bist-netlist: ssb_part at $$part, $(notdir $(JUDGED_TOP)) at $$top" | tee $(2); \
 	rm -f $(1)/ssb_part.v $(1)/ssb_top.v; \
 	BUILD_DIR=$(PART) STAGE=$$part NETLIST_OUT=$(1)/ssb_part.v $(LAYOUT) flow/metrics/netlist.tcl > $(1)/netlist_part.log 2>&1; \
 	BUILD_DIR=$(JUDGED_TOP) STAGE=$$top NETLIST_OUT=$(1)/ssb_top.v $(LAYOUT) flow/metrics/netlist.tcl > $(1)/netlist_top.log 2>&1; \

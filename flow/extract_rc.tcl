@@ -21,3 +21,21 @@ if {$cuts == 0} { error "extract: no via resistance in $::env(EXTRACT_SETRC)" }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(EXTRACT_SPEF)
+
+# The header carries the time of extraction: clear it, so that a rebuild writes the same bytes
+set spef $::env(EXTRACT_SPEF)
+set in [open $spef]
+set out [open $spef.tmp w]
+fconfigure $in -translation binary
+fconfigure $out -translation binary
+while {[gets $in line] >= 0} {
+  if {[string match {[*]DATE *} $line]} {
+    puts $out {*DATE ""}
+    break
+  }
+  puts $out $line
+}
+fcopy $in $out
+close $in
+close $out
+file rename -force $spef.tmp $spef
