@@ -580,3 +580,98 @@ rules), equivalence and LVS with open outputs and the free tie of each
 version pair, fill under a metal-only change, the cluster area and shares,
 the reach figures (27.2 um and 74.0 um on release 1.1's placement) and about
 125 rerouted nets against the bound of 400.
+
+Findings on the power plan (release 1.4)
+----------------------------------------
+
+A fresh reviewer read the requirements and the specification with its new
+Power section, and worked the cases that the section had to survive: a gated
+bank read in the cycle after its enable rises, scan shift and capture through
+every new gate, BIST on gated banks and gated SRAM clocks, each reset alone
+and in mid-search, hold at FF across the new leaves and at the SRAM inputs,
+the guard band, skew through the hierarchy, and the savings' arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R7-1
+     - Read as written, the FFT row gates the banks' read registers by the
+       engine's job, which is low during BIST, so BIST would compare stale
+       words and fail a good part.
+     - serious
+     - the BIST engine registers each macro's read data itself, and the
+       section says so and states the rule that a gate's enable covers every
+       cycle in which the ungated register would take a new value
+     - partition bench ``+test=bist +cases=cfo_m1 +part_id=4``, top bench
+       ``+test=bist_launch +seed=8``, ``make bist-netlist`` on both tops
+   * - R7-2
+     - The section did not say from which RTL the new base is built, nor
+       which IDCODE and chain files the shipped top carries.
+     - serious
+     - the base is built from ``rtl/`` with release 1.3's base function and
+       IDCODE version 2 (never shipped alone), the shipped top is the ECO
+       made again on it at version 4, and each build writes its own chain
+       files
+     - top bench ``+test=tap +case=top_empty +seed=2`` (IDCODE), the ECO's
+       patched bench, ``make metrics-top``
+   * - R7-3
+     - Enables named by unit ("the input sample's valid", "a write of the
+       ring") would freeze a pipeline stage one sample behind, hold a valid
+       flop high, or freeze butterflies still in the multiplier.
+     - moderate
+     - each stage's enable is its own input's valid, valid and control flops
+       stay ungated, an engine's enable stays high until its pipeline drains
+     - every partition bench run, unchanged, and the four-state check
+       (``tools/xcheck.sh``)
+   * - R7-4
+     - A BIST controller gated by the BIST select keeps a stale copy of the
+       launch toggle after ``trst_n``, and a later write of 01 would start a
+       run.
+     - moderate
+     - state that must follow an input in every cycle (edge detectors, a
+       toggle's last value) is never gated
+     - top bench ``+test=bist_launch +seed=8`` and ``+test=resets
+       +case=top_lists +seed=5``
+   * - R7-5
+     - The SRAM clock one gate late adds hold at 322 macro input pins a copy,
+       with no figure against the 8 % target, and the Clock structure
+       section still put the SRAM pins on the register tree.
+     - moderate
+     - the hold cells count toward the 8 % like any other, the skew target
+       is over the edge-triggered registers, and Clock structure says that
+       each SRAM pin sits behind its own gate
+     - ``make metrics-part`` (hold buffers), ``make flat-timing`` (skew)
+   * - R7-6
+     - The cell measures' rows add up to 1.65 mW a copy, short of the
+       2.75 mW needed, so the goal rests on the SRAM views.
+     - moderate
+     - the section says so, and the record reports the saving of the cells
+       and of the SRAM gates apart, with the SRAM part as an estimate
+     - release 1.4's power record
+   * - R7-7
+     - 4 x 2.86 mW is 11.43 mW, not the 11.96 mW stated, and the cells'
+       parts did not add up.
+     - minor
+     - the 0.13 mW of each macro's leakage is named, and the cells' parts
+       are given to two places as sign-off prints them
+     - ``runs/power_1.rst``
+   * - R7-8
+     - Sign-off passes at 0 ps, so nothing held the +20 ps guard band, and
+       trimming the delay line lowers hold on the paths from the copies.
+     - minor
+     - a goal on ``setup_slack_ns`` of at least 0.020 ns in each sign-off
+       configuration, ``make flat-timing`` fails below +20 ps at SS, the
+       fast sessions after the trim repair hold, and the record states the
+       line's step
+     - sign-off's goals check at each level, ``make flat-timing``
+   * - R7-9
+     - The read paths' spare time was shown only for the banks.
+     - minor
+     - the section names the register behind each macro's read data
+     - sign-off's timing check at SS

@@ -872,8 +872,8 @@ Clock structure
 ---------------
 
 Each partition builds its own tree from ``clk`` at the middle of its south
-edge, with the SRAM clock pins on the register tree, and records its
-insertion delay. The top drives the eight ``clk`` pins from a balanced trunk
+edge, with each SRAM clock pin behind its own gate on the register tree, and
+records its insertion delay. The top drives the eight ``clk`` pins from a balanced trunk
 along the south strip and delays its own flops by the partition's insertion
 delay, so that skew across the hierarchy stays under 100 ps, measured by
 flat timing. ``ring_clk`` has a small tree of its own in each level.
@@ -908,9 +908,10 @@ The breakdown of release 1.3 is in ``runs/power_1.rst``, made by
 estimate of the requirements, and 11.96 mW is what the SRAMs' own Liberty
 views give: each view charges 1.345 pJ on each rising and each falling clock
 edge, whatever the chip enable, so every macro draws 2.86 mW while its clock
-runs. The cells draw the other 8.43 mW, of which the clock tree's buffers take
-2.10 mW and the registers 4.80 mW. Cell leakage is 0.03 mW, and the
-combinational cells take 1.52 mW (sign-off leaves glitch power out).
+runs, and 0.13 mW of leakage. The cells draw the other 8.43 mW, of which the
+clock tree's buffers take 2.11 mW, the registers 4.80 mW and the
+combinational cells 1.52 mW (sign-off leaves glitch power out). Cell leakage
+is 0.03 mW.
 
 At the top the cells draw 6.02 mW. The clock tree takes 2.12 mW, and the
 seven merge nodes' registers 1.80 mW, although the merge only works at the
@@ -921,10 +922,16 @@ Measures
 
 Every measure gates a clock through the clock-gate wrapper, whose enable is
 ORed with its domain's reset and whose test enable is ``scan_en``. A gated
-bank loads in exactly the cycles in which its ungated version changed value,
-so the function at the ports is unchanged. The expected savings come from the
-breakdown and from the enables' duty on the workload run, read from sign-off's
-activity of release 1.3.
+register is clocked in every cycle in which its ungated version would have
+taken a new value, so the function at the ports is unchanged. In practice each
+pipeline stage's enable is the valid of its own input, valid and control
+flops stay on the free-running clock, an engine's enable stays high until its
+pipeline has drained, and state that must follow an input in every cycle
+(an edge detector, a toggle's last value) is never gated. The BIST engine
+registers each macro's read data itself, so BIST reads pass through no
+functional register's gate. The expected savings come from the breakdown and
+from the enables' duty on the workload run, read from sign-off's activity of
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -975,11 +982,13 @@ activity of release 1.3.
      - 0.47 mW
      - 0.2 mW
 
-The leaf buffers behind each new gate stop with it, which adds to each
-saving above. Without the SRAM clock gates the cell measures are expected to
-save about 2.5 mW a copy, about 9 %, which alone would fall short of the goal.
-The SRAM figure rests on the macros' views, which are abstract models, so it
-is an estimate, as every SRAM figure in this design is.
+The cell measures' rows add up to 1.65 mW a copy. The leaf buffers behind
+each new gate stop with it, which adds perhaps 0.5 mW of the 1.36 mW that the
+free-running leaves draw, and the new gates draw a few microwatts each. So
+the cell measures alone are expected to save about 2 mW a copy, about 7 %,
+which would fall short of the goal. The goal is met on sign-off's count with
+the SRAM clock gates, whose figure rests on the macros' views. Those are
+abstract models, so the SRAM part of every power figure is an estimate.
 
 We do not take three candidates. Operand isolation ahead of the multipliers
 and wide adders gains little, because their operands come from registers that
@@ -992,17 +1001,27 @@ Guard band
 ~~~~~~~~~~
 
 The new gates shorten the clock paths of their registers' enables and move
-leaves of the tree, so the layout is rebuilt from synthesis. No worst setup
-slack of release 1.4 may end below +20 ps at SS (about 2 % of the 941 ps
-period), at either level and in flat timing, so that the margin that timing
-closure bought is kept for the tree's and extraction's spread between builds.
-Hold keeps its own margins.
+leaves of the tree, so both levels are rebuilt from synthesis. The new base
+is built from ``rtl/`` as release 1.3's base was, with its function and
+IDCODE version 2 (never shipped alone), and the shipped top is the new base
+with the metal-only ECO made again on it, at IDCODE version 4. Each build
+stitches its chains afresh and writes its own chain files.
 
-The SRAM's clock now arrives one gate after its registers' leaf. Its read
-path has several hundred picoseconds to spare, because the read data is
-registered before any arithmetic, and the extra delay lands on hold at the
-macro's inputs, which the hold repair covers with the buffers it already
-places there.
+No worst setup slack of release 1.4 may end below +20 ps at SS (about 2 % of
+the 941 ps period), at either level and in flat timing, so that the margin
+that timing closure bought is kept for the tree's and extraction's spread
+between builds. Sign-off holds each configuration to it by a goal on
+``setup_slack_ns``, and ``make flat-timing`` fails below it. Hold keeps its
+own margins.
+
+Each SRAM's clock now arrives one gate after its registers' leaf. Every
+macro's read data enters a register before any arithmetic or compare (the
+FFT's and the BIST engine's read registers, the grid word of the back end and
+the peak list's read register), so the read paths keep several hundred
+picoseconds. The later clock lands on hold at the macros' 322 input pins,
+whose hold cells count toward the 8 % target like any other. The skew target
+is measured over the edge-triggered registers, so the macros' clock pins are
+not part of it.
 
 Clock lead
 ~~~~~~~~~~
@@ -1012,7 +1031,9 @@ stage sizes the delay line on estimated clock wires, and release 1.3 routed
 to a lead of 31.8 ps (``runs/top_skew_1.rst``). Release 1.4 trims the line
 in the post-route repair's slow session, which times with sign-off's
 extraction, so that the lead at SS ends within 5 ps of the aim, or within
-the finest step of the line's cells.
+the finest step of the line's cells, which the run record states. The trim
+moves the top's registers later, so the fast sessions that follow it repair
+hold on the paths from the copies, and flat timing checks the lead.
 
 Spare cells
 -----------

@@ -122,7 +122,14 @@ proc group_slacks {side} {
   if {![dict size $slacks]} { error "flat timing: no group slack in report_checks -format slack_only" }
   return $slacks
 }
-foreach side {max min} name {setup hold} {
+
+# Guard band: release 1.4's power recovery keeps 20 ps of setup at the slow corner (specification,
+# Power). SETUP_BAND_PS sets another band, which shows the check failing.
+set setup_band 0.0
+if {$corner eq "slow"} {
+  set setup_band [expr {[info exists ::env(SETUP_BAND_PS)] ? $::env(SETUP_BAND_PS) : 20.0}]
+}
+foreach side {max min} name {setup hold} floor [list $setup_band 0.0] {
   set slacks [group_slacks $side]
   if {![dict exists $slacks top_ports]} { error "flat timing: no $name path in the port group" }
   set inside {}
@@ -132,8 +139,8 @@ foreach side {max min} name {setup hold} {
   if {![llength $inside]} { error "flat timing: no $name path outside the port group" }
   set worst [tcl::mathfunc::min {*}$inside]
   set ports [dict get $slacks top_ports]
-  check [expr {$worst >= 0 && $ports >= 0}] [format "%s WNS %.1f ps inside and between the levels, %.1f ps at the top's ports (all paths TNS %.1f ps)" \
-    $name $worst $ports [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+  check [expr {$worst >= $floor && $ports >= $floor}] [format "%s WNS %.1f ps inside and between the levels, %.1f ps at the top's ports, at least %.0f ps (all paths TNS %.1f ps)" \
+    $name $worst $ports $floor [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 }
 
 # Skew of clk over every register of both levels: the spread of the arrival of the rising edge

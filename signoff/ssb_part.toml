@@ -98,3 +98,13 @@ sdc = ["constraints/ssb_part_capture.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/ssb_part_bist.sdc"]
+
+# Release 1.4's power goal, 90 % of release 1.3's 27.49 mW on the same workload, and the guard band
+# that the power recovery keeps on setup (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 24.74
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020

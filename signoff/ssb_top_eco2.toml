@@ -213,3 +213,13 @@ sdc = ["constraints/ssb_top_eco2_capture.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/ssb_top_bist.sdc"]
+
+# Release 1.4's power goal, 90 % of release 1.3's 225.93 mW on the same workload, and the guard band
+# that the power recovery keeps on setup (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 203.3
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
