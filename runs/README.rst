@@ -319,6 +319,26 @@ being written in the working tree.
      - 0
      - 2094.7, 81.3 %
      - 66f1e10
+   * - `top_skew_2 <top_skew_2.rst>`_ (top)
+     - ssb_top
+     - ECO stages with the delay line trimmed, routed
+     - +63.6
+     - 0
+     - +12.1
+     - incremental
+     - 0
+     - 2104.4, 81.3 %
+     - 1f5298d + flow
+   * - `top_skew_2 <top_skew_2.rst>`_ (flat)
+     - chip, flat
+     - flat timing, all modes
+     - +31.0
+     - 0
+     - +9.9
+     - as the top
+     - as the top
+     - as the top
+     - 1f5298d + flow
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
@@ -391,6 +411,10 @@ copies as macros.
 `top_skew_1 <top_skew_1.rst>`_ traces the base top's 31.8 ps lead of its
 registers on the copies' at SS to the tree stage's wire estimates, and is no
 run of the flow.
+
+`top_skew_2 <top_skew_2.rst>`_ rebuilds the base top's ECO stages with the
+delay line set on the routed layout. The lead at SS is 7.9 ps in flat
+timing, and it was judged by flat timing and six of sign-off's checks.
 
 `release_1_3 <release_1_3.rst>`_ is ``make signoff`` with the release bars in
 a fresh clone of the release 1.3 commit with an empty build folder: the

@@ -85,6 +85,10 @@ by this table's figures, which was worked out and not run, so a cell of a
 smaller delay is the likelier change. Release 1.3 keeps the layout as
 signed off. The skew at SS is 87.8 ps, inside the 100 ps target.
 
+Correction: the direction above is wrong. The top's registers are early, so
+the line needs more delay, and dropping a stage would have moved them about
+33 ps further ahead. top_skew_2 made the fix with a stage added.
+
 Only SS was traced. TT and FF were not looked at, and the FF lead (10.7 ps)
 was not explained. Release 1.1 read 6.3 ps with the layout tool's
 extraction, and its build no longer exists, so why it came out nearer the
