@@ -1291,12 +1291,36 @@ works on the signed-off top database and writes ``build/ssb_top_eco2``:
    buffer, and every cone net that is a function of ``rst_n``, ``test_mode``
    and the reset synchronizer alone is compared by truth table with the
    layout's reset mux, whose net (or one spare inverter on it) stands in.
-#. Each mapped cell starts at the mean place of the layout cells on its
-   nets (the driver alone for a net of more than 12 pins), pulled toward its
-   patch neighbours over 20 rounds. The flops then take the nearest free
-   spare flops, and each gate in cone order the nearest free spare of its
-   kind, counted from its neighbours' places as they stand by then. The
-   patch stops if no spare of a kind is left within the 80 um reach.
+   The stand-ins keep their truth tables, so a net behind them is compared
+   as well. On this change that takes 9 cone nets from the layout instead
+   of 1, and 38 cells are left to map instead of 46.
+#. The cones are mapped one at a time: each new register's fan-in, and
+   the status term's (written out below), whose net ``read_data[2]``
+   loads. Each cone has an anchor, the mean place of its sources in the
+   layout, of the
+   patch flops and gates already placed that it reads or that read it, and
+   of its layout load. A layout source is weighted by the clock period over
+   the time left of it when its signal arrives, counted from the start of
+   its worst path at the slow corner (placement estimates of the base). A
+   register output weighs 1, and the kept next state of ``read_data[2]``
+   weighs 2.1. The most heavily weighted cone goes first, so the status
+   term takes the ring node's cluster before the flag and the clear bit
+   do. Each cone takes the cluster nearest its anchor that has a free flop
+   for it, and its gates take that cluster's spares, of their own kind or
+   made of other kinds. A gate that two cones in different clusters share
+   gets a second copy only where all its inputs are already in the second
+   cluster, because only then does the copy save a wire between clusters.
+   Otherwise the second cone reads the first copy, so the holdoff counter's
+   two clusters meet on a few nets and each gate stays in one of them. A
+   gate whose kinds have run out in the cluster is the nearest other copy
+   of it, or it is made in the nearest cluster that has its kinds. The
+   patch stops if nothing is left within the 80 um reach of the anchor.
+#. A spare pin that would read the reset mux's net or its inverter's reads
+   a net of the layout's reset tree with the same polarity instead: the one
+   whose arrival plus 1 ps for each um to the spare is least, among nets
+   driven by an x4 cell or stronger. The mux is an ``OA222x2`` at the root of
+   every clk-side reset, so each wire that it gains slows all of them
+   (``runs/top_eco2_2.rst``).
 #. The used spares' inputs are lifted off their ties and joined to the new
    nets. Each used flop joins a clock leaf, ``scan_en`` and a chain as the
    Spare cells section gives. The IDCODE's bit 28 moves from its low tie to

@@ -339,6 +339,17 @@ being written in the working tree.
      - as the top
      - as the top
      - 1f5298d + flow
+   * - `top_eco2_2 <top_eco2_2.rst>`_
+     - ssb_top, metal-only ECO
+     - release 1.3 ECO with the cones kept in their clusters, routed,
+       sign-off timing alone
+     - +66.0
+     - 0
+     - +11.4
+     - incremental
+     - 0
+     - 2094.7, 81.3 %
+     - 1f5298d + flow
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
@@ -407,6 +418,10 @@ project's scripts on them (excerpt in ``base_1_3.txt``), and `top_eco2_1
 its failed sign-off runs, its passing one and the scripts on its layout
 (excerpt in ``top_eco2_1.txt``). The utilization of both tops counts the
 copies as macros.
+
+`top_eco2_2 <top_eco2_2.rst>`_ maps the same ECO again a cone at a time, each
+in one cluster where its kinds allow, on a copy of release 1.3's build, and
+was judged by sign-off's timing, frozen and goals checks alone.
 
 `top_skew_1 <top_skew_1.rst>`_ traces the base top's 31.8 ps lead of its
 registers on the copies' at SS to the tree stage's wire estimates, and is no

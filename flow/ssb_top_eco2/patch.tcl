@@ -1,7 +1,7 @@
 # Release 1.3 metal-only ECO on the signed-off top with spares: the new registers' cones, mapped
-# onto the spare kinds, take the nearest free spares; their ties are lifted, the flops join a
-# clock leaf, scan_en and a chain, the IDCODE version moves to 3, and the changed nets are routed
-# again with every cell where it was
+# onto the spare kinds, take a cluster each; their ties are lifted, the flops join a clock leaf,
+# scan_en and a chain, the IDCODE version moves to 3, and the changed nets are routed again with
+# every cell where it was
 source flow/ssb_top/setup.tcl
 # Threads pinned, since the router gives the same result only at the same count
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 6}]
@@ -19,6 +19,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_longest $scan_longest
 collect_free_spares
+
+# Base timing at the slow corner, from placement estimates, for the weights of the cones' sources
+set ::clock_tree_built 1
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+read_sdc $sdc_file
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} { set_propagated_clock $clock }
+}
+estimate_parasitics -placement
+set cycle [get_property [get_clocks clk] period]
 
 proc flop_qn {name} {
   global block
@@ -90,6 +101,9 @@ set tables [dict create [port_signal test_mode] 0xF0 [port_signal rst_n] 0xCC \
   [flop_qn u_rst_sync.u_stage2] 0xAA]
 set running_table [expr {(0xF0 & 0xCC) | (~0xF0 & 0xAA & 0xFF)}]
 set reset_twin [layout_twin INVx1_ASAP7_75t_R [list A $running]]
+# The stand-ins keep their tables, so that the cone nets behind them are compared as well
+dict set tables $running $running_table
+if {$reset_twin ne "NULL"} { dict set tables [[output_iterm $reset_twin] getNet] [expr {~$running_table & 0xFF}] }
 
 # Cones in order from their inputs. A cell whose function and inputs a cell of the layout
 # already has takes no spare: its output stands in.
@@ -183,14 +197,57 @@ foreach {role master pins} $term_cells {
 }
 puts "eco: status term at [$status_register getName]/D, [expr {[llength $term_cells] / 3}] cells"
 
-# Spares. Every patch cell starts at the mean place of the layout cells that it connects to on
-# nets of few pins, pulled toward its patch neighbours for a few rounds. The flops take the
-# nearest free spare flops first, then each gate in cone order takes the nearest free spare of
-# its kind, counted from its neighbours' places as they stand by then.
-# Cells whose output nothing reads any more (behind a reset net that the layout gave) are dropped
+# Spares, a cluster for each new register's cone and one for the status term's, which the
+# layout's read_data[2] loads. Cells whose output nothing reads any more (behind a reset net that
+# the layout gave) are dropped first.
 set cells [drop_unread $cells $flops [list [dict get $term_nets next]]]
-lassign [map_onto_spares [concat $flops $cells]] patch used
+lassign [map_onto_spares [concat $flops $cells] [list [dict get $term_nets next] $status_register]] patch used
 if {[llength $substituted]} { puts "eco: [llength $substituted] cells made of other spare kinds: [join $substituted {, }]" }
+
+# Reset taps. A spare pin on the mux's net or its inverter's reads instead the net of the layout's
+# reset tree with that polarity that comes soonest, counting its arrival and 1 ps a um to the spare.
+# Only nets driven by an x4 cell or stronger qualify: the mux (an x2) and the weak inverters near
+# the root would slow every clk-side reset with each wire that they gain.
+set reset_nets [list $running 0]
+if {$reset_twin ne "NULL"} { lappend reset_nets [[output_iterm $reset_twin] getNet] 1 }
+set taps {}
+foreach entry [signal_tree $running] {
+  lassign $entry net polarity
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![regexp {x([0-9]+)} [[[$driver getInst] getMaster] getName] -> drive] || $drive < 4} continue
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set arrival [sta::time_sta_ui [[sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max] arrival]]
+  lappend taps [list $net $polarity [location [$driver getInst]] $arrival]
+}
+proc reset_tap {polarity point} {
+  global taps
+  set best NULL
+  set best_cost inf
+  foreach tap $taps {
+    lassign $tap net tap_polarity place arrival
+    set cost [expr {$arrival + [um [distance $place $point]]}]
+    if {$tap_polarity == $polarity && $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq "NULL"} { error "eco: the reset tree has no strong net of polarity $polarity" }
+  return $best
+}
+set tapped [dict create]
+set patch [lmap entry $patch {
+  lassign $entry name master connections
+  dict for {pin net} $connections {
+    if {[dict exists $reset_nets $net]} {
+      set tap [reset_tap [dict get $reset_nets $net] [location [dict get $used $name]]]
+      dict set connections $pin $tap
+      dict incr tapped [$tap getName]
+    }
+  }
+  list $name $master $connections
+}]
+puts "eco: reset taps [join [lmap {net count} $tapped { format "%s (%d)" $net $count }] {, }]"
+
 set farthest 0.0
 foreach entry $patch {
   lassign $entry name master connections
@@ -199,7 +256,7 @@ foreach entry $patch {
   set gap [um [dict get $::spare_gap $name]]
   if {$gap > $farthest} { set farthest $gap }
 }
-puts [format "eco: %d spares used, at most %.1f um from their targets" [dict size $used] $farthest]
+puts [format "eco: %d spares used, at most %.1f um from their cones' anchors" [dict size $used] $farthest]
 connect [$block findInst $status_bit_register] D [dict get $term_nets next]
 
 # Clock and scan enable of each used spare flop from the nearest top flop on the clk port

@@ -59,6 +59,32 @@ proc buffer_class {net} {
   return $class
 }
 
+# Nets of a signal's tree in the layout, each with its polarity against the first: a buffer
+# keeps it and an inverter turns it
+proc signal_tree {net} {
+  set tree [list [list $net 0]]
+  set seen [dict create $net 1]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    lassign [lindex $tree $index] current polarity
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match spare_* [$inst getName]]} continue
+      if {[is_repeater $inst]} {
+        set turn 0
+      } elseif {[regexp {^INV} [[$inst getMaster] getName]]} {
+        set turn 1
+      } else {
+        continue
+      }
+      set output [[output_iterm $inst] getNet]
+      if {$output eq "NULL" || [dict exists $seen $output]} continue
+      dict set seen $output 1
+      lappend tree [list $output [expr {$polarity ^ $turn}]]
+    }
+  }
+  return $tree
+}
+
 # Function of a master without its drive and threshold voltage
 proc function_of {master_name} {
   if {![regexp {^(.*?)x[0-9p]+_ASAP7_75t_(R|L|SL)$} $master_name -> function]} { return $master_name }
@@ -98,18 +124,23 @@ proc spare_is_free {inst} {
   return 1
 }
 
+# Free spares by master, and the centre of each cluster's cells
 proc collect_free_spares {} {
-  global block free_spares
+  global block free_spares spare_centres
   set free_spares [dict create]
+  set places [dict create]
   set count 0
   foreach inst [$block getInsts] {
-    if {![regexp {^spare_[0-9]+_} [$inst getName]] || [string match *_tie_* [$inst getName]]} continue
+    if {![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster] || [string match *_tie_* [$inst getName]]} continue
+    dict lappend places $cluster [location $inst]
     if {![spare_is_free $inst]} continue
     dict lappend free_spares [[$inst getMaster] getName] $inst
     incr count
   }
   if {$count == 0} { error "eco: the layout holds no free spare cell" }
-  puts "eco: $count free spares of [dict size $free_spares] kinds"
+  set spare_centres [dict create]
+  dict for {cluster points} $places { dict set spare_centres $cluster [mean_point $points] }
+  puts "eco: $count free spares of [dict size $free_spares] kinds in [dict size $spare_centres] clusters"
 }
 
 # Truth table of a cell's output from its inputs' tables, or "" where an input has none
@@ -180,52 +211,6 @@ proc layout_twin {master inputs} {
   return NULL
 }
 
-# Each unplaced patch cell moves to the mean of its fixed and peer places, some rounds
-proc settle {patch fixed peers place_name assigned_name} {
-  upvar $place_name place $assigned_name assigned
-  for {set round 0} {$round < 20} {incr round} {
-    foreach entry $patch {
-      set name [lindex $entry 0]
-      if {[dict exists $assigned $name]} continue
-      set points [dict get $fixed $name]
-      foreach peer [dict get $peers $name] { lappend points [dict get $place $peer] }
-      if {[llength $points]} { dict set place $name [mean_point $points] }
-    }
-  }
-}
-
-# Layout places on each patch cell's nets (the driver alone for a net of many pins, so that a
-# cone stays by the register it reads), and the patch cells that share a net with it
-proc patch_graph {patch fixed_name peers_name} {
-  upvar $fixed_name fixed $peers_name peers
-  set fixed [dict create]
-  set peers [dict create]
-  set on_net [dict create]
-  foreach entry $patch {
-    lassign $entry name master connections
-    dict for {pin net} $connections { dict lappend on_net $net $name }
-  }
-  foreach entry $patch {
-    lassign $entry name master connections
-    set points {}
-    set others {}
-    dict for {pin net} $connections {
-      foreach other [dict get $on_net $net] { if {$other ne $name} { lappend others $other } }
-      if {[$net isSpecial]} continue
-      if {[llength [$net getITerms]] > 12} {
-        set driver [driver_of $net]
-        if {$driver ne "NULL"} { lappend points [location [$driver getInst]] }
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![string match spare_* [[$iterm getInst] getName]]} { lappend points [location [$iterm getInst]] }
-      }
-    }
-    dict set fixed $name $points
-    dict set peers $name [lsort -unique $others]
-  }
-}
-
 # Where the clusters near a change run out of a kind, the cell is made of other spare kinds,
 # a larger gate with inputs joined or two gates. Each way names its parts' masters and their pins'
 # sources (the cell's own pins, its output Y, or the new nets t0 and t1), in order of preference.
@@ -254,6 +239,8 @@ set spare_substitutes {
   NOR2 {
     {{AOI21x1 {A1 A A2 A B B Y Y}}}
     {{OR2x2 {A A B B Y t0}} {INVx1 {A t0 Y Y}}}
+    {{OA222x2 {A1 A A2 B B1 A B2 B C1 A C2 B Y t0}} {INVx1 {A t0 Y Y}}}
+    {{AO331x1 {A1 A A2 A A3 A B1 B B2 B B3 B C B Y t0}} {INVx1 {A t0 Y Y}}}
   }
   AOI21 {
     {{AND2x2 {A A1 B A2 Y t0}} {NOR2x1 {A t0 B B Y Y}}}
@@ -270,40 +257,6 @@ set spare_substitutes {
   AO32 {
     {{AND3x1 {A A1 B A2 C A3 Y t0}} {AND2x2 {A B1 B B2 Y t1}} {OR2x2 {A t0 B t1 Y Y}}}
   }
-}
-
-# The first way to make a cell whose parts all have free spares within the reach of a point
-proc substitute {entry point} {
-  global spare_substitutes free_spares spare_reach
-  lassign $entry name master connections
-  set function [function_of $master]
-  if {![dict exists $spare_substitutes $function]} { return {} }
-  foreach way [dict get $spare_substitutes $function] {
-    set needed [dict create]
-    foreach part $way { dict incr needed [lindex $part 0]_ASAP7_75t_R }
-    set fits 1
-    dict for {kind count} $needed {
-      set near 0
-      if {[dict exists $free_spares $kind]} {
-        foreach inst [dict get $free_spares $kind] {
-          if {[um [distance [location $inst] $point]] <= $spare_reach} { incr near }
-        }
-      }
-      if {$near < $count} { set fits 0 }
-    }
-    if {!$fits} continue
-    set nets [dict merge $connections [dict create t0 [new_net ${name}_t0] t1 [new_net ${name}_t1]]]
-    set parts {}
-    set index 0
-    foreach part $way {
-      lassign $part kind pins
-      set wiring {}
-      foreach {pin source} $pins { dict set wiring $pin [dict get $nets $source] }
-      lappend parts [list ${name}_[incr index] ${kind}_ASAP7_75t_R $wiring]
-    }
-    return $parts
-  }
-  return {}
 }
 
 # The nearest free spare of a master to a point: the instance and its distance, or NULL beyond
@@ -339,51 +292,413 @@ proc nearest_spare {master point} {
   return [list $best $gap]
 }
 
-# Patch cells (name, master, pin to net) onto spares: returns the patch as mapped (with any
-# substitutes) and its names to spare instances
-proc map_onto_spares {patch} {
-  global spare_gap status_register substituted
-  set substituted {}
-  patch_graph $patch fixed peers
-  set place [dict create]
-  foreach entry $patch {
-    set name [lindex $entry 0]
-    set points [dict get $fixed $name]
-    if {![llength $points]} { set points [list [location $status_register]] }
-    dict set place $name [mean_point $points]
-  }
-  set assigned [dict create]
-  settle $patch $fixed $peers place assigned
+# Cluster of a spare, from its name
+proc spare_cluster {inst} {
+  regexp {^spare_([0-9]+)_} [$inst getName] -> cluster
+  return $cluster
+}
 
-  # Flops first, then the gates in cone order
-  set order {}
-  foreach entry $patch { if {[string match SDF* [lindex $entry 1]]} { lappend order $entry } }
-  foreach entry $patch { if {![string match SDF* [lindex $entry 1]]} { lappend order $entry } }
-  for {set index 0} {$index < [llength $order]} {incr index} {
-    lassign [lindex $order $index] name master connections
-    set points [dict get $fixed $name]
-    foreach peer [dict get $peers $name] { lappend points [dict get $place $peer] }
-    set target [expr {[llength $points] ? [mean_point $points] : [dict get $place $name]}]
-    lassign [find_spare $master $target] spare gap
-    if {$spare eq "NULL"} {
-      set parts [substitute [lindex $order $index] $target]
-      if {![llength $parts]} { nearest_spare $master $target }
-      lappend substituted "$name ([function_of $master])"
-      set order [lreplace $order $index $index {*}$parts]
-      set patch [concat [lsearch -all -inline -not -index 0 $patch $name] $parts]
-      patch_graph $patch fixed peers
-      foreach part $parts { dict set place [lindex $part 0] [dict get $place $name] }
-      dict unset place $name
-      incr index -1
+# Free spares of a cluster, counted by master
+proc cluster_counts {cluster} {
+  global free_spares
+  set counts [dict create]
+  dict for {master insts} $free_spares {
+    foreach inst $insts {
+      if {[spare_cluster $inst] eq $cluster} { dict incr counts $master }
+    }
+  }
+  return $counts
+}
+
+# Ways to make a cell, each a list of part masters: its own master, then the substitutes
+proc cell_ways {master} {
+  global spare_substitutes
+  set ways [list [list $master]]
+  set function [function_of $master]
+  if {[dict exists $spare_substitutes $function]} {
+    foreach way [dict get $spare_substitutes $function] {
+      lappend ways [lmap part $way { format %s_ASAP7_75t_R [lindex $part 0] }]
+    }
+  }
+  return $ways
+}
+
+# The first way whose parts the counts hold, taken off the counts: its index, or -1
+proc take_way {ways counts_name} {
+  upvar $counts_name counts
+  for {set index 0} {$index < [llength $ways]} {incr index} {
+    set left $counts
+    set fits 1
+    foreach master [lindex $ways $index] {
+      if {![dict exists $left $master] || [dict get $left $master] == 0} {
+        set fits 0
+        break
+      }
+      dict incr left $master -1
+    }
+    if {$fits} {
+      set counts $left
+      return $index
+    }
+  }
+  return -1
+}
+
+# The nearest free spare of a master in a cluster to a point
+proc nearest_in {master cluster point} {
+  global free_spares
+  set best NULL
+  set best_gap inf
+  foreach inst [dict get $free_spares $master] {
+    if {[spare_cluster $inst] ne $cluster} continue
+    set gap [distance [location $inst] $point]
+    if {$gap < $best_gap} {
+      set best $inst
+      set best_gap $gap
+    }
+  }
+  if {$best eq "NULL"} { error "eco: cluster $cluster has no free $master" }
+  return $best
+}
+
+# Gates of the cone behind a net, inputs first, back to the patch's flops and the layout
+proc cone_walk {net drivers cells order_name} {
+  upvar $order_name order
+  if {![dict exists $drivers $net]} return
+  set name [dict get $drivers $net]
+  lassign [dict get $cells $name] - master connections
+  if {[string match SDF* $master] || $name in $order} return
+  dict for {pin input} $connections {
+    if {$pin ni {Y QN}} { cone_walk $input $drivers $cells order }
+  }
+  lappend order $name
+}
+
+# Nets that enter a cone from outside: layout nets and patch flops' outputs
+proc cone_sources {net gates cells drivers} {
+  set sources {}
+  if {![dict exists $drivers $net] || [dict get $drivers $net] ni $gates} { lappend sources $net }
+  foreach name $gates {
+    dict for {pin input} [lindex [dict get $cells $name] 2] {
+      if {$pin in {Y QN}} continue
+      if {[dict exists $drivers $input] && [dict get $drivers $input] in $gates} continue
+      if {$input ni $sources} { lappend sources $input }
+    }
+  }
+  return $sources
+}
+
+# A layout net's pull on a cone: the cycle over what is left of it once the signal has arrived,
+# counted from the start of its worst path, at most 10. A register output weighs 1, and the late
+# end of a long path weighs more, so that its cone lies close to it.
+set source_weights [dict create]
+proc source_weight {net} {
+  global source_weights cycle
+  if {[dict exists $source_weights $net]} { return [dict get $source_weights $net] }
+  set weight 1.0
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {[llength $pin]} {
+      set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+      if {$path ne "NULL"} {
+        set used [sta::time_sta_ui [expr {[$path arrival] - [[$path start_path] arrival]}]]
+        set weight [expr {min(10.0, $cycle / max($cycle - $used, $cycle / 10.0))}]
+      }
+    }
+  }
+  dict set source_weights $net $weight
+  return $weight
+}
+
+# Place and cluster of a copy, by its output part's spare
+proc copy_place {copy_list copy} {
+  location [lindex [lindex [lindex $copy_list $copy] 2] end 2]
+}
+
+proc copy_cluster {copy_list copy} {
+  spare_cluster [lindex [lindex [lindex $copy_list $copy] 2] end 2]
+}
+
+# Inputs of a gate that would come from outside a cluster if the gate had a copy there: patch
+# nets from another cluster's flop or copy, and layout nets whose driver lies nearer the gate's
+# other copy (at place)
+proc remote_inputs {gate cluster place cells drivers copies copy_list flop_cluster} {
+  global spare_centres
+  set centre [dict get $spare_centres $cluster]
+  set remote 0
+  dict for {pin net} [lindex [dict get $cells $gate] 2] {
+    if {$pin eq "Y"} continue
+    if {[dict exists $drivers $net]} {
+      set source [dict get $drivers $net]
+      if {[dict exists $copies $source $cluster]} {
+        if {[copy_cluster $copy_list [dict get $copies $source $cluster]] ne $cluster} { incr remote }
+      } elseif {![dict exists $flop_cluster $source] || [dict get $flop_cluster $source] ne $cluster} {
+        incr remote
+      }
       continue
     }
-    claim_spare $spare
-    dict set assigned $name $spare
-    dict set spare_gap $name $gap
-    dict set place $name [location $spare]
-    settle $patch $fixed $peers place assigned
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set point [location [$driver getInst]]
+    if {[distance $point $centre] > [distance $point $place]} { incr remote }
   }
-  return [list $patch $assigned]
+  return $remote
+}
+
+proc weighted_mean {points} {
+  set x 0.0
+  set y 0.0
+  set total 0.0
+  foreach entry $points {
+    lassign $entry point weight
+    set x [expr {$x + $weight * [lindex $point 0]}]
+    set y [expr {$y + $weight * [lindex $point 1]}]
+    set total [expr {$total + $weight}]
+  }
+  list [expr {$x / $total}] [expr {$y / $total}]
+}
+
+# Patch cells (name, master, pin to net) onto spares a cone at a time: returns the patch as
+# mapped and its names to spare instances. A cone is the fan-in of a patch flop, or of a patch net
+# that a layout pin will read (outputs gives net and instance pairs). Each cone takes the cluster
+# nearest its anchor, the mean of its sources and loads weighted as above, that has a free flop
+# for it, and its gates take that cluster's spares. A gate that the cone shares with a cone of
+# another cluster gets a copy there only where all its inputs are there already, since only then
+# does the copy save a wire between clusters; otherwise the cone reads the other copy. A gate
+# whose kinds have run out in the cluster is the nearest other copy of it, or is made in the
+# nearest cluster that has its kinds.
+proc map_onto_spares {patch outputs} {
+  global spare_gap spare_centres spare_reach substituted status_register spare_substitutes
+  set substituted {}
+
+  # Drivers and readers of the patch's nets
+  set cells [dict create]
+  set drivers [dict create]
+  set readers [dict create]
+  foreach entry $patch {
+    lassign $entry name master connections
+    dict set cells $name $entry
+    dict for {pin net} $connections {
+      if {$pin in {Y QN}} {
+        dict set drivers $net $name
+      } else {
+        dict lappend readers $net $name
+      }
+    }
+  }
+
+  # Cones, most critical first (their latest source), in the patch's order between equals
+  set ranked {}
+  set index 0
+  set ends {}
+  foreach entry $patch {
+    lassign $entry name master connections
+    if {[string match SDF* $master]} { lappend ends [list $name [dict get $connections D] NULL] }
+  }
+  foreach {net load} $outputs { lappend ends [list "" $net $load] }
+  foreach end $ends {
+    lassign $end flop net load
+    set gates {}
+    cone_walk $net $drivers $cells gates
+    set weight 1.0
+    foreach source [cone_sources $net $gates $cells $drivers] {
+      if {![dict exists $drivers $source]} { set weight [expr {max($weight, [source_weight $source])}] }
+    }
+    lappend ranked [list [format %.2f $weight] [incr index] $flop $net $load $gates]
+  }
+  set ranked [lsort -real -decreasing -index 0 [lsort -integer -index 1 $ranked]]
+
+  # Copies of the gates: gate to cluster to copy, and each copy's gate, the cluster whose copies
+  # feed it, its parts (master, pins from the gate's pins, spare) and its anchor
+  set copies [dict create]
+  set copy_list {}
+  set assigned [dict create]
+  set flop_cluster [dict create]
+  set end_copy [dict create]
+  foreach cone $ranked {
+    lassign $cone weight - flop net load gates
+    set title [expr {$flop ne "" ? $flop : "[$net getName] into [$load getName]"}]
+
+    # Anchor: sources, the loads that are placed by now, and a layout load at the cone's weight
+    set points {}
+    foreach source [cone_sources $net $gates $cells $drivers] {
+      if {[dict exists $drivers $source]} {
+        set source_flop [dict get $drivers $source]
+        if {[dict exists $assigned $source_flop]} { lappend points [list [location [dict get $assigned $source_flop]] 1.0] }
+        continue
+      }
+      set driver [driver_of $source]
+      if {$driver ne "NULL"} { lappend points [list [location [$driver getInst]] [source_weight $source]] }
+    }
+    if {$load ne "NULL"} { lappend points [list [location $load] $weight] }
+    if {$flop ne ""} {
+      set output [dict get [lindex [dict get $cells $flop] 2] QN]
+      if {[dict exists $readers $output]} {
+        foreach reader [dict get $readers $output] {
+          if {![dict exists $copies $reader]} continue
+          foreach copy [lsort -unique [dict values [dict get $copies $reader]]] {
+            lappend points [list [copy_place $copy_list $copy] 1.0]
+          }
+        }
+      }
+    }
+    set anchor [expr {[llength $points] ? [weighted_mean $points] : [location $status_register]}]
+
+    # Cluster: the nearest with a free flop of the cone's kind
+    set candidates {}
+    dict for {cluster centre} $spare_centres {
+      set gap [distance $centre $anchor]
+      if {[um $gap] > $spare_reach} continue
+      if {$flop ne ""} {
+        set counts [cluster_counts $cluster]
+        set flop_master [lindex [dict get $cells $flop] 1]
+        if {![dict exists $counts $flop_master] || [dict get $counts $flop_master] == 0} continue
+      }
+      lappend candidates [list $gap $cluster]
+    }
+    if {![llength $candidates]} {
+      error [format "eco: no cluster within the reach of %.1f um has a free flop for the cone of %s" $spare_reach $title]
+    }
+    lassign [lindex [lsort -real -index 0 $candidates] 0] gap cluster
+    set centre [dict get $spare_centres $cluster]
+
+    if {$flop ne ""} {
+      set spare [nearest_in $flop_master $cluster $anchor]
+      claim_spare $spare
+      dict set assigned $flop $spare
+      dict set flop_cluster $flop $cluster
+      dict set spare_gap $flop [distance [location $spare] $anchor]
+    }
+
+    # Gates: the cluster's copy, a new one from its spares, or one from the nearest other cluster
+    set shared 0
+    set borrowed {}
+    foreach gate $gates {
+      if {[dict exists $copies $gate $cluster]} {
+        incr shared
+        continue
+      }
+      if {[dict exists $copies $gate]} {
+        set nearest [lindex [lsort -real -index 0 [lmap copy [lsort -unique [dict values [dict get $copies $gate]]] {
+          list [distance [copy_place $copy_list $copy] $centre] $copy
+        }]] 0 1]
+        if {[remote_inputs $gate $cluster [copy_place $copy_list $nearest] $cells $drivers $copies $copy_list $flop_cluster]} {
+          dict set copies $gate $cluster $nearest
+          incr shared
+          continue
+        }
+      }
+      set master [lindex [dict get $cells $gate] 1]
+      set ways [cell_ways $master]
+      set counts [cluster_counts $cluster]
+      set way [take_way $ways counts]
+      set home $cluster
+      if {$way < 0} {
+        set options {}
+        if {[dict exists $copies $gate]} {
+          foreach copy [lsort -unique [dict values [dict get $copies $gate]]] {
+            lappend options [list [distance [copy_place $copy_list $copy] $centre] 0 $copy]
+          }
+        }
+        dict for {other other_centre} $spare_centres {
+          if {$other eq $cluster || [um [distance $other_centre $anchor]] > $spare_reach} continue
+          set counts [cluster_counts $other]
+          set other_way [take_way $ways counts]
+          if {$other_way >= 0} { lappend options [list [distance $other_centre $centre] 1 [list $other $other_way]] }
+        }
+        if {![llength $options]} {
+          error [format "eco: no free %s or substitute is left within the reach of %.1f um of the cone of %s" $master $spare_reach $title]
+        }
+        lassign [lindex [lsort -real -index 0 [lsort -integer -index 1 $options]] 0] - kind choice
+        if {$kind == 0} {
+          dict set copies $gate $cluster $choice
+          lappend borrowed "$gate (the copy in cluster [copy_cluster $copy_list $choice])"
+          continue
+        }
+        lassign $choice home way
+        lappend borrowed "$gate (cluster $home)"
+      }
+
+      # A new copy: its parts on spares of the home cluster, nearest the anchor
+      if {$way == 0} {
+        set pins [dict create]
+        dict for {pin -} [lindex [dict get $cells $gate] 2] { dict set pins $pin $pin }
+        set specs [list [list $master $pins]]
+      } else {
+        set specs {}
+        foreach part [lindex [dict get $spare_substitutes [function_of $master]] [expr {$way - 1}]] {
+          lappend specs [list [lindex $part 0]_ASAP7_75t_R [lindex $part 1]]
+        }
+        lappend substituted "$gate ([function_of $master]) in cluster $home"
+      }
+      set parts {}
+      foreach spec $specs {
+        lassign $spec part_master pins
+        set spare [nearest_in $part_master $home $anchor]
+        claim_spare $spare
+        lappend parts [list $part_master $pins $spare]
+      }
+      dict set copies $gate $cluster [llength $copy_list]
+      if {![dict exists $copies $gate $home]} { dict set copies $gate $home [llength $copy_list] }
+      lappend copy_list [list $gate $cluster $parts $anchor]
+    }
+    if {$flop eq "" && [llength $gates]} { dict set end_copy $net [dict get $copies [lindex $gates end] $cluster] }
+
+    puts [format "eco: cone of %s (weight %s) in cluster %s, %.1f um from its anchor (%.1f %.1f): %d gates, %d of them shared%s" \
+      $title $weight $cluster [um $gap] [um [lindex $anchor 0]] [um [lindex $anchor 1]] [llength $gates] $shared \
+      [expr {[llength $borrowed] ? ", from elsewhere [join $borrowed {, }]" : ""}]]
+  }
+
+  # Output nets: a layout load's copy, or else the first copy of a gate, keeps the patch's net;
+  # the others get nets of their own
+  set copy_net [dict create]
+  for {set copy 0} {$copy < [llength $copy_list]} {incr copy} {
+    lassign [lindex $copy_list $copy] gate cluster
+    set net [dict get [lindex [dict get $cells $gate] 2] Y]
+    set keeper [expr {[dict exists $end_copy $net] ? [dict get $end_copy $net] : [lindex [dict values [dict get $copies $gate]] 0]}]
+    dict set copy_net $copy [expr {$copy == $keeper ? $net : [new_net "[$net getName]_c$cluster"]}]
+  }
+
+  # The mapped patch: each input from the copy that serves its cluster
+  set mapped {}
+  foreach entry $patch {
+    lassign $entry name master connections
+    if {![string match SDF* $master]} continue
+    set net [dict get $connections D]
+    if {[dict exists $drivers $net] && ![string match SDF* [lindex [dict get $cells [dict get $drivers $net]] 1]]} {
+      dict set connections D [dict get $copy_net [dict get $copies [dict get $drivers $net] [dict get $flop_cluster $name]]]
+    }
+    lappend mapped [list $name $master $connections]
+  }
+  for {set copy 0} {$copy < [llength $copy_list]} {incr copy} {
+    lassign [lindex $copy_list $copy] gate cluster parts anchor
+    set name [expr {[dict get $copy_net $copy] eq [dict get [lindex [dict get $cells $gate] 2] Y] ? $gate : "${gate}_c$cluster"}]
+    set nets [dict create Y [dict get $copy_net $copy]]
+    dict for {pin net} [lindex [dict get $cells $gate] 2] {
+      if {$pin eq "Y"} continue
+      if {[dict exists $drivers $net] && [dict exists $copies [dict get $drivers $net]]} {
+        set net [dict get $copy_net [dict get $copies [dict get $drivers $net] $cluster]]
+      }
+      dict set nets $pin $net
+    }
+    foreach part $parts {
+      foreach source [dict values [lindex $part 1]] {
+        if {$source in {t0 t1} && ![dict exists $nets $source]} { dict set nets $source [new_net ${name}_$source] }
+      }
+    }
+    set index 0
+    foreach part $parts {
+      lassign $part part_master pins spare
+      set part_name [expr {[llength $parts] > 1 ? "${name}_[incr index]" : $name}]
+      set wiring [dict create]
+      dict for {pin source} $pins { dict set wiring $pin [dict get $nets $source] }
+      lappend mapped [list $part_name $part_master $wiring]
+      dict set assigned $part_name $spare
+      dict set spare_gap $part_name [distance [location $spare] $anchor]
+    }
+  }
+  return [list $mapped $assigned]
 }
 
 # A spare's inputs come off their ties, and the pins given join their nets
