@@ -449,9 +449,9 @@ BIST_STAGES := 5_3_fill 6_final
 BIST_FAULT_MODELS := rtl/sram_models/fakeram_256x128.sv rtl/sram_models/fakeram7_64x28.sv \
   tb/netlist/faulty_sram/fakeram_256x64.sv
 BIST_FAULT_FAIL := 00200000
-# The IDCODE of the judged layout: the base's version 2, the metal-ECO'd top's version 3
+# The IDCODE of the judged layout: the base's version 2, the metal-ECO'd top's version 4
 IDCODE ?= 255B0001
-ECO2_IDCODE := 355B0001
+ECO2_IDCODE := 455B0001
 BIST_LINES := '^(bist_tap_tb|fakeram|FIGURE|PASS|FAIL)'
 routed_stage = $(basename $(notdir $(lastword $(wildcard $(BIST_STAGES:%=$(1)/%.odb)))))
 
@@ -498,8 +498,9 @@ bist-netlist-fault:
 	else echo "FAIL bist fault: the stuck cell was not reported as fail bits $(BIST_FAULT_FAIL) alone"; fi | tee -a $$report; \
 	exit $$status
 
-# Release 1.3 metal-only ECO on the signed-off top with spares. The patched RTL and bench are a
-# copy of rtl/ and tb/ with the patches of eco/ssb_top_eco2 applied; rtl/ and tb/ keep the base.
+# Metal-only ECO on the signed-off top with spares: release 1.3's overrun flag, at IDCODE version 4
+# since release 1.4. The patched RTL and bench are a copy of rtl/ and tb/ with the patches of
+# eco/ssb_top_eco2 applied; rtl/ and tb/ keep the base.
 .PHONY: eco2-src
 
 # Each patch applies to its own folder's copy, so that the layout waits only for the RTL
@@ -547,11 +548,12 @@ $(ECO2)/part_chains.txt: $(PART)/6_final.odb flow/metrics/chains.tcl
 	cp $(PART)/handoff/chains.txt $@
 
 ECO2_EDITS := flow/ssb_top_eco2/spares.tcl
-$(ECO2)/patch.sha: $(TOP)/6_final.odb $(ECO2)/patch_cones.tcl $(ECO2)/part_chains.txt $(TOP_SETUP) flow/ssb_top_eco2/patch.tcl $(ECO2_EDITS) FORCE
+$(ECO2)/patch.sha: $(TOP)/6_final.odb $(ECO2)/src/rtl.sha $(ECO2)/patch_cones.tcl $(ECO2)/part_chains.txt $(TOP_SETUP) flow/ssb_top_eco2/patch.tcl $(ECO2_EDITS) FORCE
 	$(content_stamp)
 $(ECO2)/7_1_patch.odb: $(ECO2)/patch.sha
 	@mkdir -p $(ECO2)/reports
 	BUILD_DIR=$(ECO2) BASE_DIR=$(TOP) PART_DIR=$(PART) PATCH=$(ECO2)/patch_cones.tcl PART_CHAINS=$(ECO2)/part_chains.txt \
+	  ECO_PKG=$(ECO2)/src/rtl/common/ssb_pkg.sv \
 	  $(LAYOUT) flow/ssb_top_eco2/patch.tcl > $(ECO2)/patch.log 2>&1 || (tail -20 $(ECO2)/patch.log; exit 1)
 	@grep -E "^eco" $(ECO2)/patch.log
 

@@ -756,8 +756,9 @@ The IDCODE's version field tells a tester which layout it holds. Each of its
 four bits comes from a pair of tie cells (``ssb_version_bit``), one high and
 one low, placed side by side beside the IDCODE register, and only one of the
 pair drives the bit. A metal-only change therefore sets any version without
-touching the base layers. The base of release 1.3 reads version 2
-(``32'h255B_0001``), and its metal-only ECO reads version 3. Release 1.1's
+touching the base layers. The bases of releases 1.3 and 1.4 read version 2
+(``32'h255B_0001``), release 1.3's metal-only ECO reads version 3 and
+release 1.4's version 4. Release 1.1's
 top and release 1.2's ECO'd top read version 1, because release 1.2 changed
 no IDCODE bit, so the test program cannot tell those two apart.
 
@@ -1275,7 +1276,8 @@ all-layer ECO make the same change and can be compared cell for cell. The
 hand-off of release 1.3 is the partition with spares and the metal-ECO'd top.
 
 The patch in ``eco/ssb_top_eco2/`` is release 1.2's RTL and bench patch with
-IDCODE version 3. ``make`` applies it to a copy of ``rtl/`` and ``tb/``, and
+IDCODE version 3, and version 4 from release 1.4, whose ECO is the same
+change made again on the power-recovered base. ``make`` applies it to a copy of ``rtl/`` and ``tb/``, and
 ``rtl/`` and ``tb/`` keep the base. The ECO stage (``flow/ssb_top_eco2/``)
 works on the signed-off top database and writes ``build/ssb_top_eco2``:
 
@@ -1323,8 +1325,9 @@ works on the signed-off top database and writes ``build/ssb_top_eco2``:
    (``runs/top_eco2_2.rst``).
 #. The used spares' inputs are lifted off their ties and joined to the new
    nets. Each used flop joins a clock leaf, ``scan_en`` and a chain as the
-   Spare cells section gives. The IDCODE's bit 28 moves from its low tie to
-   its high tie (version 2 to 3).
+   Spare cells section gives. Each IDCODE version bit that the patch
+   changes moves to the other tie of its pair: bit 28 from low to high for
+   version 3, and bits 29 and 30 for version 4.
 #. The status term at ``read_data[2]`` is written out from spare kinds: an
    ``AND4`` of address bits 7 to 4 read as 0, an ``AND3`` of bits 3 and 2
    with the clk side out of reset, a ``NOR2`` of bits 1 and 0 read as 1 and

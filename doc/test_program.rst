@@ -50,11 +50,14 @@ top of releases 1.0 and 1.1            1        ``0x155B_0001``
 ECO'd top of release 1.2               1        ``0x155B_0001``
 base top of release 1.3 (spares)       2        ``0x255B_0001``
 metal-ECO'd top of release 1.3         3        ``0x355B_0001``
+base top of release 1.4 (power)        2        ``0x255B_0001``
+metal-ECO'd top of release 1.4         4        ``0x455B_0001``
 =====================================  =======  ===============
 
 Release 1.2's all-layer ECO changed no IDCODE bit, so its top reads release
 1.1's version and a program cannot tell the two apart by IDCODE. Every later
-layout has a version of its own.
+layout that is shipped has a version of its own. The bases are never shipped
+alone, so the bases of releases 1.3 and 1.4 both read version 2.
 
 Any code not listed, ``1111`` among them, selects the 1-bit bypass register.
 

@@ -1,7 +1,7 @@
 include = ["signoff/ssb_top.limits.toml", "signoff/ssb_top.bumps.toml"]
 design = "designs/ssb_top_eco2.json"
 
-# Release 1.3: the IQ overrun flag and IDCODE version 3, made in metal by the ECO stage on the
+# The IQ overrun flag, at IDCODE version 4 since release 1.4, made in metal by the ECO stage on the
 # signed-off top with spares. The synthesized netlist is the patched RTL's, which equivalence
 # compares with the ECO's netlist.
 [files]

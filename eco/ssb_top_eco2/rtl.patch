@@ -6,7 +6,7 @@ diff -ruN a/rtl/common/ssb_pkg.sv b/rtl/common/ssb_pkg.sv
    localparam logic [31:0] COPY_ID = 32'h55B1_0000;
    // IDCODE: the version field comes from tie cells (ssb_version_bit) and changes with each layout
 -  localparam logic [3:0] IDCODE_VERSION = 4'h2;
-+  localparam logic [3:0] IDCODE_VERSION = 4'h3;
++  localparam logic [3:0] IDCODE_VERSION = 4'h4;
    localparam logic [27:0] IDCODE_PART = 28'h55B_0001;
  
    // Sequencer commands on seq_op
@@ -66,7 +66,7 @@ diff -ruN a/rtl/top/ssb_top.sv b/rtl/top/ssb_top.sv
  
    ssb_top_regs u_regs (
      .clk          (clk),
-@@ -143,7 +144,7 @@
+@@ -144,7 +145,7 @@
      .raster_step  (raster_step),
      .command_write(command_write),
      .command_data (command_data),
@@ -75,7 +75,7 @@ diff -ruN a/rtl/top/ssb_top.sv b/rtl/top/ssb_top.sv
    );
  
    // Hypothesis sequencer; its output register is the first stage
-@@ -170,6 +171,24 @@
+@@ -172,6 +173,24 @@
      .status       (seq_status)
    );
  

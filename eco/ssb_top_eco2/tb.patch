@@ -743,7 +743,7 @@ diff -ruN a/tb/ssb_top_tb.sv b/tb/ssb_top_tb.sv
    localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
    localparam logic [3:0] IR_BYPASS = 4'b1111;
 -  localparam logic [31:0] IDCODE_VALUE = 32'h255B_0001;
-+  localparam logic [31:0] IDCODE_VALUE = 32'h355B_0001;
++  localparam logic [31:0] IDCODE_VALUE = 32'h455B_0001;
    localparam int BIST_LIMIT_CYCLES = 40000;
    localparam int BIST_MIN_CYCLES = 2 * 10 * 256;
    localparam int BIST_SLACK_CYCLES = 400;

@@ -1,6 +1,6 @@
-# Release 1.3 metal-only ECO on the signed-off top with spares: the new registers' cones, mapped
-# onto the spare kinds, take a cluster each; their ties are lifted, the flops join a clock leaf,
-# scan_en and a chain, the IDCODE version moves to 3, and the changed nets are routed again with
+# Metal-only ECO on the signed-off top with spares: the new registers' cones, mapped onto the
+# spare kinds, take a cluster each; their ties are lifted, the flops join a clock leaf, scan_en and
+# a chain, the IDCODE version moves to the patch's, and the changed nets are routed again with
 # every cell where it was
 source flow/ssb_top/setup.tcl
 # Threads pinned, since the router gives the same result only at the same count
@@ -9,7 +9,6 @@ source flow/ssb_top_eco2/spares.tcl
 set base_dir $::env(BASE_DIR)
 source $::env(PATCH)
 set status_bit_register {u_ring_node.read_data[2]$_DFFE_PP_}
-set version_bit u_tap.u_version_0
 set prefix eco2_
 # No spare is taken farther than the plan's reach from its target (um)
 set spare_reach 80.0
@@ -282,28 +281,50 @@ foreach entry $flops {
   puts [format "eco: %s as %s on %s beside %s (%.1f um)" $name [$inst getName] [[[$nearest findITerm CLK] getNet] getName] [$nearest getName] [um $best]]
 }
 
-# IDCODE version 2 to 3: bit 0 moves from its low tie to its high tie
-set low [$block findInst $version_bit.u_tie_low]
-set high [$block findInst $version_bit.u_tie_high]
-if {$low eq "NULL" || $high eq "NULL"} { error "eco: no tie pair $version_bit" }
-set bit_net [[$low findITerm L] getNet]
-set open_net [[$high findITerm H] getNet]
-if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2 || ($open_net ne "NULL" && [llength [$open_net getITerms]] > 1)} {
-  error "eco: $version_bit does not read 0 from its low tie"
+# IDCODE version
+# Each version bit that the patch changes moves from one tie of its pair to the other. The two
+# ties swap nets, so that the one left behind keeps the open net that the other had and no cell
+# is left without a connection (sign-off would count it as removed).
+proc idcode_version {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {IDCODE_VERSION = 4'h([0-9a-fA-F])} $text -> digit]} { error "eco: no IDCODE_VERSION in $file" }
+  return [scan $digit %x]
 }
-$low setDoNotTouch 0
-$high setDoNotTouch 0
-# The two ties swap nets, so that the low one keeps the open net that the high one had and no
-# cell is left without a connection (sign-off would count it as removed)
-[$low findITerm L] disconnect
-if {$open_net ne "NULL"} {
-  [$high findITerm H] disconnect
-  connect $low L $open_net
+
+set base_version [idcode_version rtl/common/ssb_pkg.sv]
+set eco_version [idcode_version $::env(ECO_PKG)]
+for {set bit 0} {$bit < 4} {incr bit} {
+  set value [expr {($eco_version >> $bit) & 1}]
+  if {$value == (($base_version >> $bit) & 1)} continue
+  set name u_tap.u_version_$bit
+  set low [$block findInst $name.u_tie_low]
+  set high [$block findInst $name.u_tie_high]
+  if {$low eq "NULL" || $high eq "NULL"} { error "eco: no tie pair $name" }
+  if {$value} {
+    lassign [list $low L $high H] from from_pin to to_pin
+  } else {
+    lassign [list $high H $low L] from from_pin to to_pin
+  }
+  set bit_net [[$from findITerm $from_pin] getNet]
+  set open_net [[$to findITerm $to_pin] getNet]
+  if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2 || ($open_net ne "NULL" && [llength [$open_net getITerms]] > 1)} {
+    error "eco: $name does not read [expr {1 - $value}] from its tie"
+  }
+  $from setDoNotTouch 0
+  $to setDoNotTouch 0
+  [$from findITerm $from_pin] disconnect
+  if {$open_net ne "NULL"} {
+    [$to findITerm $to_pin] disconnect
+    connect $from $from_pin $open_net
+  }
+  connect $to $to_pin $bit_net
+  $from setDoNotTouch 1
+  $to setDoNotTouch 1
+  puts "eco: $name moved from [$from getName] to [$to getName]"
 }
-connect $high H $bit_net
-$low setDoNotTouch 1
-$high setDoNotTouch 1
-puts "eco: $version_bit moved from [$low getName] to [$high getName]"
+puts [format "eco: IDCODE version %d to %d" $base_version $eco_version]
 
 # Scan: the used flops join the exit segments with room, nearest first
 join_chains $registers $::env(PART_CHAINS) $chain_longest
