@@ -9,6 +9,7 @@ module ssb_copy_ctrl
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [2:0]  part_id,
 
   input  logic        seq_valid,
@@ -145,20 +146,12 @@ module ssb_copy_ctrl
       state <= IDLE;
       seq_busy <= 1'b0;
       front_start <= 1'b0;
-      nco_step <= '0;
       win_start <= 1'b0;
-      win_blocks <= 9'd1;
       peaks_clear <= 1'b0;
       results_clear <= 1'b0;
       results_offer <= 1'b0;
       cap_req <= 1'b0;
-      cap_req_start <= '0;
-      cap_req_seq <= '0;
-      cap_req_cfo <= '0;
       ctrl_read_wanted <= 1'b0;
-      entry_index <= '0;
-      entry_timing <= '0;
-      missed <= 1'b0;
       settle_count <= '0;
     end else begin
       front_start <= 1'b0;
@@ -180,22 +173,12 @@ module ssb_copy_ctrl
             case (seq_op)
               SEQ_START: begin
                 front_start <= 1'b1;
-                nco_step <= seq_arg[6:0];
                 win_start <= 1'b1;
                 peaks_clear <= 1'b1;
                 results_clear <= 1'b1;
-                if (blocks_arg == 9'd0) begin
-                  win_blocks <= 9'd1;
-                end else if (blocks_arg > 9'(WINDOW_BLOCKS_MAX)) begin
-                  win_blocks <= 9'(WINDOW_BLOCKS_MAX);
-                end else begin
-                  win_blocks <= blocks_arg;
-                end
                 state <= SEARCH;
               end
               SEQ_CAPTURE: begin
-                entry_index <= seq_arg[5:0];
-                missed <= entry_missing;
                 ctrl_read_wanted <= !entry_missing;
                 state <= entry_missing ? SETTLE : READ_ENTRY;
               end
@@ -217,24 +200,16 @@ module ssb_copy_ctrl
 
         READ_ENTRY: begin
           if (entry_valid) begin
-            entry_timing <= peak_rd_data[21:5];
-            cap_req_start <= {7'd0, peak_rd_data[21:5]};
-            cap_req_seq <= peak_rd_data[4:3];
-            cap_req_cfo <= peak_rd_data[2:0];
             state <= FIND_START;
           end
         end
 
-        // Step by PERIOD until the start lies ahead of the live sample count
         FIND_START: begin
           if (start_ahead && !cap_busy) begin
             cap_req <= 1'b1;
             state <= WAIT_CAPTURE;
           end else if (!start_ahead && period == 17'd0) begin
-            missed <= 1'b1;
             state <= SETTLE;
-          end else if (!start_ahead) begin
-            cap_req_start <= cap_req_start + {7'd0, period};
           end
         end
 
@@ -266,6 +241,76 @@ module ssb_copy_ctrl
     end
   end
 
+  // Command and result words
+  logic words_clk;
+
+  ssb_clock_gate u_words_gate (
+    .clk      (clk),
+    .enable   (seq_valid || peak_rd_valid || backend_done || state == FIND_START),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    if (rst) begin
+      nco_step <= '0;
+      win_blocks <= 9'd1;
+      cap_req_start <= '0;
+      cap_req_seq <= '0;
+      cap_req_cfo <= '0;
+      entry_index <= '0;
+      entry_timing <= '0;
+      missed <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (accept) begin
+            case (seq_op)
+              SEQ_START: begin
+                nco_step <= seq_arg[6:0];
+                if (blocks_arg == 9'd0) begin
+                  win_blocks <= 9'd1;
+                end else if (blocks_arg > 9'(WINDOW_BLOCKS_MAX)) begin
+                  win_blocks <= 9'(WINDOW_BLOCKS_MAX);
+                end else begin
+                  win_blocks <= blocks_arg;
+                end
+              end
+              SEQ_CAPTURE: begin
+                entry_index <= seq_arg[5:0];
+                missed <= entry_missing;
+              end
+              default: begin
+              end
+            endcase
+          end
+        end
+
+        READ_ENTRY: begin
+          if (entry_valid) begin
+            entry_timing <= peak_rd_data[21:5];
+            cap_req_start <= {7'd0, peak_rd_data[21:5]};
+            cap_req_seq <= peak_rd_data[4:3];
+            cap_req_cfo <= peak_rd_data[2:0];
+          end
+        end
+
+        // Step by PERIOD until the start lies ahead of the live sample count
+        FIND_START: begin
+          if (!start_ahead && period == 17'd0) begin
+            missed <= 1'b1;
+          end else if (!start_ahead) begin
+            cap_req_start <= cap_req_start + {7'd0, period};
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
   // A requested capture reports the entry's own timing
 
   assign result_timing = (state == WAIT_CAPTURE) ? entry_timing : cap_timing;
@@ -273,12 +318,16 @@ module ssb_copy_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       result_valid <= 1'b0;
-      result_word <= '0;
     end else begin
       result_valid <= backend_done;
-      if (backend_done) begin
-        result_word <= {sss_metric, nid, ibar, result_timing, cap_cfo, part_id, dmrs_metric, 6'd0};
-      end
+    end
+  end
+
+  always_ff @(posedge words_clk) begin
+    if (rst) begin
+      result_word <= '0;
+    end else if (backend_done) begin
+      result_word <= {sss_metric, nid, ibar, result_timing, cap_cfo, part_id, dmrs_metric, 6'd0};
     end
   end
 
@@ -294,7 +343,7 @@ module ssb_copy_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge words_clk) begin
     if (rst) begin
       ignored_count <= '0;
     end else if (seq_valid && seq_busy && ignored_count != 16'hFFFF) begin

@@ -28,6 +28,7 @@ module ssb_fft_engine
   output logic         z_valid,
   output logic [7:0]   z_index,
   output logic [31:0]  z_data,
+  output logic         z_moving,
 
   input  logic         grid_yield,
   output logic         eng_grid_ce,
@@ -80,8 +81,17 @@ module ssb_fft_engine
   logic [2:0] cfo;
   logic [8:0] phase;
   logic [7:0] quarter;
+  logic       job_clk;
 
-  always_ff @(posedge clk) begin
+  ssb_clock_gate u_job_gate (
+    .clk      (clk),
+    .enable   (job_start),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
     if (rst) begin
       kind <= '0;
       base <= '0;
@@ -179,11 +189,27 @@ module ssb_fft_engine
     .gated_clk(gated_clk)
   );
 
+  // The peak test's squares follow z_data, which moves only on this clock
+  assign z_moving = busy | job_start;
+
+  // Pipeline clock for the valid and item registers, which also take the abort's reset.
+  // The address, select and exponent registers stay on clk, because after an abort they
+  // still move for a few cycles while busy is low.
+  logic pipe_clk;
+
+  ssb_clock_gate u_pipe_gate (
+    .clk      (clk),
+    .enable   (busy | job_start | job_abort),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(pipe_clk)
+  );
+
   // Forward stage s keeps the butterfly's bits from s up, inverse stage s those from L-1-s up.
   // The mask is kept in a register that shifts once a stage, to keep it off the issue path.
   logic [8:0] exponent_mask;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       exponent_mask <= '0;
     end else if (job_start) begin
@@ -273,27 +299,33 @@ module ssb_fft_engine
   logic [8:0] s0_exponent;
   logic [8:0] s0_bin;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst || job_abort) begin
       read_grid_q <= 1'b0;
       read_bank_q <= 1'b0;
-      read_bank_b_q <= 1'b0;
-      read_addr_q <= '0;
       s0_valid <= 1'b0;
       s0_item <= '0;
-      s0_select <= '0;
-      s0_exponent <= '0;
       s0_bin <= '0;
     end else begin
       read_grid_q <= issue && issue_grid;
       read_bank_q <= issue && !issue_grid;
-      read_bank_b_q <= issue_bank_b;
-      read_addr_q <= issue_addr;
       s0_valid <= issue;
       s0_item <= item[8:0];
+      s0_bin <= template_bin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || job_abort) begin
+      read_bank_b_q <= 1'b0;
+      read_addr_q <= '0;
+      s0_select <= '0;
+      s0_exponent <= '0;
+    end else begin
+      read_bank_b_q <= issue_bank_b;
+      read_addr_q <= issue_addr;
       s0_select <= issue_select;
       s0_exponent <= issue_exponent;
-      s0_bin <= template_bin;
     end
   end
 
@@ -305,14 +337,20 @@ module ssb_fft_engine
   logic [31:0] s1_twiddle;
   logic [11:0] s1_template;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst || job_abort) begin
       s1_valid <= 1'b0;
       s1_item <= '0;
-      s1_select <= '0;
     end else begin
       s1_valid <= s0_valid;
       s1_item <= s0_item;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || job_abort) begin
+      s1_select <= '0;
+    end else begin
       s1_select <= s0_select;
     end
   end
@@ -346,16 +384,22 @@ module ssb_fft_engine
   logic [63:0]  bank_b_q;
   logic [127:0] grid_q;
 
+  always_ff @(posedge pipe_clk) begin
+    if (rst || job_abort) begin
+      s2_valid <= 1'b0;
+      s2_item <= '0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_item <= s1_item;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || job_abort) begin
       read_bank_b_d <= 1'b0;
-      s2_valid <= 1'b0;
-      s2_item <= '0;
       s2_select <= '0;
     end else begin
       read_bank_b_d <= read_bank_b_q;
-      s2_valid <= s1_valid;
-      s2_item <= s1_item;
       s2_select <= s1_select;
     end
   end
@@ -439,7 +483,7 @@ module ssb_fft_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst || job_abort) begin
       a_valid <= 1'b0;
       a_item <= '0;
@@ -491,7 +535,7 @@ module ssb_fft_engine
   assign sin_high = a_sin[15:8];
   assign sin_low = {1'b0, a_sin[7:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst || job_abort) begin
       m1_valid <= 1'b0;
       m1_item <= '0;
@@ -567,7 +611,7 @@ module ssb_fft_engine
   logic signed [33:0] m2_re;
   logic signed [33:0] m2_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst || job_abort) begin
       m2_valid <= 1'b0;
       m2_item <= '0;
@@ -617,7 +661,7 @@ module ssb_fft_engine
   logic signed [17:0] p1_re;
   logic signed [17:0] p1_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst || job_abort) begin
       p1_valid <= 1'b0;
       p1_item <= '0;
@@ -686,7 +730,7 @@ module ssb_fft_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst || job_abort) begin
       o_valid <= 1'b0;
       o_item <= '0;
@@ -753,18 +797,24 @@ module ssb_fft_engine
 
   always_ff @(posedge clk) begin
     if (rst || job_abort) begin
+      grid_addr_q <= '0;
+    end else begin
+      grid_addr_q <= quarter + word;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst || job_abort) begin
       pending_second <= 1'b0;
       pending_addr <= '0;
       write_q <= 1'b0;
       write_bank_b_q <= 1'b0;
       write_addr_q <= '0;
       grid_write_q <= 1'b0;
-      grid_addr_q <= '0;
     end else begin
       write_q <= write_first || pending_second;
       write_bank_b_q <= !load_pass && !stage[0];
       grid_write_q <= o_valid && o_item[0] && write_grid;
-      grid_addr_q <= quarter + word;
       if (write_first) begin
         write_addr_q <= first_addr;
         pending_second <= write_second;

@@ -51,15 +51,53 @@ module ssb_front
   // W^(4p): only every fourth table entry is used, negated for p >= 64
   assign twiddle = TWIDDLE[{phase[5:0], 2'b00}];
 
-  // The datapath is clocked only while a sample walks the sequence
-  logic datapath_clk;
+  // Datapath clocks, one for each group of sequence steps
+  logic sample_clk;
+  logic multiply_clk;
+  logic mix_clk;
+  logic integrate_clk;
+  logic comb_clk;
 
-  ssb_clock_gate u_datapath_gate (
+  ssb_clock_gate u_sample_gate (
     .clk      (clk),
-    .enable   (take || start || tick != 5'd0),
+    .enable   (iq_valid || start),
     .reset    (rst),
     .scan_en  (scan_en),
-    .gated_clk(datapath_clk)
+    .gated_clk(sample_clk)
+  );
+
+  // A start can cut the sequence short before the products settle, and they
+  // then settle on the next take or start, so this gate opens on those too.
+  ssb_clock_gate u_multiply_gate (
+    .clk      (clk),
+    .enable   (iq_valid || start || (tick[4:3] == 2'b00 && tick[2:0] != 3'd0)),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(multiply_clk)
+  );
+
+  ssb_clock_gate u_mix_gate (
+    .clk      (clk),
+    .enable   (tick[4:2] == 3'b001),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(mix_clk)
+  );
+
+  ssb_clock_gate u_integrate_gate (
+    .clk      (clk),
+    .enable   (start || tick[4:2] == 3'b010),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(integrate_clk)
+  );
+
+  ssb_clock_gate u_comb_gate (
+    .clk      (clk),
+    .enable   (start || (decimate && tick[4:2] == 3'b011)),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(comb_clk)
   );
 
   // Sequencer and NCO phase
@@ -67,14 +105,8 @@ module ssb_front
   always_ff @(posedge clk) begin
     if (rst || start) begin
       tick <= '0;
-      phase <= '0;
-      sample_index <= '0;
-      decimate <= 1'b0;
     end else if (take) begin
       tick <= 5'd1;
-      phase <= phase + step;
-      sample_index <= sample_index + 3'd1;
-      decimate <= sample_index == 3'd7;
     end else if (tick == TICK_OUTPUT) begin
       tick <= '0;
     end else if (tick != 5'd0) begin
@@ -82,7 +114,19 @@ module ssb_front
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
+    if (rst || start) begin
+      phase <= '0;
+      sample_index <= '0;
+      decimate <= 1'b0;
+    end else if (take) begin
+      phase <= phase + step;
+      sample_index <= sample_index + 3'd1;
+      decimate <= sample_index == 3'd7;
+    end
+  end
+
+  always_ff @(posedge sample_clk) begin
     if (rst) begin
       step <= '0;
     end else if (start) begin
@@ -90,7 +134,7 @@ module ssb_front
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge sample_clk) begin
     if (rst) begin
       x_re <= '0;
       x_im <= '0;
@@ -116,7 +160,7 @@ module ssb_front
   logic signed [20:0] partial [4];
   logic signed [31:0] product;
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge multiply_clk) begin
     if (rst) begin
       operand_a <= '0;
       operand_b <= '0;
@@ -161,7 +205,7 @@ module ssb_front
   logic signed [15:0] mixed_re;
   logic signed [15:0] mixed_im;
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge mix_clk) begin
     if (rst) begin
       mix_re <= '0;
       mix_im <= '0;
@@ -179,7 +223,7 @@ module ssb_front
   assign round_re = 18'((mix_re + 32'sd8192) >>> 14);
   assign round_im = 18'((mix_im + 32'sd8192) >>> 14);
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge integrate_clk) begin
     if (rst) begin
       mixed_re <= '0;
       mixed_im <= '0;
@@ -198,7 +242,7 @@ module ssb_front
   logic [CIC_WIDTH-1:0] integrator3_re;
   logic [CIC_WIDTH-1:0] integrator3_im;
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge integrate_clk) begin
     if (rst || start) begin
       integrator1_re <= '0;
       integrator1_im <= '0;
@@ -233,7 +277,7 @@ module ssb_front
   logic [CIC_WIDTH-1:0] delay3_re;
   logic [CIC_WIDTH-1:0] delay3_im;
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge comb_clk) begin
     if (rst || start) begin
       comb_re <= '0;
       comb_im <= '0;
@@ -276,12 +320,16 @@ module ssb_front
   always_ff @(posedge clk) begin
     if (rst || start) begin
       dec_valid <= 1'b0;
-      dec_data <= '0;
     end else begin
       dec_valid <= decimate && tick == TICK_OUTPUT;
-      if (decimate && tick == TICK_OUTPUT) begin
-        dec_data <= {saturate16(18'(output_re)), saturate16(18'(output_im))};
-      end
+    end
+  end
+
+  always_ff @(posedge comb_clk) begin
+    if (rst || start) begin
+      dec_data <= '0;
+    end else if (decimate && tick == TICK_OUTPUT) begin
+      dec_data <= {saturate16(18'(output_re)), saturate16(18'(output_im))};
     end
   end
 

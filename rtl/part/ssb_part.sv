@@ -324,6 +324,7 @@ module ssb_part
   ssb_peaks u_peak_list (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .clear      (peaks_clear),
     .ins_valid  (peak_valid),
     .ins_entry  (peak_entry),
@@ -354,6 +355,7 @@ module ssb_part
   ssb_results u_results (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .clear     (results_clear),
     .ins_valid (result_valid),
     .ins_word  (result_word),
@@ -378,6 +380,7 @@ module ssb_part
   ssb_copy_ctrl u_ctrl (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .part_id       (part_id),
     .seq_valid     (seq_valid_q),
     .seq_op        (seq_op_q),
@@ -451,6 +454,7 @@ module ssb_part
   ssb_part_regs u_regs (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .part_id          (part_id),
     .reg_valid        (reg_valid),
     .reg_write        (reg_write),

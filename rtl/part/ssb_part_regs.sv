@@ -4,6 +4,7 @@ module ssb_part_regs
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [2:0]  part_id,
 
   input  logic        reg_valid,
@@ -60,19 +61,28 @@ module ssb_part_regs
   // A PEAK_DATA read holds the access until the list has answered
   assign reg_ready = !peak_access || peak_data_ready;
 
+  // Clock of the held words
+  logic held_clk;
+
+  ssb_clock_gate u_held_gate (
+    .clk      (clk),
+    .enable   (reg_valid || peak_read_valid),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(held_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       peak_requested <= 1'b0;
       peak_data_ready <= 1'b0;
       peak_read_req <= 1'b0;
-      peak_data <= '0;
     end else begin
       peak_read_req <= peak_access && !peak_requested;
       if (peak_access && !peak_requested) begin
         peak_requested <= 1'b1;
       end
       if (peak_read_valid) begin
-        peak_data <= peak_read_data;
         peak_data_ready <= 1'b1;
       end
       if (peak_access && peak_data_ready) begin
@@ -82,9 +92,17 @@ module ssb_part_regs
     end
   end
 
+  always_ff @(posedge held_clk) begin
+    if (rst) begin
+      peak_data <= '0;
+    end else if (peak_read_valid) begin
+      peak_data <= peak_read_data;
+    end
+  end
+
   // Writable registers
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (rst) begin
       peak_threshold <= PEAK_THRESHOLD_RESET;
       capture_threshold <= CAPTURE_THRESHOLD_RESET;

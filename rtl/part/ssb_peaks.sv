@@ -10,6 +10,7 @@ module ssb_peaks
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        ins_valid,
   input  logic [27:0] ins_entry,
@@ -101,8 +102,20 @@ module ssb_peaks
     endcase
   end
 
+  // List clock. The capture flag needs no term of its own, because it is only
+  // high in SCAN_MOVE.
+  logic list_clk;
+
+  ssb_clock_gate u_list_gate (
+    .clk      (clk),
+    .enable   (ins_valid || pending || clear || rd_req || rd_pending || rd_valid || state != IDLE),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(list_clk)
+  );
+
   // Insertion
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (rst) begin
       state <= IDLE;
       count <= '0;
@@ -202,7 +215,7 @@ module ssb_peaks
   end
 
   // Reads of one entry, after any insertion
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (rst) begin
       rd_pending <= 1'b0;
       rd_index_q <= '0;

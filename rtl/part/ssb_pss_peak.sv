@@ -5,6 +5,7 @@ module ssb_pss_peak
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         block_start,
   input  logic         test_start,
@@ -16,6 +17,7 @@ module ssb_pss_peak
   input  logic         z_valid,
   input  logic [7:0]   z_index,
   input  logic [31:0]  z_data,
+  input  logic         z_moving,
 
   output logic         test_done,
   output logic         peak_valid,
@@ -52,13 +54,53 @@ module ssb_pss_peak
     if (rst) begin
       square_valid <= 1'b0;
       square_index <= '0;
+    end else begin
+      square_valid <= z_valid;
+      square_index <= z_index;
+    end
+  end
+
+  // The squares and mag2 follow z_data in every cycle, not only while z_valid
+  // is high, so their gates open one and two cycles after each cycle in which
+  // the engine's datapath is clocked.
+  logic square_load;
+  logic mag_load;
+  logic square_clk;
+  logic mag_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      square_load <= 1'b0;
+      mag_load <= 1'b0;
+    end else begin
+      square_load <= z_moving;
+      mag_load <= square_load;
+    end
+  end
+
+  ssb_clock_gate u_square_gate (
+    .clk      (clk),
+    .enable   (square_load),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(square_clk)
+  );
+
+  ssb_clock_gate u_mag_gate (
+    .clk      (clk),
+    .enable   (mag_load),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(mag_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    if (rst) begin
       re_square_high <= '0;
       re_square_low <= '0;
       im_square_high <= '0;
       im_square_low <= '0;
     end else begin
-      square_valid <= z_valid;
-      square_index <= z_index;
       re_square_high <= z_re * re_high;
       re_square_low <= z_re * re_low;
       im_square_high <= z_im * im_high;
@@ -79,10 +121,16 @@ module ssb_pss_peak
     if (rst) begin
       mag_valid <= 1'b0;
       mag_index <= '0;
-      mag2 <= '0;
     end else begin
       mag_valid <= square_valid;
       mag_index <= square_index;
+    end
+  end
+
+  always_ff @(posedge mag_clk) begin
+    if (rst) begin
+      mag2 <= '0;
+    end else begin
       mag2 <= mag_sum;
     end
   end
@@ -94,15 +142,30 @@ module ssb_pss_peak
 
   always_ff @(posedge clk) begin
     if (rst || test_start) begin
-      best_mag2 <= '0;
-      best_lag <= '0;
       finishing <= 1'b0;
     end else begin
       finishing <= mag_valid && (mag_index == 8'd255);
-      if (mag_valid && (mag2 > best_mag2)) begin
-        best_mag2 <= mag2;
-        best_lag <= mag_index;
-      end
+    end
+  end
+
+  // Result clock, for the maximum, the peak entry and the candidate
+  logic result_clk;
+
+  ssb_clock_gate u_result_gate (
+    .clk      (clk),
+    .enable   (mag_valid | finishing | test_start | block_start),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (rst || test_start) begin
+      best_mag2 <= '0;
+      best_lag <= '0;
+    end else if (mag_valid && (mag2 > best_mag2)) begin
+      best_mag2 <= mag2;
+      best_lag <= mag_index;
     end
   end
 
@@ -113,6 +176,14 @@ module ssb_pss_peak
     if (rst) begin
       test_done <= 1'b0;
       peak_valid <= 1'b0;
+    end else begin
+      test_done <= finishing;
+      peak_valid <= finishing && (best_mag2 >= peak_threshold);
+    end
+  end
+
+  always_ff @(posedge result_clk) begin
+    if (rst) begin
       peak_entry <= '0;
       candidate_empty <= 1'b1;
       candidate_mag2 <= '0;
@@ -120,8 +191,6 @@ module ssb_pss_peak
       candidate_seq <= '0;
       candidate_cfo <= '0;
     end else begin
-      test_done <= finishing;
-      peak_valid <= finishing && (best_mag2 >= peak_threshold);
       if (finishing) begin
         peak_entry <= {log_metric6(best_mag2), block_index, best_lag, test_seq, test_cfo};
       end

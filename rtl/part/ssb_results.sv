@@ -8,6 +8,7 @@ module ssb_results
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        ins_valid,
   input  logic [63:0] ins_word,
@@ -34,7 +35,17 @@ module ssb_results
   end
 
   // Sorted insertion
-  always_ff @(posedge clk) begin
+  logic table_clk;
+
+  ssb_clock_gate u_table_gate (
+    .clk      (clk),
+    .enable   (ins_valid | clear),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (rst) begin
       for (int k = 0; k < RESULT_DEPTH; k++) begin
         entry[k] <= '0;
@@ -65,34 +76,49 @@ module ssb_results
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      offer_done <= 1'b0;
+    end else begin
+      offer_done <= taken & cand_last;
+    end
+  end
+
+  // cand_ready stays off the gate's enable because it has no pin register
+  logic offer_clk;
+
+  ssb_clock_gate u_offer_gate (
+    .clk      (clk),
+    .enable   (offer | cand_valid),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    if (rst) begin
       cand_valid <= 1'b0;
       cand_data <= '0;
       cand_last <= 1'b0;
-      offer_done <= 1'b0;
       offer_index <= '0;
       offer_count <= '0;
-    end else begin
-      offer_done <= taken & cand_last;
-      if (taken) begin
-        if (cand_last) begin
-          cand_valid <= 1'b0;
-          cand_last <= 1'b0;
-        end else begin
-          cand_data <= entry[offer_index[1:0]];
-          cand_last <= (offer_index == offer_count - 3'd1);
-          offer_index <= offer_index + 3'd1;
-        end
-      end else if (offer && !cand_valid) begin
-        cand_valid <= 1'b1;
-        offer_count <= count;
-        offer_index <= 3'd1;
-        if (count == 3'd0) begin
-          cand_data <= EMPTY_WORD;
-          cand_last <= 1'b1;
-        end else begin
-          cand_data <= entry[0];
-          cand_last <= (count == 3'd1);
-        end
+    end else if (taken) begin
+      if (cand_last) begin
+        cand_valid <= 1'b0;
+        cand_last <= 1'b0;
+      end else begin
+        cand_data <= entry[offer_index[1:0]];
+        cand_last <= (offer_index == offer_count - 3'd1);
+        offer_index <= offer_index + 3'd1;
+      end
+    end else if (offer && !cand_valid) begin
+      cand_valid <= 1'b1;
+      offer_count <= count;
+      offer_index <= 3'd1;
+      if (count == 3'd0) begin
+        cand_data <= EMPTY_WORD;
+        cand_last <= 1'b1;
+      end else begin
+        cand_data <= entry[0];
+        cand_last <= (count == 3'd1);
       end
     end
   end

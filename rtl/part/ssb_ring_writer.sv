@@ -2,6 +2,7 @@
 module ssb_ring_writer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         restart,
   input  logic         stop,
 
@@ -21,9 +22,20 @@ module ssb_ring_writer (
   logic [95:0] assembly;
   logic [23:0] pending_fill;
 
+  // Writer clock
+  logic writer_clk;
+
+  ssb_clock_gate u_writer_gate (
+    .clk      (clk),
+    .enable   (sample_valid | pending | restart),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(writer_clk)
+  );
+
   // Word assembly; a case rather than an indexed part-select, which one
   // translation of the RTL to simulation misreads
-  always_ff @(posedge clk) begin
+  always_ff @(posedge writer_clk) begin
     if (rst) begin
       assembly <= '0;
     end else if (sample_valid && !stop) begin
@@ -37,7 +49,7 @@ module ssb_ring_writer (
   end
 
   // Pending word and fill level; the fill only moves once the word is in the grid
-  always_ff @(posedge clk) begin
+  always_ff @(posedge writer_clk) begin
     if (rst || restart) begin
       pending <= 1'b0;
       write_addr <= '0;

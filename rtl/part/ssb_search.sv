@@ -76,7 +76,17 @@ module ssb_search
   state_t state;
 
   // Decimated sample counter
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  ssb_clock_gate u_count_gate (
+    .clk      (clk),
+    .enable   (dec_valid | win_start),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst || win_start) begin
       sample_count <= '0;
     end else if (dec_valid) begin
@@ -96,6 +106,7 @@ module ssb_search
   ssb_ring_writer u_ring_writer (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .restart       (win_start),
     .stop          (ring_stop),
     .sample_valid  (dec_valid && !win_start),
@@ -122,6 +133,7 @@ module ssb_search
   logic         z_valid;
   logic [7:0]   z_index;
   logic [31:0]  z_data;
+  logic         z_moving;
   logic         eng_grid_ce;
   logic         eng_grid_we;
   logic [7:0]   eng_grid_addr;
@@ -144,6 +156,7 @@ module ssb_search
     .z_valid       (z_valid),
     .z_index       (z_index),
     .z_data        (z_data),
+    .z_moving      (z_moving),
     .grid_yield    (ring_pending),
     .eng_grid_ce   (eng_grid_ce),
     .eng_grid_we   (eng_grid_we),
@@ -177,6 +190,7 @@ module ssb_search
   ssb_pss_peak u_pss_peak (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .block_start   (block_start),
     .test_start    (test_start),
     .block_index   (block_index),
@@ -186,6 +200,7 @@ module ssb_search
     .z_valid       (z_valid),
     .z_index       (z_index),
     .z_data        (z_data),
+    .z_moving      (z_moving),
     .test_done     (test_done),
     .peak_valid    (peak_valid),
     .peak_entry    (peak_entry),
@@ -247,7 +262,6 @@ module ssb_search
       state <= IDLE;
       window_active <= 1'b0;
       capture_inhibit <= 1'b1;
-      window_blocks <= 9'd1;
       next_block <= '0;
       block_index <= '0;
       test_seq <= '0;
@@ -262,40 +276,18 @@ module ssb_search
       job_phase <= '0;
       job_quarter <= '0;
       ring_stop <= 1'b0;
-      capture_start <= '0;
-      capture_seq <= '0;
-      capture_cfo <= '0;
-      symbol <= 2'd1;
-      symbol_start <= '0;
       block_cycles <= '0;
-      pss_cycles <= '0;
-      blocks_count <= '0;
-      captures_count <= '0;
-      cap_busy <= 1'b0;
       cap_done <= 1'b0;
-      cap_timing <= '0;
-      cap_seq <= '0;
-      cap_cfo <= '0;
       window_done <= 1'b0;
     end else if (win_start) begin
       state <= IDLE;
       window_active <= 1'b1;
       capture_inhibit <= 1'b0;
-      if (win_blocks == 9'd0) begin
-        window_blocks <= 9'd1;
-      end else if (win_blocks > 9'(WINDOW_BLOCKS_MAX)) begin
-        window_blocks <= 9'(WINDOW_BLOCKS_MAX);
-      end else begin
-        window_blocks <= win_blocks;
-      end
       next_block <= '0;
       block_start <= 1'b0;
       test_start <= 1'b0;
       job_start <= 1'b0;
       ring_stop <= 1'b0;
-      blocks_count <= '0;
-      captures_count <= '0;
-      cap_busy <= 1'b0;
       cap_done <= 1'b0;
       window_done <= 1'b0;
     end else begin
@@ -311,13 +303,6 @@ module ssb_search
       case (state)
         IDLE: begin
           if (cap_req) begin
-            capture_start <= cap_req_start;
-            capture_seq <= cap_req_seq;
-            capture_cfo <= cap_req_cfo;
-            captures_count <= captures_count + 16'd1;
-            cap_busy <= 1'b1;
-            symbol <= 2'd1;
-            symbol_start <= cap_req_start + 24'd274;
             state <= SYMBOL_WAIT;
           end else if (window_active) begin
             if (next_block >= window_blocks) begin
@@ -354,17 +339,8 @@ module ssb_search
         CORRELATION: begin
           if (test_done) begin
             if (last_test) begin
-              pss_cycles <= block_cycles;
-              blocks_count <= blocks_count + 16'd1;
               next_block <= block_index + 9'd1;
               if (capture_decision) begin
-                capture_start <= {7'd0, block_index, candidate_lag};
-                capture_seq <= candidate_seq;
-                capture_cfo <= candidate_cfo;
-                captures_count <= captures_count + 16'd1;
-                cap_busy <= 1'b1;
-                symbol <= 2'd1;
-                symbol_start <= {7'd0, block_index, candidate_lag} + 24'd274;
                 state <= SYMBOL_WAIT;
               end else begin
                 state <= IDLE;
@@ -412,14 +388,8 @@ module ssb_search
           if (job_done) begin
             if (symbol == 2'd3) begin
               cap_done <= 1'b1;
-              cap_busy <= 1'b0;
-              cap_timing <= capture_start;
-              cap_seq <= capture_seq;
-              cap_cfo <= capture_cfo;
               state <= BACKEND;
             end else begin
-              symbol <= symbol + 2'd1;
-              symbol_start <= symbol_start + 24'd274;
               state <= SYMBOL_WAIT;
             end
           end
@@ -434,6 +404,93 @@ module ssb_search
 
         default: begin
           state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Block and capture records
+  logic record_clk;
+
+  ssb_clock_gate u_record_gate (
+    .clk      (clk),
+    .enable   (win_start | cap_req | test_done | job_done),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (rst) begin
+      window_blocks <= 9'd1;
+      capture_start <= '0;
+      capture_seq <= '0;
+      capture_cfo <= '0;
+      symbol <= 2'd1;
+      symbol_start <= '0;
+      pss_cycles <= '0;
+      blocks_count <= '0;
+      captures_count <= '0;
+      cap_busy <= 1'b0;
+      cap_timing <= '0;
+      cap_seq <= '0;
+      cap_cfo <= '0;
+    end else if (win_start) begin
+      if (win_blocks == 9'd0) begin
+        window_blocks <= 9'd1;
+      end else if (win_blocks > 9'(WINDOW_BLOCKS_MAX)) begin
+        window_blocks <= 9'(WINDOW_BLOCKS_MAX);
+      end else begin
+        window_blocks <= win_blocks;
+      end
+      blocks_count <= '0;
+      captures_count <= '0;
+      cap_busy <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (cap_req) begin
+            capture_start <= cap_req_start;
+            capture_seq <= cap_req_seq;
+            capture_cfo <= cap_req_cfo;
+            captures_count <= captures_count + 16'd1;
+            cap_busy <= 1'b1;
+            symbol <= 2'd1;
+            symbol_start <= cap_req_start + 24'd274;
+          end
+        end
+
+        CORRELATION: begin
+          if (test_done && last_test) begin
+            pss_cycles <= block_cycles;
+            blocks_count <= blocks_count + 16'd1;
+            if (capture_decision) begin
+              capture_start <= {7'd0, block_index, candidate_lag};
+              capture_seq <= candidate_seq;
+              capture_cfo <= candidate_cfo;
+              captures_count <= captures_count + 16'd1;
+              cap_busy <= 1'b1;
+              symbol <= 2'd1;
+              symbol_start <= {7'd0, block_index, candidate_lag} + 24'd274;
+            end
+          end
+        end
+
+        SYMBOL_RUN: begin
+          if (job_done) begin
+            if (symbol == 2'd3) begin
+              cap_busy <= 1'b0;
+              cap_timing <= capture_start;
+              cap_seq <= capture_seq;
+              cap_cfo <= capture_cfo;
+            end else begin
+              symbol <= symbol + 2'd1;
+              symbol_start <= symbol_start + 24'd274;
+            end
+          end
+        end
+
+        default: begin
         end
       endcase
     end
