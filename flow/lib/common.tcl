@@ -136,3 +136,24 @@ proc scan_chain_count {{master_name {}}} {
   if {$count == 0} { error "scan: no scan_in bus on [expr {$master_name eq {} ? {the block} : $master_name}]" }
   return $count
 }
+
+# Router markers in a check report
+proc marker_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Signal nets named in the markers; supply nets are the grid's and are not rerouted here
+proc marker_nets {report} {
+  set file [open $report]
+  set names [lsort -unique [regexp -all -inline -line {net:[^ ]+} [read $file]]]
+  close $file
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+  }
+  return $nets
+}

@@ -4,26 +4,6 @@ source flow/ssb_part/setup.tcl
 
 load_stage $build_dir 5_3_fill $sdc_file $platform_dir 1
 
-proc marker_count {report} {
-  set file [open $report]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  return $count
-}
-
-# Signal nets named in the markers; supply nets are the grid's and are not rerouted here
-proc marker_nets {report} {
-  set file [open $report]
-  set names [lsort -unique [regexp -all -inline -line {net:[^ ]+} [read $file]]]
-  close $file
-  set nets {}
-  foreach name $names {
-    set net [[ord::get_db_block] findNet [string range $name 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
-  }
-  return $nets
-}
-
 # Slew on extracted wires, fillers out and back in
 # Every mode holds scan_en by case analysis, which gives its tree no slew at all, while sign-off
 # judges that slew. The case is lifted for this repair and put back after it.

@@ -169,15 +169,8 @@ global_connect
 # Each net named in a marker loses its wires and is routed again on fresh guides; supply nets
 # belong to the grid and are left to it.
 drt::check_drc -output_file $build_dir/reports/$to.before.drc.rpt
-set file [open $build_dir/reports/$to.before.drc.rpt]
-set text [read $file]
-close $file
-set nets {}
-foreach name [lsort -unique [regexp -all -inline -line {net:[^ ]+} $text]] {
-  set net [[ord::get_db_block] findNet [string range $name 4 end]]
-  if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
-}
-puts "eco: [regexp -all -line {^violation type:} $text] markers before, [llength $nets] signal nets in them"
+set nets [marker_nets $build_dir/reports/$to.before.drc.rpt]
+puts "eco: [marker_count $build_dir/reports/$to.before.drc.rpt] markers before, [llength $nets] signal nets in them"
 if {[llength $nets]} {
   global_route -start_incremental
   foreach net $nets {
@@ -187,9 +180,7 @@ if {[llength $nets]} {
   detailed_route -output_drc $build_dir/reports/$to.reroute.drc.rpt
 }
 drt::check_drc -output_file $build_dir/reports/$to.drc.rpt
-set file [open $build_dir/reports/$to.drc.rpt]
-puts "eco: [regexp -all -line {^violation type:} [read $file]] markers after"
-close $file
+puts "eco: [marker_count $build_dir/reports/$to.drc.rpt] markers after"
 global_connect
 check_placement -verbose
 save_stage $build_dir $to

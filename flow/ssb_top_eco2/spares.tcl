@@ -860,15 +860,8 @@ proc route_changed_nets {report} {
   global_connect
 
   drt::check_drc -output_file $report.check
-  set file [open $report.check]
-  set text [read $file]
-  close $file
-  set marked {}
-  foreach name [lsort -unique [regexp -all -inline -line {net:[^ ]+} $text]] {
-    set net [[ord::get_db_block] findNet [string range $name 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial]} { lappend marked $net }
-  }
-  puts "eco: [regexp -all -line {^violation type:} $text] markers after routing, [llength $marked] signal nets in them"
+  set marked [marker_nets $report.check]
+  puts "eco: [marker_count $report.check] markers after routing, [llength $marked] signal nets in them"
   if {[llength $marked]} {
     global_route -start_incremental
     foreach net $marked {
@@ -879,9 +872,7 @@ proc route_changed_nets {report} {
     detailed_route -output_drc $report.reroute
     global_connect
     drt::check_drc -output_file $report.check
-    set file [open $report.check]
-    set markers [regexp -all -line {^violation type:} [read $file]]
-    close $file
+    set markers [marker_count $report.check]
     if {$markers} { error "eco: $markers markers are left after routing again" }
   }
 }
