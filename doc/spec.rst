@@ -925,16 +925,16 @@ Every measure gates a clock through the clock-gate wrapper, whose enable is
 ORed with its domain's reset and whose test enable is ``scan_en``. A gated
 register is clocked in every cycle in which its ungated version would have
 taken a new value, so the function at the ports is unchanged. In practice each
-pipeline stage's enable is the valid of its own input, valid and control
-flops stay on the free-running clock, an engine's enable stays high until its
-pipeline has drained, and state that must follow an input in every cycle
+stage's enable comes from the valid of its input or from its engine's job,
+held until the pipeline has drained, pulse flops (valids and dones) stay on
+the free-running clock, and state that must follow an input in every cycle
 (an edge detector, a toggle's last value) is never gated. The BIST engine
 registers each macro's read data itself, so BIST reads pass through no
 functional register's gate. The expected savings come from the breakdown and
 from the enables' duty on the workload run, read from sign-off's activity of
 release 1.3.
 
-.. list-table::
+.. list-table:: Gates of release 1.4, with release 1.3's figures (mW)
    :header-rows: 1
 
    * - measure
@@ -945,51 +945,70 @@ release 1.3.
    * - SRAM clock gates
      - the clock pin of each of the four macros, in its wrapper
      - the chip enable after the BIST multiplexer
-     - 2.86 mW of clock-pin energy a macro; chip enables high 25.6 %
-       (bank A), 20.6 % (bank B), 6.9 % (grid) and under 0.01 % (peak list)
-       of the workload
-     - 9.9 mW (estimate, from the SRAM views)
+     - 11.44 (clock-pin energy); chip enables high 25.6 % (bank A), 20.6 % (bank B), 6.9 % (grid), under 0.01 % (peak list)
+     - 9.9 (estimate, from the SRAM views)
    * - result table
-     - the four entries and their count
-     - insertion, clear
-     - 0.42 mW
-     - 0.35 mW
-   * - peak test and ring writer
-     - the square, magnitude and maximum stages, the peak entry, the word
-       assembly and the pending word
-     - the valid of each stage's input, a write of the ring
-     - 0.71 mW
-     - 0.5 mW
-   * - FFT engine and front end
-     - the registers still on the free-running clock that hold data between
-       transforms or between input samples
-     - the engine's job, the input sample's valid
-     - 1.46 mW
-     - 0.5 mW
-   * - register file, control and peak list
-     - the configuration registers, the copy control's held words, the peak
-       list's search registers
-     - a ring write, a command, a peak-list operation
-     - 0.56 mW
-     - 0.3 mW
-   * - top merge nodes and candidate registers
-     - each node's two input registers and its output register
-     - a transfer into the register
-     - 1.80 mW
-     - 1.5 mW
-   * - top sequencer, BIST controller and register file
-     - their held words
-     - a command, the BIST select, a ring write
-     - 0.47 mW
-     - 0.2 mW
+     - the entries and count; the offer's word, index and valid
+     - an insertion or a clear; an offer or a word on offer
+     - 0.42
+     - 0.42
+   * - ring writer
+     - the word assembly, the pending word and the fill levels
+     - a sample, a pending word, a restart
+     - 0.36
+     - 0.36
+   * - peak test
+     - the square and magnitude stages; the maximum, peak entry and candidate
+     - the engine's output running, one and two cycles late; a magnitude, a test's end or start, a block start
+     - 0.33
+     - 0.27
+   * - FFT engine
+     - the job's words; the pipeline's valids, items and read registers
+     - a job start; a job running, starting or aborting
+     - 0.20
+     - 0.15
+   * - front end
+     - the NCO and sample words, multiplier operands, mixer, integrators and combs
+     - an input sample or a start, and the multiplier sequence's steps for each group
+     - 0.47
+     - 0.38
+   * - search control
+     - the sample count and the window and capture records
+     - a decimated sample, a window start, a capture request, a test's or job's end
+     - 0.21
+     - 0.21
+   * - register file, copy control, peak list
+     - the configuration and peak readout, the held command words, the whole list
+     - a ring access or peak read, a command or the back end's end, a list operation
+     - 0.53
+     - 0.52
+   * - top candidate registers (14)
+     - each word and its last flag
+     - a load
+     - 1.16
+     - 1.16
+   * - top merge node outputs (7)
+     - the output word
+     - a head that may pass
+     - 0.59
+     - 0.58
+   * - top sequencer, BIST controller, register file
+     - the command words and held state; the run and results; the settings
+     - a command, a report or the issue state; the select or a run; a write
+     - 0.39
+     - 0.39
 
-The cell measures' rows add up to 1.65 mW a copy. The leaf buffers behind
-each new gate stop with it, which adds perhaps 0.5 mW of the 1.36 mW that the
-free-running leaves draw, and the new gates draw a few microwatts each. So
-the cell measures alone are expected to save about 2 mW a copy, about 7 %,
-which would fall short of the goal. The goal is met on sign-off's count with
-the SRAM clock gates, whose figure rests on the macros' views. Those are
-abstract models, so the SRAM part of every power figure is an estimate.
+The partition's cell measures come to 17 gates over 2,314 flops, with 2.3 mW
+expected a copy, and the top's to 25 gates over 1,678 flops, with 2.1 mW. The
+leaf buffers behind each new gate stop with it, which adds to these, and the
+new gates draw about 1.4 uW each. The cell measures alone would bring a copy
+to about 25 mW, just over its goal, so the goal is met on sign-off's count
+with the SRAM clock gates, whose figure rests on the macros' views. Those
+are abstract models, so the SRAM part of every power figure is an estimate.
+Registers that change in nearly every cycle of a search (the DMRS and SSS
+best metrics, the block cycle counter, the FFT's read addresses, which keep
+moving for up to three cycles after an abort) stay on the free-running
+clock.
 
 We do not take three candidates. Operand isolation ahead of the multipliers
 and wide adders gains little, because their operands come from registers that
