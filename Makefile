@@ -170,7 +170,8 @@ $(TOP)/synth/check_sdc_%.log: $(TOP)/synth/ssb_top.v $(TOP_SDC) flow/check_sdc.t
 
 $(TOP)/floorplan.sha: $(TOP)/synth/ssb_top.v $(CORNERS:%=$(PART)/abstract/ssb_part_%.lib) $(PART)/abstract/ssb_part.lef $(TOP_SETUP) flow/ssb_top/floorplan.tcl $(TOP_SDC) FORCE
 	$(content_stamp)
-$(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.sha
+# The constraint checks come first: they compare the copies' scan clocks with the copy's view
+$(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.sha | $(MODES:%=$(TOP)/synth/check_sdc_%.log)
 	BUILD_DIR=$(TOP) PART_DIR=$(PART) NETLIST=$(TOP)/synth/ssb_top.v $(LAYOUT) flow/ssb_top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; exit 1)
 
 $(TOP)/pdn.sha: $(TOP)/2_1_floorplan.odb $(TOP_SETUP) flow/ssb_top/pdn.tcl FORCE

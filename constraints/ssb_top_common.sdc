@@ -112,12 +112,12 @@ set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 # the 10 to 30 ps by which its registers lead the copies', 100 ps for the port buffer and the wire
 # between port and pin, so it delivers within the copy's own budgets.
 set scan_budget [expr {$ssb_mode in {shift capture} ? 3800 : 300}]
-# A copy's chains 4 to 11 begin on its ring_clk flops (the partition's chain file), so their
-# scan_in ports count from ring_clk
+# A copy's chains 4 to 12 begin on its ring_clk flops (the partition's chain file), so their
+# scan_in ports count from ring_clk. The constraint check compares this list with the copy's view.
 set ring_scan_in {}
 set clk_scan_in {}
 for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
-  if {$chain < 144 && $chain % 18 >= 4 && $chain % 18 <= 11} {
+  if {$chain < 144 && $chain % 18 >= 4 && $chain % 18 <= 12} {
     lappend ring_scan_in "scan_in\[$chain\]"
   } else {
     lappend clk_scan_in "scan_in\[$chain\]"

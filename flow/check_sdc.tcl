@@ -34,6 +34,41 @@ foreach line [split $log \n] {
   if {[regexp -nocase {not found|matches nothing|no .* matched|ignored} $line]} { fail $line }
 }
 
+# A copy's chains that begin on its ring_clk flops have their scan_in ports timed on ring_clk. The
+# SDC lists those ports (ring_scan_in), and the copy's timing view says which chains they are:
+# their scan_in pins hold setup checks against ring_clk.
+if {$design eq "ssb_top"} {
+  set view_chains {}
+  foreach cell [get_lib_cells -quiet */ssb_part] {
+    foreach arc_set [$cell timing_arc_sets] {
+      set pin [[$arc_set to] name]
+      if {[$arc_set role] eq "setup" && [[$arc_set from] name] eq "ring_clk" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> chain]} {
+        lappend view_chains $chain
+      }
+    }
+  }
+  set view_chains [lsort -unique -integer $view_chains]
+  set copy_chains 0
+  foreach pin [get_lib_pins -quiet */ssb_part/scan_in*] {
+    if {[regexp {^scan_in\[[0-9]+\]$} [get_name $pin]]} { incr copy_chains }
+  }
+  if {$copy_chains == 0} {
+    fail "no scan_in pin on the copy's view"
+  } elseif {![info exists ::ring_scan_in]} {
+    fail "the SDC sets no ring_scan_in list"
+  } else {
+    set expected {}
+    foreach copy {0 1 2 3 4 5 6 7} {
+      foreach chain $view_chains { lappend expected "scan_in\[[expr {$copy * $copy_chains + $chain}]\]" }
+    }
+    if {[lsort $expected] ne [lsort $::ring_scan_in]} {
+      fail "the SDC times [llength $::ring_scan_in] scan_in ports on ring_clk, the copy's view wants chains $view_chains of each copy ([llength $expected] ports)"
+    } else {
+      puts "scan_in ports on ring_clk: chains $view_chains of each copy, as the copy's view has them"
+    }
+  }
+}
+
 # OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift mode
 # the registers behind clock gates and what they drive count as untimed here; sign-off times them.
 set behind_gates {}
