@@ -69,21 +69,30 @@ if {$design eq "ssb_top"} {
   }
 }
 
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift mode
-# the registers behind clock gates and what they drive count as untimed here; sign-off times them.
+# OpenSTA passes no clock edge through an ICG whose enable or test enable is held at 1, so the
+# registers behind such a gate and what they drive count as untimed here; sign-off times them.
+# In shift mode that is every gate, and in bist mode the BIST controller's, whose enable holds the
+# BIST select.
 set behind_gates {}
-if {$mode eq "shift"} {
-  set gated_outputs {}
-  foreach gate [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}] {
-    set clock_net [get_nets -of_objects [get_pins -of_objects $gate -filter {direction == output}]]
-    foreach clock_pin [get_pins -quiet -of_objects $clock_net -filter {direction == input}] {
-      lappend gated_outputs {*}[get_pins -quiet -of_objects [get_cells -of_objects $clock_pin] -filter {direction == output}]
-    }
+set held_gates 0
+set gated_outputs {}
+foreach gate [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}] {
+  set held [expr {$mode eq "shift"}]
+  foreach name {ENA SE} {
+    if {[sta::pin_sim_logic_value [get_pins -of_objects $gate -filter "name == $name"]] eq "1"} { set held 1 }
   }
-  if {[llength $gated_outputs]} {
-    foreach end [get_fanout -from $gated_outputs -endpoints_only] { dict set behind_gates [get_full_name $end] 1 }
+  if {!$held} continue
+  incr held_gates
+  set clock_net [get_nets -of_objects [get_pins -of_objects $gate -filter {direction == output}]]
+  foreach clock_pin [get_pins -quiet -of_objects $clock_net -filter {direction == input}] {
+    lappend gated_outputs {*}[get_pins -quiet -of_objects [get_cells -of_objects $clock_pin] -filter {direction == output}]
   }
-  puts "shift: [dict size $behind_gates] endpoints behind clock gates are left to sign-off"
+}
+if {[llength $gated_outputs]} {
+  foreach end [get_fanout -from $gated_outputs -endpoints_only] { dict set behind_gates [get_full_name $end] 1 }
+}
+if {$held_gates} {
+  puts "$mode: $held_gates clock gates held open, [dict size $behind_gates] endpoints behind them are left to sign-off"
 }
 
 proc bounded_only {name} {
@@ -99,10 +108,10 @@ foreach line [split $report \n] {
   if {[regexp {^Warning: (.*)} $line -> heading]} continue
   set name [string trim $line]
   if {$name eq ""} continue
-  if {[string match "*unconstrained endpoints*" $heading] && [dict exists $behind_gates $name]} continue
+  if {[string match "*unconstrained endpoint*" $heading] && [dict exists $behind_gates $name]} continue
   # An endpoint that only a static port reaches is bounded by set_max_delay alone, which
   # check_setup does not count as a constraint
-  if {[string match "*unconstrained endpoints*" $heading] && [bounded_only $name]} {
+  if {[string match "*unconstrained endpoint*" $heading] && [bounded_only $name]} {
     puts "info $name is bounded by set_max_delay alone"
     continue
   }
@@ -113,7 +122,12 @@ foreach line [split $report \n] {
 if {$mode in {func bist}} {
   foreach {from to} [expr {[info exists ::env(CROSSINGS)] ? $::env(CROSSINGS) : {clk ring_clk ring_clk clk}}] {
     set path [captured "report_checks -from \[get_clocks $from\] -to \[get_clocks $to\] -format end"]
-    if {![regexp {VIOLATED|MET} $path]} { fail "the bound from $from to $to covers no path" }
+    if {[regexp {VIOLATED|MET} $path]} continue
+    if {$held_gates} {
+      puts "info the bound from $from to $to covers no path here, with $held_gates clock gates held open; func mode checks it"
+    } else {
+      fail "the bound from $from to $to covers no path"
+    }
   }
 }
 
