@@ -66,7 +66,7 @@ diff -ruN a/rtl/top/ssb_top.sv b/rtl/top/ssb_top.sv
  
    ssb_top_regs u_regs (
      .clk          (clk),
-@@ -144,7 +145,7 @@
+@@ -143,7 +144,7 @@
      .raster_step  (raster_step),
      .command_write(command_write),
      .command_data (command_data),
@@ -75,7 +75,7 @@ diff -ruN a/rtl/top/ssb_top.sv b/rtl/top/ssb_top.sv
    );
  
    // Hypothesis sequencer; its output register is the first stage
-@@ -172,6 +173,24 @@
+@@ -170,6 +171,24 @@
      .status       (seq_status)
    );
  

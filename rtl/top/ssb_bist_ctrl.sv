@@ -8,7 +8,6 @@ module ssb_bist_ctrl
 (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   scan_en,
   input  logic                   bist_select,
   input  logic                   bist_launch,
   input  logic [COPIES-1:0]      copy_done,
@@ -79,20 +78,7 @@ module ssb_bist_ctrl
 
   assign finish = running && &copy_done_reg && run_count[15:4] != '0;
 
-  // A launch needs the select, and a run stops in the cycle after the select
-  // falls at the latest, so the run and its results are clocked only while the
-  // select or the run is up.
-  logic run_clk;
-
-  ssb_clock_gate u_run_gate (
-    .clk      (clk),
-    .enable   (select_sync || running),
-    .reset    (rst),
-    .scan_en  (scan_en),
-    .gated_clk(run_clk)
-  );
-
-  always_ff @(posedge run_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       run_count <= '0;
@@ -111,7 +97,7 @@ module ssb_bist_ctrl
   end
 
   // Held results
-  always_ff @(posedge run_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       done <= 1'b0;
       fail <= '0;

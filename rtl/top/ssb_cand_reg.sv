@@ -2,7 +2,6 @@
 module ssb_cand_reg (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [63:0] in_data,
   input  logic        in_last,
@@ -32,18 +31,7 @@ module ssb_cand_reg (
     end
   end
 
-  // Word clocked only when it loads
-  logic data_clk;
-
-  ssb_clock_gate u_data_gate (
-    .clk      (clk),
-    .enable   (load),
-    .reset    (rst),
-    .scan_en  (scan_en),
-    .gated_clk(data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       out_data <= '0;
       out_last <= 1'b0;

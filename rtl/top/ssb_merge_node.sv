@@ -11,7 +11,6 @@ module ssb_merge_node
 (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
   input  logic        a_valid,
   input  logic [63:0] a_data,
   input  logic        a_last,
@@ -39,7 +38,6 @@ module ssb_merge_node
   ssb_cand_reg u_a_reg (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .in_valid (a_valid),
     .in_data  (a_data),
     .in_last  (a_last),
@@ -53,7 +51,6 @@ module ssb_merge_node
   ssb_cand_reg u_b_reg (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .in_valid (b_valid),
     .in_data  (b_data),
     .in_last  (b_last),
@@ -120,23 +117,8 @@ module ssb_merge_node
     end
   end
 
-  // Output register. Its gate opens while it holds a word, or while each input
-  // holds a word or has ended, which covers every cycle of decide without
-  // waiting for the compare.
-  logic both_present;
-  logic out_clk;
-
-  assign both_present = (a_valid_q || a_ended) && (b_valid_q || b_ended);
-
-  ssb_clock_gate u_out_gate (
-    .clk      (clk),
-    .enable   (out_valid || both_present),
-    .reset    (rst),
-    .scan_en  (scan_en),
-    .gated_clk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
+  // Output register
+  always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
       out_data <= '0;

@@ -8,7 +8,6 @@ module ssb_sequencer
 (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    scan_en,
   input  logic [8:0]              window_blocks,
   input  logic                    continuous,
   input  logic [COPIES-1:0][6:0]  raster_step,
@@ -56,25 +55,12 @@ module ssb_sequencer
   assign accept = request && state == IDLE;
   assign report_end = rpt_valid && rpt_ready && rpt_last;
 
-  // The held command, the state and the status counters change only on a
-  // SEQ_COMMAND write, in ISSUE or while the report is valid. The gate leaves
-  // rpt_ready out, because it arrives late from its pin.
-  logic control_clk;
-
-  ssb_clock_gate u_control_gate (
-    .clk      (clk),
-    .enable   (command_write || rpt_valid || state == ISSUE),
-    .reset    (rst),
-    .scan_en  (scan_en),
-    .gated_clk(control_clk)
-  );
-
   // Command held from acceptance to issue
   logic       window_command;
   logic [2:0] capture_copy;
   logic [5:0] capture_entry;
 
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       window_command <= 1'b0;
       capture_copy <= '0;
@@ -87,7 +73,7 @@ module ssb_sequencer
   end
 
   // State
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
     end else begin
@@ -131,17 +117,7 @@ module ssb_sequencer
     end
   end
 
-  logic issue_clk;
-
-  ssb_clock_gate u_issue_gate (
-    .clk      (clk),
-    .enable   (issue),
-    .reset    (rst),
-    .scan_en  (scan_en),
-    .gated_clk(issue_clk)
-  );
-
-  always_ff @(posedge issue_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       seq_op <= '0;
       seq_arg <= '0;
@@ -166,7 +142,7 @@ module ssb_sequencer
   logic [7:0] windows_done;
   logic [7:0] ignored;
 
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       report_active <= 1'b0;
       windows_done <= '0;

@@ -132,7 +132,6 @@ module ssb_top
   ssb_top_regs u_regs (
     .clk          (clk),
     .rst          (rst),
-    .scan_en      (scan_en),
     .reg_valid    (reg_valid),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -156,7 +155,6 @@ module ssb_top
   ssb_sequencer u_sequencer (
     .clk          (clk),
     .rst          (rst),
-    .scan_en      (scan_en),
     .window_blocks(window_blocks),
     .continuous   (continuous),
     .raster_step  (raster_step),
@@ -216,7 +214,6 @@ module ssb_top
   ssb_bist_ctrl u_bist_ctrl (
     .clk        (clk),
     .rst        (rst),
-    .scan_en    (scan_en),
     .bist_select(bist_select),
     .bist_launch(bist_launch),
     .copy_done  (copy_bist_done),
@@ -604,7 +601,6 @@ module ssb_top
   ssb_merge_node u_merge_0 (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .a_valid  (stream_valid[0]),
     .a_data   (stream_data[0]),
     .a_last   (stream_last[0]),
@@ -622,7 +618,6 @@ module ssb_top
   ssb_merge_node u_merge_1 (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .a_valid  (stream_valid[2]),
     .a_data   (stream_data[2]),
     .a_last   (stream_last[2]),
@@ -640,7 +635,6 @@ module ssb_top
   ssb_merge_node u_merge_2 (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .a_valid  (stream_valid[4]),
     .a_data   (stream_data[4]),
     .a_last   (stream_last[4]),
@@ -658,7 +652,6 @@ module ssb_top
   ssb_merge_node u_merge_3 (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .a_valid  (stream_valid[6]),
     .a_data   (stream_data[6]),
     .a_last   (stream_last[6]),
@@ -676,7 +669,6 @@ module ssb_top
   ssb_merge_node u_merge_4 (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .a_valid  (stream_valid[8]),
     .a_data   (stream_data[8]),
     .a_last   (stream_last[8]),
@@ -694,7 +686,6 @@ module ssb_top
   ssb_merge_node u_merge_5 (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .a_valid  (stream_valid[10]),
     .a_data   (stream_data[10]),
     .a_last   (stream_last[10]),
@@ -712,7 +703,6 @@ module ssb_top
   ssb_merge_node u_merge_6 (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .a_valid  (stream_valid[12]),
     .a_data   (stream_data[12]),
     .a_last   (stream_last[12]),

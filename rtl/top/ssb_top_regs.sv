@@ -4,7 +4,6 @@ module ssb_top_regs
 (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   scan_en,
   input  logic                   reg_valid,
   input  logic                   reg_write,
   input  logic [7:0]             reg_addr,
@@ -39,19 +38,8 @@ module ssb_top_regs
   assign command_write = write_access && reg_addr == ADDR_SEQ_COMMAND;
   assign command_data = reg_wdata[10:0];
 
-  // Registers clocked only on a ring write
-  logic write_clk;
-
-  ssb_clock_gate u_write_gate (
-    .clk      (clk),
-    .enable   (write_access),
-    .reset    (rst),
-    .scan_en  (scan_en),
-    .gated_clk(write_clk)
-  );
-
   // SEQ_CONTROL, whose continuous bit the stop bit of SEQ_COMMAND clears
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       window_blocks <= 9'(WINDOW_BLOCKS_MAX);
       continuous <= 1'b0;
@@ -64,7 +52,7 @@ module ssb_top_regs
   end
 
   // RASTER_STEP of each copy
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       raster_step <= '0;
     end else if (write_access && reg_addr[7:3] == ADDR_RASTER_STEP[7:3]) begin
