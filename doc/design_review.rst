@@ -635,7 +635,9 @@ the guard band, skew through the hierarchy, and the savings' arithmetic.
        run.
      - moderate
      - state that must follow an input in every cycle (edge detectors, a
-       toggle's last value) is never gated
+       toggle's last value) is never gated; the top's gates, this one among
+       them, were later taken out for timing (see Power in the
+       specification), so the controller is as in release 1.3
      - top bench ``+test=bist_launch +seed=8`` and ``+test=resets
        +case=top_lists +seed=5``
    * - R7-5

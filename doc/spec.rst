@@ -982,33 +982,25 @@ release 1.3.
      - a ring access or peak read, a command or the back end's end, a list operation
      - 0.53
      - 0.52
-   * - top candidate registers (14)
-     - each word and its last flag
-     - a load
-     - 1.16
-     - 1.16
-   * - top merge node outputs (7)
-     - the output word
-     - a head that may pass
-     - 0.59
-     - 0.58
-   * - top sequencer, BIST controller, register file
-     - the command words and held state; the run and results; the settings
-     - a command, a report or the issue state; the select or a run; a write
-     - 0.39
-     - 0.39
 
 The partition's cell measures come to 17 gates over 2,314 flops, with 2.3 mW
-expected a copy, and the top's to 25 gates over 1,678 flops, with 2.1 mW. The
-leaf buffers behind each new gate stop with it, which adds to these, and the
-new gates draw about 1.4 uW each. The cell measures alone would bring a copy
-to about 25 mW, just over its goal, so the goal is met on sign-off's count
-with the SRAM clock gates, whose figure rests on the macros' views. Those
-are abstract models, so the SRAM part of every power figure is an estimate.
-Registers that change in nearly every cycle of a search (the DMRS and SSS
-best metrics, the block cycle counter, the FFT's read addresses, which keep
-moving for up to three cycles after an abort) stay on the free-running
-clock.
+expected a copy. The leaf buffers behind each new gate stop with it, which
+adds to this, and the new gates draw about 1.4 uW each. The cell measures
+alone would bring a copy to about 25 mW, just over its goal, so the goal is
+met on sign-off's count with the SRAM clock gates, whose figure rests on the
+macros' views. Those are abstract models, so the SRAM part of every power
+figure is an estimate. Registers that change in nearly every cycle of a
+search (the DMRS and SSS best metrics, the block cycle counter, the FFT's
+read addresses, which keep moving for up to three cycles after an abort)
+stay on the free-running clock.
+
+The top's own registers stay on the free-running clock too. Gates on the
+merge nodes' registers, the sequencer, the BIST controller and the register
+file (25 gates, 2.1 mW expected) were built and taken out again. The tree
+builder hung each gate's subtree about 100 ps behind the ungated leaves along
+the 980 um strip, and with 5 % OCV on branches that no longer share a path
+the merge nodes' outputs missed setup by 35 ps after routing. The top's goal
+is met by the copies alone.
 
 We do not take three candidates. Operand isolation ahead of the multipliers
 and wide adders gains little, because their operands come from registers that
