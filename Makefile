@@ -141,7 +141,7 @@ $(PART)/6_final.gds: $(PART)/6_final.def flow/gds.py
 # Timing views one corner a session; the LEF comes with the slow one
 $(PART)/abstract/ssb_part_%.lib: $(PART)/6_final.odb $(PART)/6_final.spef flow/ssb_part/abstract.tcl $(PART_SETUP) $(PART_SDC)
 	BUILD_DIR=$(PART) CORNER=$* $(LAYOUT) flow/ssb_part/abstract.tcl > $(PART)/abstract_$*.log 2>&1 || (tail -20 $(PART)/abstract_$*.log; exit 1)
-$(PART)/abstract/ssb_part.lef: $(PART)/abstract/ssb_part_slow.lib
+$(PART)/abstract/ssb_part.lef $(PART)/abstract/ssb_part_scan_clocks.tcl: $(PART)/abstract/ssb_part_slow.lib
 
 ci-flow: $(MODES:%=$(PART)/synth/check_sdc_%.log) $(PART)/3_3_stitched.odb flow/check_floorplan.tcl
 	BUILD_DIR=$(PART) STAGE=3_3_stitched $(LAYOUT) flow/check_floorplan.tcl > $(PART)/reports/ci_check_floorplan.txt 2>&1 || \
@@ -156,7 +156,7 @@ place-top: $(TOP)/3_place.odb
 check-floorplan-top: $(TOP)/reports/check_floorplan.txt
 cts-top: $(TOP)/4_cts.odb
 
-$(TOP)/synth/inputs.sha: $(TOP_RTL) rtl/part/ssb_part.sv $(PART)/abstract/ssb_part_slow.lib tools/synth.tcl $(TOP_SDC) FORCE
+$(TOP)/synth/inputs.sha: $(TOP_RTL) rtl/part/ssb_part.sv $(PART)/abstract/ssb_part_slow.lib $(PART)/abstract/ssb_part_scan_clocks.tcl tools/synth.tcl $(TOP_SDC) FORCE
 	$(content_stamp)
 $(TOP)/synth/ssb_top.v: $(TOP)/synth/inputs.sha
 	$(SYNTH) ssb_top $(@D) constraints/ssb_top_func.sdc -block $(PART)/abstract/ssb_part_slow.lib $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)

@@ -50,6 +50,9 @@ if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+# The LLR bus drives the next copy's input across the channel: its pin (up to 16 fF in the view)
+# and the channel's wire
+set_load 20 [get_ports {llr_out_data[*] llr_out_valid}]
 
 # Port groups
 set clk_inputs [get_ports {rst_n iq_data[*] iq_valid seq_valid seq_op[*] seq_arg[*] cand_ready

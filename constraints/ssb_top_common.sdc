@@ -112,12 +112,16 @@ set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 # the 10 to 30 ps by which its registers lead the copies', 100 ps for the port buffer and the wire
 # between port and pin, so it delivers within the copy's own budgets.
 set scan_budget [expr {$ssb_mode in {shift capture} ? 3800 : 300}]
-# A copy's chains 4 to 12 begin on its ring_clk flops (the partition's chain file), so their
-# scan_in ports count from ring_clk. The constraint check compares this list with the copy's view.
+# A copy's chains that begin on its ring_clk flops count their scan_in ports from ring_clk. They
+# follow the partition's placement, so its abstract stage lists them, and the constraint check
+# compares the list with the copy's timing view.
+set copy_scan_clocks build/ssb_part/abstract/ssb_part_scan_clocks.tcl
+if {![file readable $copy_scan_clocks]} { error "top SDC: no $copy_scan_clocks (the partition's abstract stage writes it)" }
+source $copy_scan_clocks
 set ring_scan_in {}
 set clk_scan_in {}
 for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
-  if {$chain < 144 && $chain % 18 >= 4 && $chain % 18 <= 12} {
+  if {$chain < 144 && [lsearch -exact -integer $copy_ring_chains [expr {$chain % 18}]] >= 0} {
     lappend ring_scan_in "scan_in\[$chain\]"
   } else {
     lappend clk_scan_in "scan_in\[$chain\]"

@@ -259,7 +259,7 @@ specification, section "Port budgets"). The copies' ``ring_`` ports take
 4 ns, their ``scan_`` ports 400 ps in func and bist and 4 ns in shift and
 capture, and the top's scan ports, which join the copies' scan pins through
 a port buffer alone, keep inside those budgets. The ``scan_in`` ports of a
-copy's chains 4 to 12 (``scan_in[18c + k]``) are timed on ``ring_clk``,
+copy's chains 9 to 16 (``scan_in[18c + k]``) are timed on ``ring_clk``,
 because those chains begin on the copy's ``ring_clk`` flops. ``part_id``,
 which the top ties, is bounded to 941 ps with no hold check.
 

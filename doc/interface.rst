@@ -169,7 +169,7 @@ registered at the pin, and every output comes from a flop.
      - in
      - 18
      - clk, ring_clk
-     - chain inputs; chains 4 to 12 begin on ``ring_clk`` flops
+     - chain inputs; chains 9 to 16 begin on ``ring_clk`` flops
    * - ``scan_out``
      - out
      - 18
@@ -268,7 +268,7 @@ Top ports
      - 150 each
      - clk, ring_clk
      - chains of the chip; 0 to 143 through the copies, 144 to 149 of the
-       top's own flops. ``scan_in[18c + k]`` for ``k`` of 4 to 12 is on
+       top's own flops. ``scan_in[18c + k]`` for ``k`` of 9 to 16 is on
        ``ring_clk``, every other port on ``clk``. ``scan_in[144]`` and
        ``scan_in[149]`` are on the west and east edges, the rest on the south
        edge

@@ -796,7 +796,7 @@ flops. Such a chain holds them between two runs of ``clk`` flops (the three
 ends on a ``clk`` flop and its ports are timed on ``clk``. A port is not a
 flop. ``scan_in`` into a copy's first flop and a copy's last flop out to
 ``scan_out`` are timed against the scan port budgets below, so no latch
-stands between a port and a copy. A copy's chains 4 to 12 begin on its
+stands between a port and a copy. A copy's chains 9 to 16 begin on its
 ``ring_clk`` flops, and their ``scan_in`` ports are timed on ``ring_clk``.
 No chain, and no clock run inside one, ends on a synchronizer's first stage,
 and no exit segment holds one.
@@ -1189,12 +1189,12 @@ The top's ``scan_`` ports have 3.8 ns and 300 ps, so that what the top
 delivers at a copy's scan pins stays inside the copy's own budgets. That
 leaves 200 ps in the test modes and, after the 10 to 30 ps by which the top's
 registers lead the copies' (10 ps on the mean, as the delay line sets it), about 70 ps in ``func`` and ``bist`` for the port
-buffer and the 15 um between a port and its pin. In release 1.4's layout a
-copy's chains 4 to 12 begin on its ``ring_clk`` flops (4 to 11 before), so
-the 72 ``scan_in`` ports of those chains count from ``ring_clk`` and the
-others from ``clk``. The chains follow the placement, so the constraint check
-compares the SDC's list with the copy's timing view and stops the top's flow
-when they differ. Every top port budget counts from the mean arrival of the clock at
+buffer and the 15 um between a port and its pin. The copy's chains that begin
+on its ``ring_clk`` flops (9 to 16 in release 1.4's layout, 4 to 11 in
+release 1.3's) count their ``scan_in`` ports from ``ring_clk`` and the others
+from ``clk``. The chains follow the placement, so the partition's abstract
+stage lists those chains for the top's SDC, and the constraint check compares
+the list with the copy's timing view. Every top port budget counts from the mean arrival of the clock at
 the top's own registers, which the delay line puts 10 ps before the copies'
 registers. ``rst_n`` and ``ring_rst_n`` are synchronous inputs
 at the partition with the same budgets as data.

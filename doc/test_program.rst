@@ -251,7 +251,7 @@ every chain of the chip holds 405 to 413.
      - copy ``j / 18``, its chain ``j mod 18``, and on 34 of them an exit
        segment of 4 to 7 top flops
      - south edge, below the copy's pin; on ``ring_clk`` for ``j mod 18``
-       of 4 to 12
+       of 9 to 16
      - 405 to 413
    * - 144
      - west LLR stage, then the strip's westmost flops
@@ -291,7 +291,7 @@ latch                       where                                       clock
                             ``ring_clk`` flops, which lead it
 ==========================  ==========================================  ==========
 
-No latch stands at a port. A copy's chains 4 to 12 begin on its ``ring_clk``
+No latch stands at a port. A copy's chains 9 to 16 begin on its ``ring_clk``
 flops, so their ``scan_in`` ports are timed on ``ring_clk``. Every other
 port is timed on ``clk``, and every top chain begins and ends on a ``clk``
 flop. The exit latches of a copy hang on a line of buffers off the copy's

@@ -16,6 +16,14 @@ output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# The LLR bus drives the next copy's input across the channel: its pin and the channel's wire
+[[timing.port]]
+name = "llr_out_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20
+
 [[timing.port]]
 name = "ring_*"
 input_ns = [0.0, 4.0]
