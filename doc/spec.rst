@@ -1319,11 +1319,31 @@ works on the signed-off top database and writes ``build/ssb_top_eco2``:
    the time left of it when its signal arrives, counted from the start of
    its worst path at the slow corner (placement estimates of the base). A
    register output weighs 1, and the kept next state of ``read_data[2]``
-   weighs 2.1. The most heavily weighted cone goes first, so the status
-   term takes the ring node's cluster before the flag and the clear bit
-   do. Each cone takes the cluster nearest its anchor that has a free flop
-   for it, and its gates take that cluster's spares, of their own kind or
-   made of other kinds. A gate that two cones in different clusters share
+   weighs 2.1. The reset's nets carry no weight, because each spare pin
+   takes the reset from the tree net nearest it. The most
+   heavily weighted cone goes first, so the status term takes the ring
+   node's cluster before the flag and the clear bit do. A register's cone
+   waits, though, until the cones of the patch flops that it reads are
+   mapped, so the flag comes after the counter and the clear bit. Each cone
+   takes the cluster nearest its anchor that has a free flop for it, and its
+   gates take that cluster's spares, of their own kind or made of other
+   kinds.
+#. Flops whose cones read each other's outputs, such as the five bits of
+   the holdoff counter, are mapped together. Their clusters are chosen
+   jointly: the clusters nearest the group's own layout sources that have
+   free flops, in order, each taking as many of the group's flops as it
+   holds. A cluster holds 3 flops, so the counter needs two, and on the
+   power-recovered base it takes cluster 02 (3 flops) and 06 (2), 7 and
+   38 um from its sources beside the IQ valid pin register. The nearest
+   cluster takes the cones that come first, and with them the gates that
+   the bits share.
+#. A gate whose inputs all come from one other cluster, as the cone sees
+   them, is made in that cluster if it has the kinds, because then one wire
+   leaves that cluster instead of one for each input. So ``holdoff[3]``'s
+   next state is made whole in 02 and reaches its flop in 06 over one net,
+   and most of the flag's command decode lies beside the ring node in
+   cluster 00.
+   A gate that two cones in different clusters share
    gets a second copy only where all its inputs are already in the second
    cluster, because only then does the copy save a wire between clusters.
    Otherwise the second cone reads the first copy, so the holdoff counter's
@@ -1351,8 +1371,12 @@ works on the signed-off top database and writes ``build/ssb_top_eco2``:
    5 ps is mended by a spare hold cell of the nearest cluster in front of
    its pin, so the base's own ends, repaired to 12 ps, are left alone. A
    slew miss at the slow corner on a net that the patch joined puts the
-   patch's loads on it behind the nearest free spare buffer, and a setup
-   miss stops the stage. No cell is added, removed, moved or resized.
+   patch's loads on it behind spare buffers, one for each cluster that the
+   net reaches, taken from that cluster (or the nearest one with a buffer
+   left). Where the net reaches several clusters, the cluster nearest its
+   driver keeps its loads on the net. A cluster holds one buffer, so a
+   mapping that spreads several nets over the same far clusters runs out of
+   them (``runs/top_eco2_3.rst``). A setup miss stops the stage. No cell is added, removed, moved or resized.
 #. The clear bit's ``reg_wdata[11]`` is a spare flop, so the ring node's
    test-mode exception on the frame copies, which names them, does not
    reach it. The ECO's own shift and capture SDCs give the held frame into

@@ -350,6 +350,17 @@ being written in the working tree.
      - 0
      - 2094.7, 81.3 %
      - 1f5298d + flow
+   * - `top_eco2_3 <top_eco2_3.rst>`_
+     - ssb_top, metal-only ECO
+     - release 1.4 ECO on the power-recovered base, counter's clusters
+       chosen together, routed, sign-off timing alone
+     - +83.4
+     - 0
+     - +12.2
+     - incremental
+     - 0
+     - as the base top
+     - 9bac7d3 + flow
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
@@ -422,6 +433,11 @@ copies as macros.
 `top_eco2_2 <top_eco2_2.rst>`_ maps the same ECO again a cone at a time, each
 in one cluster where its kinds allow, on a copy of release 1.3's build, and
 was judged by sign-off's timing, frozen and goals checks alone.
+
+`top_eco2_3 <top_eco2_3.rst>`_ makes the same ECO on the power-recovered
+base, where top_eco2_2's stage failed, with the holdoff counter's clusters
+chosen together. It was judged by sign-off's timing, frozen and goals checks
+alone.
 
 `top_skew_1 <top_skew_1.rst>`_ traces the base top's 31.8 ps lead of its
 registers on the copies' at SS to the tree stage's wire estimates, and is no

@@ -199,6 +199,8 @@ puts "eco: status term at [$status_register getName]/D, [expr {[llength $term_ce
 # Spares, a cluster for each new register's cone and one for the status term's, which the
 # layout's read_data[2] loads. Cells whose output nothing reads any more (behind a reset net that
 # the layout gave) are dropped first.
+set reset_nets [list $running 0]
+if {$reset_twin ne "NULL"} { lappend reset_nets [[output_iterm $reset_twin] getNet] 1 }
 set cells [drop_unread $cells $flops [list [dict get $term_nets next]]]
 lassign [map_onto_spares [concat $flops $cells] [list [dict get $term_nets next] $status_register]] patch used
 if {[llength $substituted]} { puts "eco: [llength $substituted] cells made of other spare kinds: [join $substituted {, }]" }
@@ -207,8 +209,6 @@ if {[llength $substituted]} { puts "eco: [llength $substituted] cells made of ot
 # reset tree with that polarity that comes soonest, counting its arrival and 1 ps a um to the spare.
 # Only nets driven by an x4 cell or stronger qualify: the mux (an x2) and the weak inverters near
 # the root would slow every clk-side reset with each wire that they gain.
-set reset_nets [list $running 0]
-if {$reset_twin ne "NULL"} { lappend reset_nets [[output_iterm $reset_twin] getNet] 1 }
 set taps {}
 foreach entry [signal_tree $running] {
   lassign $entry net polarity

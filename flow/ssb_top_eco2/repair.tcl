@@ -59,20 +59,39 @@ if {$corner eq "slow"} {
         if {[$iterm isInputSignal] && [regexp {^spare_[0-9]+_} [[$iterm getInst] getName]]} { lappend loads $iterm }
       }
       if {![llength $loads]} { error "eco: [$net getName] misses slew with no spare on it, so the patch did not cause it" }
-      set point [mean_point [lmap iterm $loads { location [$iterm getInst] }]]
-      lassign [nearest_spare BUFx2_ASAP7_75t_R $point] spare gap
-      set branch [new_net eco2_slew_[$spare getName]]
-      take_spare $spare [list A $net Y $branch]
-      foreach iterm $loads {
-        set load [$iterm getInst]
-        set kept [$load isDoNotTouch]
-        $load setDoNotTouch 0
-        touched $net
-        $iterm disconnect
-        $iterm connect $branch
-        $load setDoNotTouch $kept
+
+      # Loads by cluster. Where the net reaches several clusters, the one nearest its driver keeps
+      # its loads and each other cluster's loads go behind a buffer of their own cluster, so that
+      # one wire reaches each cluster and no buffer drives a wire of its own between clusters.
+      set groups [dict create]
+      foreach iterm $loads { dict lappend groups [spare_cluster [$iterm getInst]] $iterm }
+      set driver [driver_of $net]
+      if {[dict size $groups] > 1 && $driver ne "NULL"} {
+        set groups [dict remove $groups [nearest_cluster [location [$driver getInst]]]]
       }
-      puts [format "eco: round %d, %d spare loads of %s behind %s (%.1f um from them)" $round [llength $loads] [$net getName] [$spare getName] [um $gap]]
+      dict for {cluster members} $groups {
+        set point [mean_point [lmap iterm $members { location [$iterm getInst] }]]
+        if {[dict exists [cluster_counts $cluster] BUFx2_ASAP7_75t_R]} {
+          set spare [nearest_in BUFx2_ASAP7_75t_R $cluster $point]
+          claim_spare $spare
+          set gap [distance [location $spare] $point]
+        } else {
+          lassign [nearest_spare BUFx2_ASAP7_75t_R $point] spare gap
+        }
+        set branch [new_net eco2_slew_[$spare getName]]
+        take_spare $spare [list A $net Y $branch]
+        foreach iterm $members {
+          set load [$iterm getInst]
+          set kept [$load isDoNotTouch]
+          $load setDoNotTouch 0
+          touched $net
+          $iterm disconnect
+          $iterm connect $branch
+          $load setDoNotTouch $kept
+        }
+        puts [format "eco: round %d, %d spare loads of %s in cluster %s behind %s (%.1f um from them)" $round \
+          [llength $members] [$net getName] $cluster [$spare getName] [um $gap]]
+      }
     }
     route_changed_nets $build_dir/reports/$to.slew$round.drc.rpt
     load_signoff_corners $build_dir ${to}_slew$round $mode_sdc $platform_dir $part_dir

@@ -446,6 +446,48 @@ proc remote_inputs {gate cluster place cells drivers copies copy_list flop_clust
   return $remote
 }
 
+# Cluster whose centre is nearest a point
+proc nearest_cluster {point} {
+  global spare_centres
+  set best ""
+  set best_gap inf
+  dict for {cluster centre} $spare_centres {
+    set gap [distance $centre $point]
+    if {$gap < $best_gap} {
+      set best $cluster
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
+# Clusters that a gate's inputs come from, as a cone in a cluster sees them: a patch flop's
+# cluster, the cluster of the copy that serves the cone, or the cluster nearest a layout driver.
+# The reset nets are left out, since each spare pin takes the reset from the tree net nearest it.
+proc input_clusters {gate cluster cells drivers copies copy_list flop_cluster} {
+  global reset_nets
+  set found {}
+  dict for {pin net} [lindex [dict get $cells $gate] 2] {
+    if {$pin eq "Y" || [dict exists $reset_nets $net]} continue
+    if {[dict exists $drivers $net]} {
+      set source [dict get $drivers $net]
+      if {[dict exists $flop_cluster $source]} {
+        set home [dict get $flop_cluster $source]
+      } elseif {[dict exists $copies $source $cluster]} {
+        set home [copy_cluster $copy_list [dict get $copies $source $cluster]]
+      } else {
+        set home $cluster
+      }
+    } else {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} continue
+      set home [nearest_cluster [location [$driver getInst]]]
+    }
+    if {$home ni $found} { lappend found $home }
+  }
+  return $found
+}
+
 proc weighted_mean {points} {
   set x 0.0
   set y 0.0
@@ -463,13 +505,14 @@ proc weighted_mean {points} {
 # mapped and its names to spare instances. A cone is the fan-in of a patch flop, or of a patch net
 # that a layout pin will read (outputs gives net and instance pairs). Each cone takes the cluster
 # nearest its anchor, the mean of its sources and loads weighted as above, that has a free flop
-# for it, and its gates take that cluster's spares. A gate that the cone shares with a cone of
-# another cluster gets a copy there only where all its inputs are there already, since only then
-# does the copy save a wire between clusters; otherwise the cone reads the other copy. A gate
-# whose kinds have run out in the cluster is the nearest other copy of it, or is made in the
-# nearest cluster that has its kinds.
+# for it, and its gates take that cluster's spares. Flops whose cones read each other take their
+# clusters together, and a gate whose inputs all come from one other cluster is made there. A
+# gate that the cone shares with a cone of another cluster gets a copy there only where all its
+# inputs are there already, since only then does the copy save a wire between clusters;
+# otherwise the cone reads the other copy. A gate whose kinds have run out in the cluster is the
+# nearest other copy of it, or is made in the nearest cluster that has its kinds.
 proc map_onto_spares {patch outputs} {
-  global spare_gap spare_centres spare_reach substituted status_register spare_substitutes
+  global spare_gap spare_centres spare_reach substituted status_register spare_substitutes reset_nets
   set substituted {}
 
   # Drivers and readers of the patch's nets
@@ -509,6 +552,72 @@ proc map_onto_spares {patch outputs} {
   }
   set ranked [lsort -real -decreasing -index 0 [lsort -integer -index 1 $ranked]]
 
+  # Groups: flops whose cones read each other's outputs, as a counter's bits do
+  set reads [dict create]
+  foreach cone $ranked {
+    lassign $cone - - flop net - gates
+    set read {}
+    foreach source [cone_sources $net $gates $cells $drivers] {
+      if {[dict exists $drivers $source] && [dict get $drivers $source] ne $flop} { lappend read [dict get $drivers $source] }
+    }
+    dict set reads $flop [lsort -unique $read]
+  }
+  set group_of [dict create]
+  dict for {flop read} $reads {
+    if {$flop eq ""} continue
+    set seen $read
+    for {set index 0} {$index < [llength $seen]} {incr index} {
+      set next [lindex $seen $index]
+      if {![dict exists $reads $next]} continue
+      foreach other [dict get $reads $next] { if {$other ni $seen} { lappend seen $other } }
+    }
+    dict set group_of $flop $seen
+  }
+  dict for {flop seen} $group_of {
+    set members [list $flop]
+    foreach other $seen {
+      if {$other ne $flop && $flop in [dict get $group_of $other]} { lappend members $other }
+    }
+    dict set group_of $flop $members
+  }
+
+  # Order: by weight, but a register's cone waits for the patch flops that it reads outside its
+  # group, and a group's cones go together. A cone with a layout load goes by its weight alone.
+  set order {}
+  set mapped_flops {}
+  set pending $ranked
+  while {[llength $pending]} {
+    set pick 0
+    for {set index 0} {$index < [llength $pending]} {incr index} {
+      lassign [lindex $pending $index] - - flop - load
+      if {$load ne "NULL"} {
+        set pick $index
+        break
+      }
+      set ready 1
+      foreach other [dict get $reads $flop] {
+        if {$other ni [dict get $group_of $flop] && $other ni $mapped_flops} { set ready 0 }
+      }
+      if {$ready} {
+        set pick $index
+        break
+      }
+    }
+    set flop [lindex $pending $pick 2]
+    set members [expr {$flop eq "" ? {} : [dict get $group_of $flop]}]
+    set kept {}
+    for {set index 0} {$index < [llength $pending]} {incr index} {
+      set cone [lindex $pending $index]
+      if {$index == $pick || ([lindex $cone 2] ne "" && [lindex $cone 2] in $members)} {
+        lappend order $cone
+        if {[lindex $cone 2] ne ""} { lappend mapped_flops [lindex $cone 2] }
+      } else {
+        lappend kept $cone
+      }
+    }
+    set pending $kept
+  }
+
   # Copies of the gates: gate to cluster to copy, and each copy's gate, the cluster whose copies
   # feed it, its parts (master, pins from the gate's pins, spare) and its anchor
   set copies [dict create]
@@ -516,7 +625,8 @@ proc map_onto_spares {patch outputs} {
   set assigned [dict create]
   set flop_cluster [dict create]
   set end_copy [dict create]
-  foreach cone $ranked {
+  set group_cluster [dict create]
+  foreach cone $order {
     lassign $cone weight - flop net load gates
     set title [expr {$flop ne "" ? $flop : "[$net getName] into [$load getName]"}]
 
@@ -528,6 +638,7 @@ proc map_onto_spares {patch outputs} {
         if {[dict exists $assigned $source_flop]} { lappend points [list [location [dict get $assigned $source_flop]] 1.0] }
         continue
       }
+      if {[dict exists $reset_nets $source]} continue
       set driver [driver_of $source]
       if {$driver ne "NULL"} { lappend points [list [location [$driver getInst]] [source_weight $source]] }
     }
@@ -545,11 +656,52 @@ proc map_onto_spares {patch outputs} {
     }
     set anchor [expr {[llength $points] ? [weighted_mean $points] : [location $status_register]}]
 
-    # Cluster: the nearest with a free flop of the cone's kind
+    # A group's clusters are chosen together when its first cone comes: the nearest to the
+    # group's layout sources that have free flops, each taking as many of its flops as it can
+    # in the order of their cones, so that the nearest holds most of the shared gates
+    if {$flop ne "" && [llength [dict get $group_of $flop]] > 1 && ![dict exists $group_cluster $flop]} {
+      set members [lmap other $order { expr {[lindex $other 2] in [dict get $group_of $flop] ? [lindex $other 2] : [continue]} }]
+      set points {}
+      foreach other $order {
+        if {[lindex $other 2] ni $members} continue
+        foreach source [cone_sources [lindex $other 3] [lindex $other 5] $cells $drivers] {
+          if {[dict exists $drivers $source] || [dict exists $reset_nets $source]} continue
+          set driver [driver_of $source]
+          if {$driver ne "NULL"} { lappend points [list [location [$driver getInst]] [source_weight $source]] }
+        }
+      }
+      set group_anchor [expr {[llength $points] ? [weighted_mean $points] : $anchor}]
+      set flop_master [lindex [dict get $cells $flop] 1]
+      set nearby {}
+      dict for {other other_centre} $spare_centres {
+        set counts [cluster_counts $other]
+        set other_gap [distance $other_centre $group_anchor]
+        if {![dict exists $counts $flop_master] || [um $other_gap] > $spare_reach} continue
+        lappend nearby [list $other_gap $other [dict get $counts $flop_master]]
+      }
+      set queue $members
+      set chosen {}
+      foreach entry [lsort -real -index 0 $nearby] {
+        lassign $entry other_gap other free
+        foreach member [lrange $queue 0 [expr {$free - 1}]] { dict set group_cluster $member $other }
+        lappend chosen [format "%s (%d, %.1f um)" $other [llength [lrange $queue 0 [expr {$free - 1}]]] [um $other_gap]]
+        set queue [lrange $queue $free end]
+        if {![llength $queue]} break
+      }
+      if {[llength $queue]} {
+        error [format "eco: the clusters within the reach of %.1f um have no room for the group of %s" $spare_reach $flop]
+      }
+      puts [format "eco: group of %d flops (%s) in clusters %s, from its sources at (%.1f %.1f)" [llength $members] \
+        [join $members {, }] [join $chosen {, }] [um [lindex $group_anchor 0]] [um [lindex $group_anchor 1]]]
+    }
+
+    # Cluster: the group's, or the nearest with a free flop of the cone's kind
     set candidates {}
-    dict for {cluster centre} $spare_centres {
+    set grouped [expr {$flop ne "" && [dict exists $group_cluster $flop]}]
+    set searched [expr {$grouped ? [dict filter $spare_centres key [dict get $group_cluster $flop]] : $spare_centres}]
+    dict for {cluster centre} $searched {
       set gap [distance $centre $anchor]
-      if {[um $gap] > $spare_reach} continue
+      if {[um $gap] > $spare_reach && !$grouped} continue
       if {$flop ne ""} {
         set counts [cluster_counts $cluster]
         set flop_master [lindex [dict get $cells $flop] 1]
@@ -574,6 +726,7 @@ proc map_onto_spares {patch outputs} {
     # Gates: the cluster's copy, a new one from its spares, or one from the nearest other cluster
     set shared 0
     set borrowed {}
+    set pulled {}
     foreach gate $gates {
       if {[dict exists $copies $gate $cluster]} {
         incr shared
@@ -589,11 +742,25 @@ proc map_onto_spares {patch outputs} {
           continue
         }
       }
+      # A gate whose inputs all come from one other cluster is made there, so that one wire
+      # leaves that cluster instead of one for each input
       set master [lindex [dict get $cells $gate] 1]
       set ways [cell_ways $master]
-      set counts [cluster_counts $cluster]
-      set way [take_way $ways counts]
       set home $cluster
+      set way -1
+      set sources [input_clusters $gate $cluster $cells $drivers $copies $copy_list $flop_cluster]
+      if {[llength $sources] == 1 && [lindex $sources 0] ne $cluster} {
+        set counts [cluster_counts [lindex $sources 0]]
+        set way [take_way $ways counts]
+        if {$way >= 0} {
+          set home [lindex $sources 0]
+          lappend pulled "$gate ($home)"
+        }
+      }
+      if {$way < 0} {
+        set counts [cluster_counts $cluster]
+        set way [take_way $ways counts]
+      }
       if {$way < 0} {
         set options {}
         if {[dict exists $copies $gate]} {
@@ -645,8 +812,9 @@ proc map_onto_spares {patch outputs} {
     }
     if {$flop eq "" && [llength $gates]} { dict set end_copy $net [dict get $copies [lindex $gates end] $cluster] }
 
-    puts [format "eco: cone of %s (weight %s) in cluster %s, %.1f um from its anchor (%.1f %.1f): %d gates, %d of them shared%s" \
+    puts [format "eco: cone of %s (weight %s) in cluster %s, %.1f um from its anchor (%.1f %.1f): %d gates, %d of them shared%s%s" \
       $title $weight $cluster [um $gap] [um [lindex $anchor 0]] [um [lindex $anchor 1]] [llength $gates] $shared \
+      [expr {[llength $pulled] ? ", beside their inputs [join $pulled {, }]" : ""}] \
       [expr {[llength $borrowed] ? ", from elsewhere [join $borrowed {, }]" : ""}]]
   }
 
