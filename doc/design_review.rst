@@ -677,3 +677,44 @@ the guard band, skew through the hierarchy, and the savings' arithmetic.
      - minor
      - the section names the register behind each macro's read data
      - sign-off's timing check at SS
+
+Mutants that the locked bench does not catch (release 1.4)
+-----------------------------------------------------------
+
+The benches are locked for release 1.4, so a mutant that they do not catch
+is listed here with its reason and not answered with a new test. These are
+the survivors of the base's sign-off runs (base_1_4); each level's draw
+still passes its bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - level, mutant
+     - change
+     - why the bench does not see it
+   * - partition 99
+     - ``ssb_dmrs.sv:157``, the match of ``if (start)`` stuck at 1 in the
+       logic of ``nid_q``
+     - shown equivalent at the ports in ``runs/mutants_1.rst``: ``start``
+       is never high outside ``IDLE``
+   * - partition 105
+     - ``ssb_search.sv:341``, ``test_done`` stuck at 1 as the condition of
+       ``if (last_test)`` for ``job_cfo``
+     - shown equivalent at the ports in ``runs/mutants_1.rst``: the FFT
+       engine reads ``job_cfo`` only at a job's start
+   * - partition 113
+     - ``ssb_bist_engine.sv:90``, bit 2 of the drain count's start value
+       inverted
+     - new in this draw, in a file that release 1.4 did not change; not
+       traced
+   * - top 105
+     - ``ssb_search.sv:464`` (in copy 6), the match of ``if (test_done &&
+       last_test)`` stuck at 1 in the logic of ``blocks_count``
+     - not traced; on the same line the partition's draw holds mutant 110
+       (in ``capture_cfo``'s logic), which sign-off proved equivalent
+
+A clock gate whose enable is stuck open changes only power, so no bench can
+see it. The draws hold one such mutant (partition 97, ``u_ctrl``'s words
+gate), and sign-off proved it equivalent and replaced it, as it does for a
+power-saving enable.

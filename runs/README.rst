@@ -361,6 +361,26 @@ being written in the working tree.
      - 0
      - as the base top
      - 9bac7d3 + flow
+   * - `base_1_4 <base_1_4.rst>`_ (partition)
+     - ssb_part
+     - signed off whole
+     - +43.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6173.7, 61.5 %
+     - 9bac7d3
+   * - `base_1_4 <base_1_4.rst>`_ (top)
+     - ssb_top
+     - signed off whole
+     - +83.8
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 2087.2
+     - 9bac7d3
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
@@ -455,3 +475,9 @@ project script passed on all three (excerpt in ``release_1_3.txt``).
 `power_1 <power_1.rst>`_ breaks release 1.3's sign-off power down by unit,
 clock tree and macro at both levels, as the basis of release 1.4's power
 plan, and is no run of the flow.
+
+`base_1_4 <base_1_4.rst>`_ rebuilds both levels with release 1.4's power
+plan and signs each off whole with ``--record``; it also records four builds
+that failed on the way (LLR output drive, a copy chain's clock, gates at the
+top, the ECO). `power_2 <power_2.rst>`_ compares its power with release 1.3
+group by group.
