@@ -133,7 +133,17 @@ check of the guard band should::
 
     FAIL setup WNS 42.2 ps inside and between the levels, 84.2 ps at the top's ports, at least 60 ps (all paths TNS 0.0 ps)
 
-BIST_TEXT
+``make bist-netlist`` on the routed base top with its eight routed copies:
+5,129 cycles and no fail bit, with the launch in two scans and in one,
+IDCODE ``0x255B_0001``. ``make bist-netlist-fault``: only fail bit
+``00200000`` reported, as planted. The BIST engine reads each SRAM through
+its new clock gate, whose enable is the BIST multiplexer's chip enable.
+
+The hand-off views (``make handoff``) of the partition and the base top were
+written twice, the second time into empty folders, and their checksum lists
+were equal. The top's last repair session was also run a second time from
+the same database, and wrote the same ``6_final.spef``, ``6_final.def`` and
+``6_final.v`` byte for byte, its SPEF's ``*DATE`` now empty.
 
 Unchecked
 ---------

@@ -140,14 +140,32 @@ run once. The whole stage (patch, four repair sessions and GDS) took
 a ``7_1_patch.def``, ``6_final.def``, ``6_final.v`` and ``6_final.gds``
 equal byte for byte.
 
+Whole sign-off and scripts
+--------------------------
+
+The same stage was then run in the main build folder at the default six
+threads and gave a ``6_final.def`` equal byte for byte to this run's. Signed
+off whole there with ``signoff run signoff/ssb_top_eco2.toml -j 6 --record``
+(commit 79fc706)::
+
+    SIGNOFF PASS ssb_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Equivalence with the patched RTL, crossings, DRC and LVS passed among them.
+Setup +83.4 ps, hold +12.2 ps, IR drop 0.56 %, 127.36 mW; cells added,
+removed, moved and resized 0, nets rerouted 127. ``make metrics-top`` on it
+passed 17 of 17 (scan wiring 2.81 %), and ``make flat-timing`` passed every
+mode and corner (setup +42.2 ps at SS, hold +9.4 ps at FF, skew 60.0 ps).
+``make bist-netlist JUDGED_TOP=build/ssb_top_eco2 IDCODE=455B0001``: 5,129
+cycles, no fail bit, launched in two scans and in one, IDCODE
+``0x455B_0001``, and the report's first line now names the judged layout
+(``bist-netlist: ssb_part at 6_final, ssb_top_eco2 at 6_final``).
+``make bist-netlist-fault`` with the same arguments: only fail bit
+``00200000`` reported.
+
 Not run or not checked
 ----------------------
 
-- Sign-off apart from ``timing``, ``frozen`` and ``goals``. ``goals`` fails
-  only on the bench figures, which such a partial run does not measure.
-  Equivalence, crossings, routing, drc, lvs, power, ir and the rest were not
-  run, so the new mapping is not proved equal to the patched RTL.
-- The project scripts (metrics, flat timing, BIST on the netlist, hand-off)
-  on this layout.
+- In the worktree run, sign-off apart from ``timing``, ``frozen`` and
+  ``goals``; the whole run above covers it.
 - The rule that counts spare buffers per cluster while mapping was not
   written. On this base no net needed a buffer.
