@@ -143,6 +143,11 @@ $(PART)/abstract/ssb_part_%.lib: $(PART)/6_final.odb $(PART)/6_final.spef flow/s
 	BUILD_DIR=$(PART) CORNER=$* $(LAYOUT) flow/ssb_part/abstract.tcl > $(PART)/abstract_$*.log 2>&1 || (tail -20 $(PART)/abstract_$*.log; exit 1)
 $(PART)/abstract/ssb_part.lef $(PART)/abstract/ssb_part_scan_clocks.tcl: $(PART)/abstract/ssb_part_slow.lib
 
+# The registers' mean clock insertion against the slew at clk, for the top's delay-line trim
+$(PART)/abstract/ssb_part_insertion_slow.tcl: $(PART)/6_final.odb flow/ssb_part/insertion.tcl $(PART_SETUP) $(PART_SDC) tools/extraction_hooks.tcl flow/extract_rc.tcl
+	BUILD_DIR=$(PART) $(LAYOUT) flow/ssb_part/insertion.tcl > $(PART)/insertion.log 2>&1 || (tail -20 $(PART)/insertion.log; exit 1)
+	@grep -E "^insertion" $(PART)/insertion.log
+
 ci-flow: $(MODES:%=$(PART)/synth/check_sdc_%.log) $(PART)/3_3_stitched.odb flow/check_floorplan.tcl
 	BUILD_DIR=$(PART) STAGE=3_3_stitched $(LAYOUT) flow/check_floorplan.tcl > $(PART)/reports/ci_check_floorplan.txt 2>&1 || \
 	  (grep -E "FAIL|Error" $(PART)/reports/ci_check_floorplan.txt; exit 1)
@@ -219,7 +224,7 @@ define top_eco
 	@grep -E "^(eco|slow|fast)" $(TOP)/eco_$(4).log
 endef
 
-$(TOP)/6_1_func_slow.odb: $(TOP)/5_3_fill.odb flow/ssb_top/eco.tcl $(TOP_ECO_TIMING) $(TOP_SDC)
+$(TOP)/6_1_func_slow.odb: $(TOP)/5_3_fill.odb flow/ssb_top/eco.tcl $(TOP_ECO_TIMING) $(TOP_SDC) $(PART)/abstract/ssb_part_insertion_slow.tcl
 	$(call top_eco,func,slow,5_3_fill,6_1_func_slow)
 $(TOP)/6_2_func_fast.odb: $(TOP)/6_1_func_slow.odb
 	$(call top_eco,func,fast,6_1_func_slow,6_2_func_fast)

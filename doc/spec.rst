@@ -1047,6 +1047,15 @@ the finest step of the line's cells, which the run record states. The trim
 moves the top's registers later, so the fast sessions that follow it repair
 hold on the paths from the copies, and flat timing checks the lead.
 
+The session sees each copy through its slow view, which gives only the
+least and the largest path of the copy's tree. Their mean sat 4.9 ps under
+the mean over the copy's 7,145 registers that flat timing reads, and it
+ignores the slew at the copy's clock pin, which adds about 0.37 ps of
+insertion for each picosecond. So the partition's flow writes a small table
+of its registers' mean insertion against the slew at ``clk`` (0 to 40 ps,
+sign-off's extraction, SS), and the trim adds to each copy's pin arrival the
+table's value at that pin's slew.
+
 Spare cells
 -----------
 

@@ -19,10 +19,26 @@ proc slacks {} {
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]
 }
 
-# How far the top's registers lead the copies' (clock pin plus the insertion of the slow view)
+# How far the top's registers lead the copies': each copy's clock pin plus its registers' mean
+# insertion at that pin's slew, from the partition's own table, against the top's registers
 proc measured_lead {copy_pins insertion} {
   set scene [[lindex [sta::scenes] 0] name]
-  expr {[mean_pin_arrival $copy_pins clk $scene] + $insertion - [mean_clock_arrival clk]}
+  set times {}
+  foreach pin $copy_pins {
+    set slew [expr {([get_property $pin slew_max_rise] + [get_property $pin slew_min_rise]) / 2}]
+    lappend times [expr {[mean_pin_arrival [list $pin] clk $scene] + [table_value $insertion $slew]}]
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times] - [mean_clock_arrival clk]}
+}
+
+# Linear interpolation in a table of {x y ...} pairs, x rising; x must lie within the table
+proc table_value {table x} {
+  foreach {x0 y0} [lrange $table 0 end-2] {x1 y1} [lrange $table 2 end] {
+    if {$x >= $x0 && $x <= $x1} {
+      return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+  }
+  error "eco: $x lies outside the table {$table}"
 }
 
 # Extracted timing before any change, with sign-off's extraction and its order of reading
@@ -35,14 +51,15 @@ puts "eco: $mode before\n[slacks]"
 # than register_lead (runs/top_skew_1.rst). Here each change at the line's last stage is tried
 # on the extracted timing, and the one that brings the lead nearest to register_lead is kept.
 # The first stage is never changed, so the port's net, which also feeds the copies' trunk, keeps
-# its wires.
+# its wires, unless the line has no stage and one is added on that net.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set copies [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "ssb_part" ? [$inst getName] : [continue]}
   }]]
   set copy_pins [get_pins [lmap name $copies { string cat $name /clk }]]
-  set insertion [dict get [block_insertion $part_dir/abstract/ssb_part_slow.lib] clk]
+  source $part_dir/abstract/ssb_part_insertion_slow.tcl
+  set insertion $copy_register_insertion
   set lead_before [measured_lead $copy_pins $insertion]
 
   set root [$block findInst clk_registers_root]
