@@ -101,12 +101,22 @@ if {$corner eq "slow"} {
 } else {
   # A hold cell a round, in front of each end under the margin, nearest spare first
   set inserted 0
+  set port_ends {}
   for {set round 1} {$round <= 3} {incr round} {
     set ends {}
     foreach path [find_timing_paths -path_delay min -slack_max $spare_hold_margin -group_path_count 200 -endpoint_path_count 1] {
       set pin [$path pin]
-      set cells [get_cells -quiet -of_objects $pin]
-      if {![llength $cells]} { error "eco: hold end [get_full_name $pin] is a port, which the spares do not reach" }
+      # An output's hold budget counts from the top's register nearest the mean clock arrival,
+      # and the patch's flops can move that choice to one with less common clock path. Spares
+      # are not padded in at the ports, so a port end under the margin is only reported.
+      if {[$pin is_top_level_port]} {
+        if {[$path slack] < 0} {
+          error [format "eco: hold end %s misses by %.1f ps, and the spares are not padded in at ports" [get_full_name $pin] [sta::time_sta_ui [$path slack]]]
+        }
+        dict set port_ends [get_full_name $pin] [sta::time_sta_ui [$path slack]]
+        continue
+      }
+      set cells [get_cells -of_objects $pin]
       set inst [$block findInst [get_full_name $cells]]
       lappend ends [list [get_full_name $pin] [$path slack] [$inst findITerm [get_property $pin lib_pin_name]]]
     }
@@ -132,6 +142,9 @@ if {$corner eq "slow"} {
   }
   if {[worst_slack -min] < 0} { error "eco: hold still misses by [format %.1f [worst_slack -min]] ps after three rounds" }
   puts "eco: $inserted spare hold cells used in this session"
+  dict for {port slack} $port_ends {
+    puts [format "eco: port %s holds with %.1f ps, under the margin of %s ps and not padded" $port $slack $spare_hold_margin]
+  }
 }
 
 check_placement -verbose
