@@ -381,6 +381,27 @@ being written in the working tree.
      - 0
      - 2087.2
      - 9bac7d3
+   * - `top_skew_3 <top_skew_3.rst>`_ (top)
+     - ssb_top
+     - ECO stages with the trim measured by the copies' registers, signed
+       off whole
+     - +81.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 2091.4
+     - fc904f4 + flow
+   * - `top_skew_3 <top_skew_3.rst>`_ (flat)
+     - chip, flat
+     - flat timing, all modes
+     - +42.2
+     - 0
+     - +9.4
+     - as the top
+     - as the top
+     - as the top
+     - fc904f4 + flow
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
@@ -481,3 +502,8 @@ plan and signs each off whole with ``--record``; it also records four builds
 that failed on the way (LLR output drive, a copy chain's clock, gates at the
 top, the ECO). `power_2 <power_2.rst>`_ compares its power with release 1.3
 group by group.
+
+`top_skew_3 <top_skew_3.rst>`_ gives the delay-line trim the copies'
+registers' mean insertion at their pins' slew, which brings the base top's
+lead to 9.8 ps at SS in flat timing, and remakes the metal-only ECO on it.
+Both tops were signed off whole with ``--record``.

@@ -23,20 +23,20 @@ ssb_top,bench_llr_latency_cycles,10
 ssb_top,bench_pss_block_cycles,46845
 ssb_top,bench_sss_cycles,9180
 ssb_top,bench_sss_lanes,14
-ssb_top,cell_area_um2,2087.24
+ssb_top,cell_area_um2,2091.44
 ssb_top,core_area_um2,151383
 ssb_top,die_area_um2,152610
 ssb_top,excepted_endpoints,10190
 ssb_top,exceptions,32
-ssb_top,hold_slack_ns,0.012246
+ssb_top,hold_slack_ns,0.012263
 ssb_top,max_delays_ns,0.941
 ssb_top,period_ns,0.941
-ssb_top,power_mw,127.327
-ssb_top,setup_slack_ns,0.083819
+ssb_top,power_mw,127.336
+ssb_top,setup_slack_ns,0.081531
 ssb_top,sss_lane_cycles,128520
 ssb_top,synth_cells,9452
 ssb_top,timed_endpoints,36591
-ssb_top,wire_length_um,282736
+ssb_top,wire_length_um,282751
 ssb_top_eco2,bench_bist_cycles,5129
 ssb_top_eco2,bench_llr_latency_cycles,10
 ssb_top_eco2,bench_pss_block_cycles,46845
