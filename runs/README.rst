@@ -392,6 +392,16 @@ being written in the working tree.
      - 0
      - 2091.4
      - fc904f4 + flow
+   * - `top_skew_3 <top_skew_3.rst>`_ (ECO)
+     - ssb_top, metal-only ECO
+     - the ECO remade on the trimmed base, signed off whole
+     - +81.4
+     - 0
+     - +12.3
+     - incremental
+     - 0
+     - 2091.4
+     - fc904f4 + flow
    * - `top_skew_3 <top_skew_3.rst>`_ (flat)
      - chip, flat
      - flat timing, all modes

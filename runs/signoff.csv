@@ -42,17 +42,17 @@ ssb_top_eco2,bench_llr_latency_cycles,10
 ssb_top_eco2,bench_pss_block_cycles,46845
 ssb_top_eco2,bench_sss_cycles,9180
 ssb_top_eco2,bench_sss_lanes,14
-ssb_top_eco2,cell_area_um2,2087.24
+ssb_top_eco2,cell_area_um2,2091.44
 ssb_top_eco2,core_area_um2,151383
 ssb_top_eco2,die_area_um2,152610
 ssb_top_eco2,excepted_endpoints,10226
 ssb_top_eco2,exceptions,34
-ssb_top_eco2,hold_slack_ns,0.012238
+ssb_top_eco2,hold_slack_ns,0.012263
 ssb_top_eco2,max_delays_ns,0.941
 ssb_top_eco2,period_ns,0.941
-ssb_top_eco2,power_mw,127.358
-ssb_top_eco2,setup_slack_ns,0.083379
+ssb_top_eco2,power_mw,127.367
+ssb_top_eco2,setup_slack_ns,0.081352
 ssb_top_eco2,sss_lane_cycles,128520
 ssb_top_eco2,synth_cells,9458
 ssb_top_eco2,timed_endpoints,36647
-ssb_top_eco2,wire_length_um,284828
+ssb_top_eco2,wire_length_um,284847

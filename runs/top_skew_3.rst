@@ -134,6 +134,48 @@ in ``runs/signoff.csv``::
      - 2,087.2 um2
      - 2,091.4 um2
 
+The metal-only ECO on this base was signed off whole with ``--record`` too
+(``signoff run signoff/ssb_top_eco2.toml -j 8 --record``)::
+
+    SIGNOFF PASS ssb_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: The metal-ECO'd top, sign-off's figures and flat timing
+   :header-rows: 1
+
+   * - figure
+     - top_eco2_3
+     - this run
+   * - setup WNS at SS / hold WNS at FF
+     - +83.4 / +12.2 ps
+     - +81.4 / +12.3 ps
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted (goal 400)
+     - 127
+     - 121
+   * - power on the workload run
+     - 127.36 mW
+     - 127.37 mW
+   * - flat: setup at SS inside / top's ports
+     - not recorded
+     - +42.2 / +81.3 ps
+   * - flat: hold at FF inside / top's ports
+     - not recorded
+     - +9.4 / +4.6 ps
+   * - flat: lead at SS / FF, skew at SS / FF
+     - not recorded
+     - 9.5 / 7.1 ps, 52.4 / 38.0 ps
+
+The +4.6 ps at the top's ports in flat timing is the ``scan_out`` hold that
+the ECO's repair now reports. Sign-off's own run of the ECO'd top reads
++12.3 ps as its worst hold, so its port reference is another register than
+the ECO session's and flat timing's. Both pass.
+
+CI (``.ci/run`` in a fresh clone of d773202 with an empty ``HOME``) gave
+``ci: 5 passed`` and exit 0 in 25:15, running beside the ECO's whole
+sign-off at 8 jobs.
+
 Unchecked
 ---------
 
