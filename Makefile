@@ -144,7 +144,7 @@ $(PART)/abstract/ssb_part_%.lib: $(PART)/6_final.odb $(PART)/6_final.spef flow/s
 $(PART)/abstract/ssb_part.lef $(PART)/abstract/ssb_part_scan_clocks.tcl: $(PART)/abstract/ssb_part_slow.lib
 
 # The registers' mean clock insertion against the slew at clk, for the top's delay-line trim
-$(PART)/abstract/ssb_part_insertion_slow.tcl: $(PART)/6_final.odb flow/ssb_part/insertion.tcl $(PART_SETUP) $(PART_SDC) tools/extraction_hooks.tcl flow/extract_rc.tcl
+$(PART)/abstract/ssb_part_insertion_slow.tcl: $(PART)/6_final.odb flow/ssb_part/insertion.tcl $(PART_SETUP) $(PART_SDC) flow/metrics/extract.tcl tools/extraction_hooks.tcl flow/extract_rc.tcl
 	BUILD_DIR=$(PART) $(LAYOUT) flow/ssb_part/insertion.tcl > $(PART)/insertion.log 2>&1 || (tail -20 $(PART)/insertion.log; exit 1)
 	@grep -E "^insertion" $(PART)/insertion.log
 

@@ -4,24 +4,16 @@
 # timing reads (runs/base_1_4.rst).
 set corners {slow SS}
 source flow/ssb_part/setup.tcl
-source tools/extraction_hooks.tcl
 set slews {0 10 20 30 40}
 
 read_db $build_dir/6_final.odb
 
 # Sign-off's extraction
-set lef_dir $platform_dir/lef
-set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  lappend lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
-  lappend lefs $lef_dir/$sram.lef
-}
 file mkdir $build_dir/insertion
-set def $build_dir/insertion/ssb_part.def
-write_def $def
-layout_extract_like_signoff $def $lefs $platform_dir $build_dir/insertion/ssb_part.spef
+set ::env(DEF) $build_dir/insertion/ssb_part.def
+set ::env(SPEF) $build_dir/insertion/ssb_part.spef
+write_def $::env(DEF)
+source flow/metrics/extract.tcl
 
 set no_port_drivers 1
 set ::clock_tree_built 1
