@@ -283,11 +283,15 @@ handoff-part: $(PART)/6_final.gds $(PART)/6_final.spef flow/views.tcl
 	$(call level_handoff,ssb_part,$(PART),$(PART)/6_final.gds,,ssb_part)
 handoff-top: $(TOP)/6_final.gds $(TOP)/6_final.spef flow/views.tcl handoff-part
 	$(call level_handoff,ssb_top,$(TOP),$(TOP)/6_final.gds,PART_CHAINS=$(HANDOFF)/ssb_part/ssb_part_chains.txt,ssb_top)
+	@[ $(TOP)/reports/bist_netlist.txt -nt $(TOP)/6_final.odb ] || \
+	  { echo "handoff: $(TOP)/reports/bist_netlist.txt is missing or older than the layout (make bist-netlist)"; exit 1; }
 	cp $(TOP)/reports/bist_netlist.txt $(HANDOFF)/ssb_top/ssb_top_bist_netlist.txt
 	@cd $(HANDOFF)/ssb_top && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
-# Release 1.3: the metal-ECO'd top, with the ECO's own chain file and BIST report
+# The metal-ECO'd top, with the ECO's own chain file and BIST report
 handoff-top-eco2: $(ECO2)/6_final.gds $(ECO2)/6_final.spef flow/views.tcl handoff-part
 	$(call level_handoff,ssb_top,$(ECO2),$(ECO2)/6_final.gds,PART_CHAINS=$(HANDOFF)/ssb_part/ssb_part_chains.txt,ssb_top_eco2)
+	@[ $(ECO2)/reports/bist_netlist.txt -nt $(ECO2)/6_final.odb ] || \
+	  { echo "handoff: $(ECO2)/reports/bist_netlist.txt is missing or older than the layout (make bist-netlist JUDGED_TOP=$(ECO2))"; exit 1; }
 	cp $(ECO2)/reports/bist_netlist.txt $(HANDOFF)/ssb_top_eco2/ssb_top_bist_netlist.txt
 	@cd $(HANDOFF)/ssb_top_eco2 && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 
