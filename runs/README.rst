@@ -517,3 +517,9 @@ group by group.
 registers' mean insertion at their pins' slew, which brings the base top's
 lead to 9.8 ps at SS in flat timing, and remakes the metal-only ECO on it.
 Both tops were signed off whole with ``--record``.
+
+`release_1_4 <release_1_4.rst>`_ is ``make signoff`` with the release bars in
+a fresh clone of the release 1.4 commit with an empty build folder: the
+partition, the base top and the metal-ECO'd top each passed whole, and every
+project script passed on all three (excerpt in ``release_1_4.txt``). Its
+layouts are those of base_1_4 (partition) and top_skew_3 (both tops).
