@@ -12,10 +12,13 @@ edge. Every other port is on the south edge. The block runs at 1.0625 GHz
 (941 ps) at the SS corner, 0.63 V, 100 C.
 
 From release 1.3 both levels carry spare cells, so that a later fix can be
-made in metal alone (the Esja-SSB specification, Spare cells). The block is
-the top of that base after a metal-only ECO that adds the IQ overrun flag
-(``SEQ_STATUS`` bit 2, cleared by ``SEQ_COMMAND`` bit 11), as release 1.2
-added it with all layers, and sets the IDCODE to ``0x355B_0001``. Its ports,
+made in metal alone (the Esja-SSB specification, Spare cells). Release 1.4
+clocks each copy's SRAMs only in the cycles that access them and gates the
+copy's idle register banks (the specification, Power), with the same
+function, ports and pins. The block is the top of that base after a
+metal-only ECO that adds the IQ overrun flag (``SEQ_STATUS`` bit 2, cleared
+by ``SEQ_COMMAND`` bit 11), as release 1.2 added it with all layers, and sets
+the IDCODE to ``0x455B_0001``. Its ports,
 pins and outline are those of release 1.1, so a chip floorplan made for
 release 1.1 holds. Its hand-off views are in ``build/handoff/ssb_top_eco2``
 and the partition's in ``build/handoff/ssb_part``. Software that reads bit 2
@@ -139,17 +142,16 @@ cells, with every copy's current drawn.
 ========================================  =====  ===================  ==============
 level                                     limit  measured (estimate)  run
 ========================================  =====  ===================  ==============
-partition, M6 pins to cells               0.6 %  0.42 % (2.97 mV)     part_signoff_5
-top, bumps to the copies' pins and cells  1.8 %  1.02 % (7.12 mV)     top_signoff_2
-both, at the workload's power             2.4 %  1.44 %               both runs
-both, at 1.25 times that power            3.0 %  1.80 %               both runs
+partition, M6 pins to cells               0.6 %  0.38 % (2.63 mV)     release_1_4
+top, bumps to the copies' pins and cells  1.8 %  0.56 % (3.94 mV)     release_1_4
+both, at the workload's power             2.4 %  0.94 %               release_1_4
+both, at 1.25 times that power            3.0 %  1.17 %               release_1_4
 ========================================  =====  ===================  ==============
 
-The workload's power is 27.63 mW a copy (part_signoff_5) and 227.9 mW for
-the block (top_signoff_2). Both are estimates, because the SRAMs' power is
-the specification's figure for each macro. The top's drop rose from 0.98 %
-(top_signoff_1, 30 um strip, four rows of bumps) to 1.02 % with the present
-outline's three rows.
+The workload's power is 15.17 mW a copy and 127.34 mW for the block
+(release_1_4), against 27.49 and 225.93 mW in release 1.3. Both are
+estimates, because the SRAMs' part rests on their abstract views. The top's
+drop was 1.01 % in release 1.3 and fell with the power.
 
 Clocks
 ------
@@ -159,9 +161,11 @@ most 170 um apart (top_cts_2) runs along the strip, 10 um above the die's
 edge, and halves toward the copies as an H-tree, so every copy's ``clk`` pin
 is the same run of wire and buffers from the port. Each copy builds its own tree
 from that pin, with the SRAM clock pins on its register leaves. The top's own
-registers hang on a tree behind a delay line of BUFx4, sized so that their
-mean arrival meets the copies' registers' mean less a lead of 10 ps, to the
-nearest stage of about 30 ps. The lockup latches at the head of the exit
+registers hang on a tree behind a delay line, which the tree stage sizes
+and the post-route repair trims, so that their mean arrival meets the
+copies' registers' mean less a lead of 10 ps. In release 1.4 the line is one
+BUFx6f stage, and flat timing reads the lead at 9.8 ps at SS and 7.2 ps at
+FF (top_skew_3). The lockup latches at the head of the exit
 segments, below the copies' ``scan_out`` pins, hang on short lines of
 buffers off each copy's trunk tap. ``ring_clk`` has a small tree in each level, and
 ``tck`` stays in the top.
@@ -334,8 +338,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their final layouts,
 one folder a level with a checksum list. The partition's files are named
-like the top's. The views of release 1.3 were written by its release run
-(release_1_3), whose record lists their SHA-256.
+like the top's. The views of release 1.4 were written by its release run
+(release_1_4), whose record lists their SHA-256.
 
 =======  =======================================================  ====================================================
 view     files                                                    notes
@@ -354,11 +358,13 @@ spares   ``ssb_top_spares.txt``                                   every spare's 
 =======  =======================================================  ====================================================
 
 The metal-ECO'd top's views have the same names and replace the base top's
-in a release 1.3 hand-off. Its spare inventory marks the spares that the ECO
+in a release 1.4 hand-off. Its spare inventory marks the spares that the ECO
 used, and its chain file differs from the base's in six chains, which gain
-spare flops at the end of their exit segments (chain 45 from 410 to 412
-flops, chains 66 to 70 from 412 to 413), so their unload order changes, and
-the inversion of chains 66 to 70 (the Esja-SSB test program). A spare flop is on no chain until a change uses it.
+spare flops at the end of their exit segments (chains 49, 55, 60, 62 and 63
+from 412 to 413 flops, chain 80 from 411 to 413), so their unload order
+changes, and so does the inversion of the five chains that gain one flop
+(the Esja-SSB test program). A spare flop is on no chain until a change uses
+it.
 
 The top's chain file holds the chip's 150 chains of 405 to 413 flops: 144
 through one chain of a copy each, 34 of them with an exit segment of top

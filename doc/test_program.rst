@@ -310,14 +310,17 @@ name, with their clocks mapped to the top's clock ports. The partition's file
 is needed only to test a copy alone. The checksums of both files are in the
 release record, and a program is built only from files that match them.
 
-The metal-ECO'd top of release 1.3 uses seven spare flops for the IQ overrun
+The metal-ECO'd top of release 1.4 uses seven spare flops for the IQ overrun
 flag and the ring node's ``reg_wdata[11]``. Each sits at the end of an exit
-segment, just ahead of ``scan_out``: two in chain 45 (410 to 412 flops) and
-one each in chains 66 to 70 (412 to 413). The spare flops keep their
-``spare_NN_SDFHx1_n`` names. A program for the metal-ECO'd top is built from
-its own chain file, since these six chains shift longer, and chains 66 to
-70, which gain one inverting flop each, change their inversion. The base's chain file lists no
-spare flop, because a spare flop is on no chain until a change uses it.
+segment, just ahead of ``scan_out``: one each in chains 49, 55, 60, 62 and 63
+(412 to 413 flops) and two in chain 80 (411 to 413). The spare flops keep
+their ``spare_NN_SDFHx1_n`` names. A program for the metal-ECO'd top is built
+from its own chain file, since these six chains shift longer, and chains 49,
+55, 60, 62 and 63, which gain one inverting flop each, change their
+inversion. Release 1.3's ECO'd top used chains 45 and 66 to 70 instead, so a
+program is never carried from one release's ECO'd top to another's. The
+base's chain file lists no spare flop, because a spare flop is on no chain
+until a change uses it.
 
 The file is plain text with one record a line and fields separated by spaces.
 Its first line is a comment saying that it is generated, and the header
