@@ -5,8 +5,6 @@ include tools/tools.mk
 BUILD := build
 PART := $(BUILD)/ssb_part
 TOP := $(BUILD)/ssb_top
-# Release 1.3: the top after its metal-only ECO
-ECO2 := $(BUILD)/ssb_top_eco2
 MODES := func bist shift capture
 CORNERS := slow typical fast
 
@@ -255,7 +253,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds flow/gds.py
 # netlist, SPEF and the SDC of each mode, with the chain definitions, the spare cell inventory and a
 # checksum list
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff handoff-part handoff-top handoff-top-eco2
+.PHONY: handoff handoff-part handoff-top
 
 # Arguments: design, level folder, its GDS, environment of the chain trace, hand-off folder
 define level_handoff
@@ -278,7 +276,7 @@ define level_handoff
 	@cd $(HANDOFF)/$(5) && sha256sum * > SHA256SUMS && ls
 endef
 
-handoff: handoff-part handoff-top handoff-top-eco2
+handoff: handoff-part handoff-top
 handoff-part: $(PART)/6_final.gds $(PART)/6_final.spef flow/views.tcl
 	$(call level_handoff,ssb_part,$(PART),$(PART)/6_final.gds,,ssb_part)
 handoff-top: $(TOP)/6_final.gds $(TOP)/6_final.spef flow/views.tcl handoff-part
@@ -287,13 +285,6 @@ handoff-top: $(TOP)/6_final.gds $(TOP)/6_final.spef flow/views.tcl handoff-part
 	  { echo "handoff: $(TOP)/reports/bist_netlist.txt is missing or older than the layout (make bist-netlist)"; exit 1; }
 	cp $(TOP)/reports/bist_netlist.txt $(HANDOFF)/ssb_top/ssb_top_bist_netlist.txt
 	@cd $(HANDOFF)/ssb_top && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
-# The metal-ECO'd top, with the ECO's own chain file and BIST report
-handoff-top-eco2: $(ECO2)/6_final.gds $(ECO2)/6_final.spef flow/views.tcl handoff-part
-	$(call level_handoff,ssb_top,$(ECO2),$(ECO2)/6_final.gds,PART_CHAINS=$(HANDOFF)/ssb_part/ssb_part_chains.txt,ssb_top_eco2)
-	@[ $(ECO2)/reports/bist_netlist.txt -nt $(ECO2)/6_final.odb ] || \
-	  { echo "handoff: $(ECO2)/reports/bist_netlist.txt is missing or older than the layout (make bist-netlist JUDGED_TOP=$(ECO2))"; exit 1; }
-	cp $(ECO2)/reports/bist_netlist.txt $(HANDOFF)/ssb_top_eco2/ssb_top_bist_netlist.txt
-	@cd $(HANDOFF)/ssb_top_eco2 && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 
 # Flat timing of the routed top with the partition's newest routed netlist in every copy, one mode
 # and corner a session. Both levels' parasitics come from sign-off's extractor, run here on each
@@ -332,9 +323,8 @@ flat-timing: $(JUDGED_TOP)/6_final.odb $(wildcard constraints/$(notdir $(JUDGED_
 	done; done; \
 	cat $(FLAT)/summary.txt; exit $$status
 
-# Whole sign-off: both levels rebuilt to GDS and the ECO'd top built from the signed-off top, each
-# signed off whole (the partition first, since the tops' levels checks read its run), then the
-# project's own scripts on the signed-off top and on the ECO'd top. Every step runs; the target
+# Whole sign-off: both levels rebuilt to GDS, each signed off whole (the partition first, since the
+# top's levels check reads its run), then the project's own scripts. Every step runs; the target
 # fails if any of them failed.
 .PHONY: signoff
 signoff:
@@ -343,33 +333,24 @@ signoff:
 	signoff run signoff/ssb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_part || status=1; \
 	$(MAKE) eco-top gds-top bumps-top || status=1; \
 	signoff run signoff/ssb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_top || status=1; \
-	$(MAKE) eco2-src eco-top-eco2 gds-top-eco2 || status=1; \
-	signoff run signoff/ssb_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_top_eco2 || status=1; \
 	for target in metrics-part metrics-top flat-timing bist-netlist bist-netlist-fault handoff-part handoff-top; do \
 	  $(MAKE) $$target || { echo "signoff: make $$target failed"; status=1; }; \
-	done; \
-	for target in metrics-top flat-timing bist-netlist bist-netlist-fault handoff-top-eco2; do \
-	  $(MAKE) $$target JUDGED_TOP=$(ECO2) IDCODE=$(ECO2_IDCODE) || { echo "signoff: make $$target on the ECO'd top failed"; status=1; }; \
 	done; \
 	echo "signoff: make signoff ends with exit status $$status"; \
 	exit $$status
 
 # Continuous integration: sign-off of the benches with mutants and coverage, the partition through
-# global placement, its equivalence with the RTL, early sign-off of both levels and of the ECO'd
-# top, and the floorplan check. The top of release 1.3 is the metal-ECO'd top, so its patched
-# bench runs the top's mutants; the base top runs its bench and coverage alone. .ci/run takes two
-# jobs: the ECO's sign-off run, the longest step, takes one, and the partition's and the frozen
-# top's sign-off runs and then the flow take the other.
+# global placement, its equivalence with the RTL, early sign-off of both levels, and the floorplan
+# check. .ci/run takes two jobs: the top's sign-off run, the longest
+# step, takes one, and the partition's sign-off run and then the flow take the other.
 
 SIGNOFF_JOBS ?= 8
 # Each whole run writes its figures to runs/signoff.csv
 SIGNOFF_RECORD ?= --record
 CI_PART_CHECKS := lock,design,bench,mutants,coverage
-CI_TOP_CHECKS := lock,design,bench,coverage
-CI_ECO2_CHECKS := lock,design,bench,mutants,coverage
+CI_TOP_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-signoff ci-signoff-top ci-signoff-part ci-signoff-top-eco2 ci-equiv ci-early ci-early-part ci-early-top \
-        ci-early-top-eco2
+.PHONY: ci ci-signoff ci-signoff-top ci-signoff-part ci-equiv ci-early ci-early-part ci-early-top
 
 ci: ci-signoff ci-flow ci-equiv ci-early check-floorplan-part
 	@echo "ci: 5 passed, 0 failed"
@@ -386,9 +367,7 @@ define ci_signoff
 	  if [ $$status -ne 0 ]; then echo "ci: $(1) $(3) did not end in SIGNOFF PARTIAL or OPEN (see $(2).log)"; exit 1; fi
 endef
 
-ci-signoff: ci-signoff-top-eco2 ci-signoff-part ci-signoff-top
-ci-signoff-top-eco2: eco2-src
-	$(call ci_signoff,signoff/ssb_top_eco2.toml,$(BUILD)/signoff_ci/ssb_top_eco2,--only $(CI_ECO2_CHECKS))
+ci-signoff: ci-signoff-top ci-signoff-part
 ci-signoff-top:
 	$(call ci_signoff,signoff/ssb_top.toml,$(BUILD)/signoff_ci/ssb_top,--only $(CI_TOP_CHECKS))
 ci-signoff-part:
@@ -398,13 +377,11 @@ ci-equiv: $(PART)/equiv/verdict.txt
 $(PART)/equiv/verdict.txt: $(PART)/3_3_stitched.odb $(PART)/synth/ssb_part.v $(EQUIV_FILES)
 	$(EQUIV) ssb_part $(PART) 3_3_stitched $(PART)/equiv constraints/ssb_part_func.sdc $(PART_RTL)
 
-ci-early: ci-early-part ci-early-top ci-early-top-eco2
+ci-early: ci-early-part ci-early-top
 ci-early-part: $(PART)/3_place.odb
 	$(call ci_signoff,signoff/ssb_part.toml,$(BUILD)/signoff_ci/ssb_part_early,--early $(PART)/3_place.def)
 ci-early-top: abstract-part $(TOP)/synth/ssb_top.v
 	$(call ci_signoff,signoff/ssb_top.toml,$(BUILD)/signoff_ci/ssb_top_early,--early $(TOP)/synth/ssb_top.v)
-ci-early-top-eco2: abstract-part $(ECO2)/synth/ssb_top.v
-	$(call ci_signoff,signoff/ssb_top_eco2.toml,$(BUILD)/signoff_ci/ssb_top_eco2_early,--early $(ECO2)/synth/ssb_top.v)
 
 # Scan chain hand-off files, scan shift simulation and cell shares of each level's newest saved
 # stage, in build/<level>/reports/metrics.txt. These targets run no flow stage.
@@ -459,9 +436,8 @@ BIST_STAGES := 5_3_fill 6_final
 BIST_FAULT_MODELS := rtl/sram_models/fakeram_256x128.sv rtl/sram_models/fakeram7_64x28.sv \
   tb/netlist/faulty_sram/fakeram_256x64.sv
 BIST_FAULT_FAIL := 00200000
-# The IDCODE of the judged layout: the base's version 2, the metal-ECO'd top's version 4
-IDCODE ?= 255B0001
-ECO2_IDCODE := 455B0001
+# The IDCODE of the judged layout, version 5
+IDCODE ?= 555B0001
 BIST_LINES := '^(bist_tap_tb|fakeram|FIGURE|PASS|FAIL)'
 routed_stage = $(basename $(notdir $(lastword $(wildcard $(BIST_STAGES:%=$(1)/%.odb)))))
 
@@ -508,93 +484,3 @@ bist-netlist-fault:
 	else echo "FAIL bist fault: the stuck cell was not reported as fail bits $(BIST_FAULT_FAIL) alone"; fi | tee -a $$report; \
 	exit $$status
 
-# Metal-only ECO on the signed-off top with spares: release 1.3's overrun flag, at IDCODE version 4
-# since release 1.4. The patched RTL and bench are a copy of rtl/ and tb/ with the patches of
-# eco/ssb_top_eco2 applied; rtl/ and tb/ keep the base.
-.PHONY: eco2-src
-
-# Each patch applies to its own folder's copy, so that the layout waits only for the RTL
-eco2-src: $(ECO2)/src/rtl.sha $(ECO2)/src/tb.sha
-$(ECO2)/src/rtl.inputs.sha: eco/ssb_top_eco2/rtl.patch $(TOP_RTL) $(PART_RTL) $(wildcard rtl/sram_models/*.sv) FORCE
-	$(content_stamp)
-$(ECO2)/src/tb.inputs.sha: eco/ssb_top_eco2/tb.patch $(wildcard tb/*.sv tb/*.svh tb/*.txt) FORCE
-	$(content_stamp)
-$(ECO2)/src/%.sha: $(ECO2)/src/%.inputs.sha
-	@rm -rf $(ECO2)/src/$* && cp -r $* $(ECO2)/src/
-	@patch -s -p1 -d $(ECO2)/src < eco/ssb_top_eco2/$*.patch
-	@cd $(ECO2)/src && find $* -type f | sort | xargs sha256sum > $*.sha
-	@echo "eco2-src: eco/ssb_top_eco2/$*.patch applied in $(ECO2)/src/$*"
-
-# The patched RTL, synthesized by the frozen script as the top is; equivalence compares with it
-ECO2_RTL = $(subst rtl/,$(ECO2)/src/rtl/,$(TOP_RTL)) $(ECO2)/src/rtl/top/ssb_iq_overrun.sv
-$(ECO2)/synth/ssb_top.v: $(ECO2)/src/rtl.sha $(PART)/abstract/ssb_part_slow.lib tools/synth.tcl $(TOP_SDC)
-	@mkdir -p $(@D)
-	$(SYNTH) ssb_top $(@D) constraints/ssb_top_func.sdc -block $(PART)/abstract/ssb_part_slow.lib \
-	  $(ECO2_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	@grep -E "$(SYNTH_SUMMARY)" $(@D)/synth.log
-
-# The same RTL onto the spare cells' kinds alone (with the base's own asynchronous flop and clock
-# gate, which no cone holds), for the cones
-ECO2_KINDS := DFFHQNx1 INVx1 NAND2x1 NOR2x1 AND2x2 AND3x1 AND4x1 OR2x2 AOI21x1 AO32x1 AO331x1 OA222x2 \
-  OA331x1 XNOR2x2 BUFx2 TIELOx1 TIEHIx1 DFFASRHQNx1 ICGx1
-$(ECO2)/synth_spares/ssb_top.v: $(ECO2)/src/rtl.sha $(PART)/abstract/ssb_part_slow.lib tools/synth.tcl $(TOP_SDC)
-	@mkdir -p $(@D)
-	$(SYNTH) ssb_top $(@D) constraints/ssb_top_func.sdc -block $(PART)/abstract/ssb_part_slow.lib \
-	  $(foreach kind,$(ECO2_KINDS),-only $(kind)_ASAP7_75t_R) $(ECO2_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	@grep -E "$(SYNTH_SUMMARY)" $(@D)/synth.log
-
-# The new registers' cones, from the netlist on the spare kinds
-ECO2_REGISTERS := u_iq_overrun.holdoff[0]$$_DFFE_PP_ u_iq_overrun.holdoff[1]$$_DFFE_PP_ u_iq_overrun.holdoff[2]$$_DFFE_PP_ \
-  u_iq_overrun.holdoff[3]$$_DFFE_PP_ u_iq_overrun.holdoff[4]$$_DFFE_PP_ u_iq_overrun.overrun$$_DFFE_PP_ \
-  u_ring_node.reg_wdata[11]$$_DFFE_PP_
-$(ECO2)/patch_cones.tcl: $(ECO2)/synth_spares/ssb_top.v $(PART)/abstract/ssb_part.lef flow/ssb_top_eco2/cones.py
-	$(PYTHON) flow/ssb_top_eco2/cones.py --netlist $< --block-lef $(PART)/abstract/ssb_part.lef --prefix eco2_ --clock clk \
-	  $(foreach register,$(ECO2_REGISTERS),--register '$(register)') --out $@
-
-# The partition's chains, whose lengths the exit segments add to
-$(ECO2)/part_chains.txt: $(PART)/6_final.odb flow/metrics/chains.tcl
-	@mkdir -p $(@D)
-	BUILD_DIR=$(PART) STAGE=6_final $(LAYOUT) flow/metrics/chains.tcl > $(ECO2)/part_chains.log 2>&1 || (tail -5 $(ECO2)/part_chains.log; exit 1)
-	cp $(PART)/handoff/chains.txt $@
-
-ECO2_EDITS := flow/ssb_top_eco2/spares.tcl
-$(ECO2)/patch.sha: $(TOP)/6_final.odb $(ECO2)/src/rtl.sha $(ECO2)/patch_cones.tcl $(ECO2)/part_chains.txt $(TOP_SETUP) flow/ssb_top_eco2/patch.tcl $(ECO2_EDITS) FORCE
-	$(content_stamp)
-$(ECO2)/7_1_patch.odb: $(ECO2)/patch.sha
-	@mkdir -p $(ECO2)/reports
-	BUILD_DIR=$(ECO2) BASE_DIR=$(TOP) PART_DIR=$(PART) PATCH=$(ECO2)/patch_cones.tcl PART_CHAINS=$(ECO2)/part_chains.txt \
-	  ECO_PKG=$(ECO2)/src/rtl/common/ssb_pkg.sv \
-	  $(LAYOUT) flow/ssb_top_eco2/patch.tcl > $(ECO2)/patch.log 2>&1 || (tail -20 $(ECO2)/patch.log; exit 1)
-	@grep -E "^eco" $(ECO2)/patch.log
-
-# Repair with spares alone, one mode and corner a session, then its GDS
-ECO2_REPAIR = BUILD_DIR=$(ECO2) PART_DIR=$(PART) $(LAYOUT) flow/ssb_top_eco2/repair.tcl
-.PHONY: eco-top-eco2 gds-top-eco2
-eco-top-eco2: $(ECO2)/6_final.odb $(ECO2)/synth/ssb_top.v
-gds-top-eco2: $(ECO2)/6_final.gds
-
-# Arguments: mode, corner, from stage, to stage
-define eco2_repair
-	ECO_MODE=$(1) ECO_CORNER=$(2) ECO_FROM=$(3) ECO_TO=$(4) $(ECO2_REPAIR) > $(ECO2)/repair_$(4).log 2>&1 || (tail -20 $(ECO2)/repair_$(4).log; exit 1)
-	@grep -E "^(eco|slow|fast)" $(ECO2)/repair_$(4).log
-endef
-
-ECO2_SDC := constraints/ssb_top_eco2_ring.sdc constraints/ssb_top_eco2_shift.sdc constraints/ssb_top_eco2_capture.sdc
-$(ECO2)/7_2_func_slow.odb: $(ECO2)/7_1_patch.odb flow/ssb_top_eco2/repair.tcl $(ECO2_EDITS) $(TOP_ECO_TIMING) $(TOP_SDC) $(ECO2_SDC)
-	$(call eco2_repair,func,slow,7_1_patch,7_2_func_slow)
-$(ECO2)/7_3_func_fast.odb: $(ECO2)/7_2_func_slow.odb
-	$(call eco2_repair,func,fast,7_2_func_slow,7_3_func_fast)
-$(ECO2)/7_4_shift.odb: $(ECO2)/7_3_func_fast.odb
-	$(call eco2_repair,shift,fast,7_3_func_fast,7_4_shift)
-$(ECO2)/6_final.odb: $(ECO2)/7_4_shift.odb
-	$(call eco2_repair,capture,fast,7_4_shift,6_final)
-$(ECO2)/6_final.def $(ECO2)/6_final.spef $(ECO2)/6_final.v: $(ECO2)/6_final.odb
-
-$(ECO2)/6_final.gds: $(ECO2)/6_final.def $(PART)/6_final.gds flow/gds.py
-	@test -n "$(GDS_TIME)" || { echo "gds: no commit time (a git checkout is needed)"; exit 1; }
-	$(PYTHON) flow/gds.py --def $< --top ssb_top --time $(GDS_TIME) --tech $(ASAP7)/KLayout/asap7.lyt \
-	  --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(PART)/abstract/ssb_part.lef \
-	  --gds $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --blocks $(PART)/6_final.gds \
-	  --allow-empty '^fakeram' --out $@ > $(ECO2)/gds.log 2>&1 || (tail -20 $(ECO2)/gds.log; exit 1)
-	@tail -1 $(ECO2)/gds.log

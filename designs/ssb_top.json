@@ -28,6 +28,7 @@
     "rtl/part/ssb_sss_lane.sv",
     "rtl/top/ssb_bist_ctrl.sv",
     "rtl/top/ssb_cand_reg.sv",
+    "rtl/top/ssb_iq_overrun.sv",
     "rtl/top/ssb_merge_node.sv",
     "rtl/top/ssb_sequencer.sv",
     "rtl/top/ssb_tap.sv",
@@ -89,7 +90,10 @@
       "+test=capture +case=top_request +seed=6",
       "+test=restart +seed=7",
       "+test=bist_launch +seed=8",
-      "+test=peak_reads +seed=9"
+      "+test=peak_reads +seed=9",
+      "+test=overrun_gap +case=top_workload +seed=10",
+      "+test=overrun_reset +seed=11",
+      "+test=overrun_clear +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,7 +38,7 @@ module ssb_top_tb;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h255B_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h555B_0001;
   localparam int BIST_LIMIT_CYCLES = 40000;
   localparam int BIST_MIN_CYCLES = 2 * 10 * 256;
   localparam int BIST_SLACK_CYCLES = 400;
@@ -2106,6 +2106,8 @@ module ssb_top_tb;
     check_seq_idle(1, 0);
   endtask
 
+  `include "ssb_top_overrun.svh"
+
   // Main sequence
   initial begin
     #0;
@@ -2125,6 +2127,9 @@ module ssb_top_tb;
       "sweep": test_sweep();
       "restart": test_restart();
       "peak_reads": test_peak_reads();
+      "overrun_gap": test_overrun_gap();
+      "overrun_reset": test_overrun_reset();
+      "overrun_clear": test_overrun_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(200);

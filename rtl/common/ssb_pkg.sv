@@ -29,7 +29,7 @@ package ssb_pkg;
   localparam logic [31:0] TOP_ID = 32'h55B0_0000;
   localparam logic [31:0] COPY_ID = 32'h55B1_0000;
   // IDCODE: the version field comes from tie cells (ssb_version_bit) and changes with each layout
-  localparam logic [3:0] IDCODE_VERSION = 4'h2;
+  localparam logic [3:0] IDCODE_VERSION = 4'h5;
   localparam logic [27:0] IDCODE_PART = 28'h55B_0001;
 
   // Sequencer commands on seq_op

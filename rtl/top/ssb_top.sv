@@ -128,6 +128,7 @@ module ssb_top
   logic                   command_write;
   logic [10:0]            command_data;
   logic [31:0]            seq_status;
+  logic [31:0]            top_status;
 
   ssb_top_regs u_regs (
     .clk          (clk),
@@ -143,7 +144,7 @@ module ssb_top
     .raster_step  (raster_step),
     .command_write(command_write),
     .command_data (command_data),
-    .seq_status   (seq_status)
+    .seq_status   (top_status)
   );
 
   // Hypothesis sequencer; its output register is the first stage
@@ -169,6 +170,24 @@ module ssb_top
     .seq_arg      (seq_arg),
     .status       (seq_status)
   );
+
+  // IQ overrun flag, SEQ_STATUS bit 2, cleared by SEQ_COMMAND bit 11
+  localparam int OVERRUN_CLEAR_BIT = 11;
+
+  logic iq_overrun;
+  logic overrun_clear;
+
+  assign overrun_clear = command_write && reg_wdata[OVERRUN_CLEAR_BIT];
+
+  ssb_iq_overrun u_iq_overrun (
+    .clk         (clk),
+    .rst         (rst),
+    .sample_valid(iq_valid_pin),
+    .clear       (overrun_clear),
+    .overrun     (iq_overrun)
+  );
+
+  assign top_status = {seq_status[31:3], iq_overrun, seq_status[1:0]};
 
   // Commands for each half of the row, second stage
   logic [1:0]              seq_valid_half;
