@@ -333,15 +333,15 @@ signoff:
 	signoff run signoff/ssb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_part || status=1; \
 	$(MAKE) eco-top gds-top bumps-top || status=1; \
 	signoff run signoff/ssb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ssb_top || status=1; \
-	for target in metrics-part metrics-top flat-timing bist-netlist bist-netlist-fault handoff-part handoff-top; do \
+	for target in node-bench metrics-part metrics-top flat-timing bist-netlist bist-netlist-fault handoff-part handoff-top; do \
 	  $(MAKE) $$target || { echo "signoff: make $$target failed"; status=1; }; \
 	done; \
 	echo "signoff: make signoff ends with exit status $$status"; \
 	exit $$status
 
-# Continuous integration: sign-off of the benches with mutants and coverage, the partition through
-# global placement, its equivalence with the RTL, early sign-off of both levels, and the floorplan
-# check. .ci/run takes two jobs: the top's sign-off run, the longest
+# Continuous integration: sign-off of the benches with mutants and coverage, the ring node's own
+# bench, the partition through global placement, its equivalence with the RTL, early sign-off of
+# both levels, and the floorplan check. .ci/run takes two jobs: the top's sign-off run, the longest
 # step, takes one, and the partition's sign-off run and then the flow take the other.
 
 SIGNOFF_JOBS ?= 8
@@ -352,8 +352,8 @@ CI_TOP_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-signoff ci-signoff-top ci-signoff-part ci-equiv ci-early ci-early-part ci-early-top
 
-ci: ci-signoff ci-flow ci-equiv ci-early check-floorplan-part
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-signoff node-bench ci-flow ci-equiv ci-early check-floorplan-part
+	@echo "ci: 6 passed, 0 failed"
 
 # A sign-off run counts as passed only with exit 0, a report and SIGNOFF PARTIAL or OPEN as its last line
 define ci_signoff
@@ -484,3 +484,7 @@ bist-netlist-fault:
 	else echo "FAIL bist fault: the stuck cell was not reported as fail bits $(BIST_FAULT_FAIL) alone"; fi | tee -a $$report; \
 	exit $$status
 
+# The ring node alone, across the two resets, in its own bench
+.PHONY: node-bench
+node-bench:
+	tools/unit_sim.sh $(BUILD)/node_bench

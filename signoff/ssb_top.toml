@@ -80,7 +80,7 @@ reason = "held by the clk side while ack is high, and taken by the ring side onl
 scheme = "qualified"
 from = ["u_ring_node.frame"]
 to = ["u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_ring_node.reg_write"]
-reason = "stable while request is high, and copied by the clk side only once the synchronized request is seen"
+reason = "loaded only while no request is held and the ring is out of reset, so stable while request or its synchronized copy is high, and copied by the clk side only once the synchronized request is seen"
 
 # BIST between the TAP (tck) and the controller (clk)
 [[crossing]]

@@ -60,11 +60,9 @@ module ssb_ring_node
     if (ring_rst) begin
       held <= 1'b0;
       request <= 1'b0;
-      frame <= '0;
     end else begin
       if (!held && match) begin
         held <= 1'b1;
-        frame <= ring_in_data;
       end
 
       // A new request waits until the previous ack has fallen
@@ -76,6 +74,15 @@ module ssb_ring_node
         held <= 1'b0;
         request <= 1'b0;
       end
+    end
+  end
+
+  // The ring reset leaves the frame as it is. request_sync can stay high for
+  // two clk edges after a ring reset drops request, and the clk side may copy
+  // the frame in that time, so it must not change under the reset.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst && !held && match) begin
+      frame <= ring_in_data;
     end
   end
 
