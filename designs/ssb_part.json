@@ -74,7 +74,7 @@
       "+test=cases +cases=lag_first,lag_last +part_id=3",
       "+test=cases +cases=many_peaks +part_id=2 +silence=5,3,9,6,7 +ring_resets",
       "+test=cases +cases=request,request_missed +part_id=5",
-      "+test=cases +cases=window_end +part_id=1"
+      "+test=cases +cases=window_end +part_id=1 +stopped_input"
     ]
   },
   "spec": "doc/spec.rst",

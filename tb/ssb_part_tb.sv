@@ -49,6 +49,8 @@ module ssb_part_tb;
   localparam int BIST_LIMIT = 40000;
   localparam int DMRS_LIMIT = 4000;
   localparam int SAMPLE_GAP = 32;
+  localparam int PSS_BLOCK_BUDGET = 70833;
+  localparam int STOPPED_OFFER_LIMIT = 150000;
 
   // Ports
   logic clk;
@@ -1082,6 +1084,91 @@ module ssb_part_tb;
     expect_register(REG_CAPTURES, captures_before, "CAPTURES after a CAPTURE with PERIOD 0");
   endtask
 
+  // Decimated samples 768 to 1023 of the burst carry +/-8192 in each part, signs hashed from the index
+  function automatic logic [31:0] stopped_input_sample(input int n, input bit with_burst);
+    logic [31:0] hash;
+    int m;
+    m = n / 8;
+    if (!with_burst || m < 768 || m > 1023) return 32'd0;
+    hash = 32'(m) * 32'h9E37_79B1;
+    return {hash[31] ? 16'sd8192 : -16'sd8192, hash[30] ? 16'sd8192 : -16'sd8192};
+  endfunction
+
+  // The input stops for good after last_sample, which completes the last
+  // capture's symbol 3. The ring restarts at the sample after it although none
+  // arrives, so the rest of the window is skipped and the table comes out.
+  task automatic run_stopped_input(input string name, input int window, input int last_sample, input bit with_burst,
+                                   input logic [63:0] expected [$], input int expected_blocks);
+    logic [63:0] words [$];
+    logic [31:0] status;
+    int unsigned input_end;
+    bit got;
+
+    case_name = name;
+    foreach (params[i]) params[i] = 32'd0;
+    params[P_SAMPLES] = 32'(8 * (last_sample + 1));
+    params[P_GAP] = SAMPLE_GAP;
+    params[P_WINDOW] = 32'(window);
+    params[P_PEAK_THRESHOLD] = 32'd1;
+    params[P_RESULTS] = 32'(expected.size());
+    params[P_PERIOD] = PERIOD_SAMPLES;
+    params[P_REQUEST_ENTRY] = 32'hFFFF;
+    params[P_REQUEST_SAMPLE] = 32'hFFFF_FFFF;
+    params[P_PSS_CYCLES_MAX] = PSS_BLOCK_BUDGET;
+    for (int n = 0; n < int'(params[P_SAMPLES]); n++) samples[n] = stopped_input_sample(n, with_burst);
+    foreach (expected[i]) expected_results[i] = expected[i];
+    note($sformatf("case %s: %0d samples every %0d cycles, %0d blocks, input stops after decimated sample %0d",
+             name, params[P_SAMPLES], SAMPLE_GAP, window, last_sample));
+    configure_case();
+
+    start_taken = 1'b0;
+    reset_sample = -1;
+    play_samples(0, 1'b1);
+    input_end = cycle;
+    wait_offer(STOPPED_OFFER_LIMIT, words, got);
+
+    // A copy that waits for samples never ends the window, so rst_n frees it for the next one
+    if (!got) begin
+      fail($sformatf("case %s: no offer within %0d cycles after the input stopped", name, STOPPED_OFFER_LIMIT));
+      read_register(REG_STATUS, status);
+      read_register(REG_BLOCKS, blocks);
+      read_register(REG_CAPTURES, captures);
+      note($sformatf("case %s: STATUS %h BLOCKS %0d CAPTURES %0d with no offer", name, status, blocks, captures));
+      apply_reset(RESET_CYCLES);
+      wait_cycles(2);
+      return;
+    end
+    note($sformatf("case %s: offer %0d cycles after the last sample", name, cycle - input_end));
+    compare_offer("window", words, expected.size(), 1'b0);
+    check_peak_list(window);
+    check_window_registers(words);
+    if (blocks !== 32'(expected_blocks) || captures !== 32'(expected.size())) begin
+      fail($sformatf("case %s: BLOCKS %0d CAPTURES %0d, expected %0d and %0d", name, blocks, captures,
+                     expected_blocks, expected.size()));
+    end
+
+    wait_cycles(2000);
+    if (offer_queue.size() != 0 || cand_valid !== 1'b0) fail($sformatf("case %s: a further offer", name));
+    table_words = words;
+  endtask
+
+  // One capture with no sample while the ring is stopped, then two captures with
+  // samples during the first stop and none during the second. The reference
+  // model gives N_ID 672, ibar 0 and the metrics 0x6314 and 18 for the burst.
+  // Over zeros every hypothesis ties and the first wins.
+  task automatic test_stopped_input();
+    logic [63:0] expected [$];
+
+    expected = {};
+    expected.push_back({16'h6314, 10'd672, 3'd0, 17'd0, 3'b110, 3'd0, 6'd18, 6'd0});
+    run_stopped_input("stopped_input", 2, 1079, 1'b1, expected, 1);
+
+    expected = {};
+    expected.push_back({16'd0, 10'd0, 3'd0, 17'd1280, 3'b110, 3'd0, 6'd0, 6'd0});
+    expected.push_back({16'd0, 10'd0, 3'd0, 17'd0, 3'b110, 3'd0, 6'd0, 6'd0});
+    run_stopped_input("stopped_input_second", 7, 1280 + 1079, 1'b0, expected, 2);
+  endtask
+
   task automatic run_cases();
     string text;
     string names [$];
@@ -1098,6 +1185,8 @@ module ssb_part_tb;
       foreach (names[i]) test_silent_capture(names[i].atoi());
       test_stale_capture();
     end
+
+    if ($test$plusargs("stopped_input")) test_stopped_input();
   endtask
 
   function automatic logic [31:0] reset_value(input logic [7:0] address);

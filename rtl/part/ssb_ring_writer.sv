@@ -27,7 +27,7 @@ module ssb_ring_writer (
 
   ssb_clock_gate u_writer_gate (
     .clk      (clk),
-    .enable   (sample_valid | pending | restart),
+    .enable   (sample_valid | pending | restart | stop),
     .reset    (rst),
     .scan_en  (scan_en),
     .gated_clk(writer_clk)
@@ -63,8 +63,12 @@ module ssb_ring_writer (
         ring_fill <= pending_fill;
       end
 
-      if (sample_valid && stop) begin
+      // While the ring is stopped, the restart point follows the next sample
+      // to arrive, whether or not one arrives before the restart
+      if (stop && sample_valid) begin
         restart_sample <= sample_index + 24'd1;
+      end else if (stop) begin
+        restart_sample <= sample_index;
       end
 
       if (sample_valid && !stop && (sample_index[1:0] == 2'd3)) begin
