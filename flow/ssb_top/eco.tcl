@@ -48,10 +48,12 @@ puts "eco: $mode before\n[slacks]"
 # Delay line
 # The tree stage sizes the line on estimated clock wires, and routing makes the top's deeper
 # branch faster than estimated, so the top's registers come out further ahead of the copies'
-# than register_lead (runs/top_skew_1.rst). Here each change at the line's last stage is tried
-# on the extracted timing, and the one that brings the lead nearest to register_lead is kept.
-# The first stage is never changed, so the port's net, which also feeds the copies' trunk, keeps
-# its wires, unless the line has no stage and one is added on that net.
+# than register_lead (runs/top_skew_1.rst). Here each change at the line's last stage, and each
+# size of the registers' root buffer, is tried on the extracted timing, and the one that brings
+# the lead nearest to register_lead is kept. The first stage is never changed, so the port's net,
+# which also feeds the copies' trunk, keeps its wires, unless the line has no stage and one is
+# added on that net. A line of one stage therefore moves only by whole stages, and the root's
+# size gives the finer step.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set copies [lsort -dictionary [lmap inst [$block getInsts] {
@@ -77,7 +79,7 @@ if {$corner eq "slow"} {
   set added clk_delay_[expr {[llength $line] + 1}]
   set added_x [expr {$port_x - 1.0 * ([llength $line] + 1)}]
 
-  # Trials: the last stage resized or dropped, or a stage added behind it
+  # Trials: the last stage resized or dropped, a stage added behind it, or the root resized
   set trials [list [list keep {} $lead_before]]
   set tail [expr {[llength $line] > 1 ? [lindex $line end] : ""}]
   if {$tail ne ""} {
@@ -106,6 +108,13 @@ if {$corner eq "slow"} {
     odb::dbNet_destroy $net
     $root_input connect $line_net
   }
+  set root_master [[$root getMaster] getName]
+  foreach master $masters {
+    if {$master eq $root_master} continue
+    replace_cell clk_registers_root $master
+    lappend trials [list root $master [measured_lead $copy_pins $insertion]]
+  }
+  replace_cell clk_registers_root $root_master
   set best [lindex [lsort -real -index 0 [lmap trial $trials {
     list [expr {abs([lindex $trial 2] - $register_lead)}] {*}$trial
   }]] 0]
@@ -145,6 +154,11 @@ if {$corner eq "slow"} {
       odb::dbNet_destroy $line_net
       set touched [list $tail_input]
       set line_text "$tail dropped"
+    }
+    root {
+      replace_cell clk_registers_root $line_master
+      set touched [list $line_net [[$root findITerm Y] getNet]]
+      set line_text "clk_registers_root $root_master resized to $line_master"
     }
     add {
       set net [trunk_buffer $line_master $added $added_x 1.0 $line_net]
