@@ -92,7 +92,7 @@ reason = "the BIST select and the launch toggle enter the clk synchronizer, done
 scheme = "qualified"
 from = ["u_bist_ctrl.cycles", "u_bist_ctrl.fail"]
 to = ["u_tap.dr_shift"]
-reason = "held from the end of a run until the next launch, and captured by the TAP only once the synchronized done is seen"
+reason = "written only at a run's end, while done is low, and captured by the TAP only once the synchronized done is seen; a launch or rst_n clears done alone"
 
 # Resets. Each synchronizer asserts its output at once through the second stage's set and releases
 # it two edges after the pin. The registers behind it reset synchronously, so an assertion can meet

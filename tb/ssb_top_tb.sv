@@ -769,6 +769,27 @@ module ssb_top_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // Data scan with rst_n falling lead_ns before the tck edge that leaves Capture-DR (after it when
+  // negative), held for hold_cycles of clk. Two idle steps come first, so the edge is four tck periods
+  // after the fork and a lead of up to that much still falls inside the task.
+  task automatic tap_dr_rst(input int length, input real lead_ns, input int hold_cycles,
+                            output logic [63:0] data_out);
+    tap_from_idle();
+    tap_idle();
+    fork
+      begin
+        #(4.0 * TCK_PERIOD_NS - lead_ns);
+        rst_n = 1'b0;
+        repeat (hold_cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        tap_idle();
+        tap_dr(length, 64'd0, data_out);
+      end
+    join
+  endtask
+
   // Capture-IR and Capture-DR left at once for Exit1, so the instruction becomes the captured 0001
   task automatic tap_skip_shifts();
     logic unused;
@@ -805,6 +826,7 @@ module ssb_top_tb;
 
   // BIST through the TAP
   int bist_cycles = -1;
+  logic [48:0] bist_held_status;
 
   task automatic bist_select(input logic select, input logic launch);
     logic [63:0] unused;
@@ -849,6 +871,7 @@ module ssb_top_tb;
       bist_status(status);
       polls++;
     end
+    bist_held_status = status;
     if (status[0] !== 1'b1) begin
       fail("BIST_STATUS done did not rise");
     end
@@ -1584,6 +1607,46 @@ module ssb_top_tb;
     tap_check_idcode("after trst_n");
     bist_run(1'b1);
     $display("BIST launched by one BIST_CTRL scan: %0d cycles", bist_cycles);
+    bist_status_across_rst();
+  endtask
+
+  // rst_n swept over the Capture-DR edge of a BIST_STATUS scan, from 6 ns after it to 62 ns before. The
+  // TAP may still see done for two tck edges after rst_n clears it, and every capture must give either
+  // the held status or all zeros.
+  task automatic bist_status_across_rst();
+    logic [48:0] held;
+    logic [48:0] status;
+    logic [63:0] value;
+    int points;
+    int kept;
+    int cleared;
+    points = 0;
+    kept = 0;
+    cleared = 0;
+    for (int lead = -6; lead <= 62; lead += 4) begin
+      bist_run(1'b0);
+      held = bist_held_status;
+      tap_ir(IR_BIST_STATUS);
+      tap_dr_rst(49, real'(lead), 20, value);
+      points++;
+      if (value[48:0] === held) begin
+        kept++;
+      end
+      else if (value[48:0] === 49'd0) begin
+        cleared++;
+      end
+      else begin
+        fail($sformatf("BIST_STATUS captured %h with rst_n falling %0d ns before Capture-DR, expected %h or zeros",
+                       value[48:0], lead, held));
+      end
+    end
+
+    bist_status(status);
+    if (status !== 49'd0) begin
+      fail($sformatf("BIST_STATUS %h after rst_n, expected zeros", status));
+    end
+    $display("BIST_STATUS across rst_n: %0d captures, %0d held, %0d cleared, %0d wrong", points, kept, cleared,
+             points - kept - cleared);
   endtask
 
   task automatic test_llr();

@@ -1,8 +1,8 @@
 // BIST controller in the clk domain, launched and read through the TAP.
 // It synchronizes the TAP's select and launch toggle, sends one bist_start to all
-// copies, and counts clk cycles until every copy reports done. Done, the fail bits
-// and the count are held from the end of the run until the next launch, so they are
-// stable whenever the TAP sees done through its synchronizer.
+// copies, and counts clk cycles until every copy reports done. The fail bits and
+// the count are written only at a run's end, and done is cleared by a launch or a
+// reset, so they are stable whenever the TAP sees done through its synchronizer.
 module ssb_bist_ctrl
   import ssb_pkg::*;
 (
@@ -96,16 +96,19 @@ module ssb_bist_ctrl
     end
   end
 
-  // Held results
+  // Held results. A reset clears done alone: the TAP's done synchronizer stays
+  // high for two tck edges after done falls, and a capture in that time must
+  // still find the run's fail bits and count.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      done <= 1'b0;
-      fail <= '0;
-      cycles <= '0;
-    end else if (launch) begin
+    if (rst || launch) begin
       done <= 1'b0;
     end else if (finish) begin
       done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !launch && finish) begin
       fail <= copy_fail_reg;
       cycles <= run_count;
     end
