@@ -328,10 +328,12 @@ top           0          1
 whole ring               17
 ============  =========  =====================================
 
-A frame comes back after 17 ``ring_clk`` cycles, plus 10 to 12 for the
-handshake of the node that takes it (the specification, section "Register
-ring"). The processor keeps one frame in the ring at a time, because a
-second frame can be dropped.
+At the rated clocks a frame comes back after 21 ``ring_clk`` cycles, 17 for
+the hops and about 4 for the handshake of the node that takes it, and later
+while ``rst_n`` holds the ``clk`` side or a ``PEAK_DATA`` read waits for an
+insertion. A frame for a node that does not exist comes back after 17 cycles
+with bit 46 clear. The processor keeps one frame in the ring at a time,
+because a second frame can be dropped.
 
 Hand-off views
 --------------

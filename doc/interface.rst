@@ -310,9 +310,10 @@ reads 0. Every access is acknowledged.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 busy, 1 searching, 2 capturing, 3 SSS or DMRS, 4 offering,
-       5 waiting for a requested capture, 6 missed (the last CAPTURE named no
-       entry), 14:8 peak count, 18:16 result count
+     - bit 0 busy, 1 searching (a window in progress, through its captures),
+       2 capturing, 3 SSS or DMRS, 4 offering, 5 waiting for a requested
+       capture, 6 missed (the last CAPTURE found no start: no such entry, or
+       ``PERIOD`` 0 and its start passed), 14:8 peak count, 18:16 result count
    * - 0x02
      - ``PEAK_THRESHOLD``
      - RW
@@ -405,7 +406,9 @@ read of the write-only ``SEQ_COMMAND`` returns 0.
      -
      - bit 0 start a window; bit 1 capture, with the copy in bits 4:2 and the
        entry in bits 10:5; bit 11 clear the IQ overrun flag (from release
-       1.2); bit 31 stop continuous windows after the current one
+       1.2); bit 31 clears ``SEQ_CONTROL.continuous``, so continuous windows
+       stop after the current one. With bits 0 and 1 both set, the start bit
+       acts and the capture bit is dropped, not counted.
    * - 0x03
      - ``SEQ_STATUS``
      - RO
@@ -477,7 +480,9 @@ Resets as seen at the ports
      - ports during and after
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - ``rpt_valid``, ``cand_valid``, ``seq_busy`` and ``bist_done`` low;
+     - ``rpt_valid``, ``cand_valid``, ``seq_busy`` and ``bist_done`` low
+       (``rpt_valid`` is low from the first ``clk`` edge after ``rst_n``
+       falls);
        ``iq_`` and ``seq_`` ignored; the IQ overrun flag cleared; ring
        accesses to ``clk`` registers wait; ``llr_`` unaffected. The reset
        ends at the top two ``clk`` cycles after ``rst_n`` rises (its
@@ -486,7 +491,8 @@ Resets as seen at the ports
        The first sample and the first access after that are taken normally.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
-     - ``ring_out_valid`` low; frames in the ring and arriving are dropped;
+     - ``ring_out_valid`` low (from the second ``ring_clk`` edge after
+       ``ring_rst_n`` falls); frames in the ring and arriving are dropped;
        the search and ``llr_`` unaffected. The reset ends at the top two
        ``ring_clk`` cycles after ``ring_rst_n`` rises (its synchronizer), so
        a frame presented at ``ring_in_`` in the cycle in which ``ring_rst_n``

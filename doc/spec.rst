@@ -193,7 +193,9 @@ half of a 32-bit word. The following helpers define every rounding.
 
 The constants ``FWD512_SCALE``, ``INV512_SCALE``, ``FWD256_SCALE`` and
 ``TEMPLATE_SHIFT`` of ``ssb_pkg``, and the tables of ``ssb_rom_pkg`` that
-``model/ssb_tables.py`` generates, complete the arithmetic. The reference
+``model/ssb_tables.py`` generates, complete the arithmetic.
+``FWD512_SCALE`` and ``FWD256_SCALE`` halve at every stage, ``INV512_SCALE``
+at stages 5 to 8, and ``TEMPLATE_SHIFT`` is 5. The reference
 model (``model/``) imports the same values.
 
 Input, raster NCO and decimator
@@ -273,8 +275,9 @@ A block does the following with the FFT engine.
 
 ``T_u`` is the 512-point DFT of the useful part of PSS ``u`` (256 samples,
 with the sequence of TS 38.211, section 7.4.2.2, on subcarriers 56 to 182 of
-the SSB, the SSB's subcarrier 120 at DC), zero-padded to 512 and scaled so
-that its largest part is 31, rounded to 6-bit parts. The inverse transform's
+the SSB, the SSB's subcarrier 120 at DC), zero-padded to 512 and scaled to
+6-bit parts. One scale serves all three templates, so that the largest part
+of the three is 31, and parts are rounded half up. The inverse transform's
 output is then ``z[l] = sum_n x[n + l] conj(p_u[n])`` for the window ``x``,
 with the scaling of the stages.
 
@@ -516,8 +519,9 @@ A command that arrives while ``seq_busy`` is high is ignored and counted in
   ``e`` at its next occurrence and then offers the table. The copy reads the
   entry's timing ``t``, sequence ``u`` and CFO bin ``c`` and takes the first
   start ``t' = t + j P`` (``j`` from 0, ``P`` the ``PERIOD`` register, 76,800
-  after reset, which is the 20 ms SSB period) that lies after the current
-  sample. The result reports ``t``. If the entry does not exist, or no such
+  after reset, which is the 20 ms SSB period) that is greater than the number
+  of samples taken since START. A start that is the next sample to arrive
+  therefore waits one ``PERIOD``. The result reports ``t``. If the entry does not exist, or no such
   start exists (a ``PERIOD`` of 0 and an entry whose start has passed), the
   copy sets ``STATUS.missed`` and offers the table without a capture.
 - REPORT offers the table as it stands.
@@ -593,8 +597,11 @@ one cycle and answers with a level acknowledge back through a two-flop
 synchronizer (a four-phase handshake). The node then sends the frame on with
 bit 46 set and, for a read, the register's value in the data field. The
 processor has one frame in the ring at a time and waits for it at
-``ring_out_``. An access takes about 2 ``ring_clk`` cycles a hop plus 10 to
-12 for the handshake.
+``ring_out_``. At the rated clocks a frame comes back after 21 ``ring_clk``
+cycles, 17 for the hops and about 4 for the handshake, and later while
+``rst_n`` holds the ``clk`` side or a ``PEAK_DATA`` read waits for an
+insertion. A frame for a node that does not exist comes back after 17 cycles
+with bit 46 clear.
 
 A read returns the register as it stood in the ``clk`` cycle of the access.
 A write in the same cycle as the core's own update of that register wins over
@@ -1423,7 +1430,7 @@ Figures measured by the benches
      - 70,833
      - ``PSS_CYCLES``
    * - ``sss_cycles``
-     - ``1008 x 127 / lanes``, 9,144 at 14
+     - 16,002, and 130,576 as ``sss_cycles`` x ``sss_lanes``
      - ``SSS_CYCLES``
    * - ``sss_lanes``
      - 8 to 32

@@ -52,6 +52,7 @@ base top of release 1.3 (spares)       2        ``0x255B_0001``
 metal-ECO'd top of release 1.3         3        ``0x355B_0001``
 base top of release 1.4 (power)        2        ``0x255B_0001``
 metal-ECO'd top of release 1.4         4        ``0x455B_0001``
+top of release 1.5                     5        ``0x555B_0001``
 =====================================  =======  ===============
 
 Release 1.2's all-layer ECO changed no IDCODE bit, so its top reads release
@@ -64,7 +65,7 @@ Any code not listed, ``1111`` among them, selects the 1-bit bypass register.
 =====  ====================  =============================================
 bits   IDCODE field          value
 =====  ====================  =============================================
-31:28  version               ``0x1``
+31:28  version               ``0x5`` (the layout table above)
 27:12  part number           ``0x55B0``
 11:1   manufacturer id       ``0x000``, left at zero
 0      fixed                 1
@@ -106,7 +107,7 @@ step  scan                                      ``tdi``     ``tdo``          eff
 ====  ========================================  ==========  ===============  ==================================
 1     ``trst_n`` low for two ``tck`` cycles,                                 IDCODE selected, BIST select 0
       then ``tms`` low for one
-2     data, 32 bits                             zeros       ``0x155B_0001``  identity check
+2     data, 32 bits                             zeros       ``0x555B_0001``  identity check
 3     instruction ``1000``                      0, 0, 0, 1  1, 0, 0, 0       BIST_CTRL selected
 4     data ``01``                               1, 0        bit 0 is 0       BIST select 1, so the engines own
                                                                              the macros
@@ -131,9 +132,12 @@ bit reaches ``tck`` through a two-flop synchronizer, and until it is seen the
 whole register captures zeros, so a poll with bit 0 at 0 says nothing about
 failures. A run takes 5,129 ``clk`` cycles, about 4.8 us at 1.0625 GHz. A
 program can wait that long and read the status once, or poll. A further ``11`` starts a
-new run and clears done and the fail bits. ``trst_n`` stops a run, and
+new run and clears done, so the status reads zeros until that run ends.
+Done, the fail bits and the count hold until the next launch or ``rst_n``;
+``trst_n`` and Test-Logic-Reset leave them. ``trst_n`` stops a run, and
 ``rst_n`` returns the controller to idle but keeps the select, which is a TAP
-register. Each copy needs a new START afterwards, because BIST overwrites the
+register. A capture of BIST_STATUS as ``rst_n`` falls reads the held status
+or zeros. Each copy needs a new START afterwards, because BIST overwrites the
 macros and a search in progress loses its accesses (Esja-SSB interface,
 "Where requests meet").
 
@@ -216,9 +220,9 @@ The TAP is on no chain. Hold ``trst_n`` low through scan. The TAP then stays
 in Test-Logic-Reset, and its select and launch outputs, which scanned
 synchronizers in the BIST controller capture, stay at 0.
 
-Each scan port has 4 ns of the 10 ns period outside the chip, counted from
-the mean clock arrival at the top's registers (640.9 ps after the ``clk`` pin
-at SS in top_clocks_1). ``scan_in`` is timed to the rising edge of ``clk``.
+Each scan port has 3.8 ns of the 10 ns period outside the chip, counted from
+the mean clock arrival at the top's registers (Esja-SSB integration notes,
+"Clocks"). ``scan_in`` is timed to the rising edge of ``clk``.
 Each ``scan_out`` is driven by an exit latch that opens on the falling edge,
 and it is timed from that edge. A new bit is guaranteed 6 ns after a falling
 edge and holds until the next one. With an even duty cycle, ``scan_out`` is
