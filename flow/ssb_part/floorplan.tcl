@@ -44,6 +44,11 @@ lassign [core_size $core_needed $aspect_ratio] core_width core_height
 puts [format "outline: logic %.1f um2 + macros %.1f um2, taps %.2f %% of the core" $logic_area $macro_area [expr {100 * $tap_share}]]
 puts [format "outline: core (%.1f + %.1f x (1 - %.4f)) / (%.2f - %.4f) = %.1f um2, %.3f x %.3f um" \
   $logic_area $macro_area $tap_share $target_utilization $tap_share $core_needed $core_width $core_height]
+
+# The outline stays as it was sized at RTL freeze, since the top's row and the partition's
+# outline goal rest on it; a later RTL change only moves the utilization a little.
+lassign $frozen_core core_width core_height
+puts [format "outline: frozen core %.3f x %.3f um, %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 make_floorplan $core_width $core_height
 source $platform_dir/openRoad/make_tracks.tcl
 

@@ -14,6 +14,8 @@ set_thread_count 6
 set target_utilization 0.54
 set aspect_ratio 1.3
 set core_margin 0.54
+# Core at RTL freeze, which the partition's outline goal and the top's floorplan rest on
+set frozen_core {106.920 138.780}
 set north_band 30.0
 set south_band 20.0
 set macro_halo 1.08
