@@ -82,6 +82,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# The later repairs may not move loads onto a port's net: the tree stage's repair once hung
+# three of the TAP's flops straight on trst_n, which left the port without a buffer
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND}} continue
+  $net setDoNotTouch 1
+}
+
 estimate_parasitics -placement
 # test_mode is held by case analysis in every mode, and repair leaves such a net alone: off for
 # the repair, so that its net (8 copies and the top's logic, 2 ns of edge unbuffered) gets a tree
