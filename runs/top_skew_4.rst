@@ -59,38 +59,52 @@ Runs
 ----
 
 ``make eco-top gds-top bumps-top`` and ``make flat-timing`` at a29b121 in the
-working build, which held the partition and the top's routed stages of
-release 1.5's RTL.
+working build, on a first layout of release 1.5 whose partition outline had
+grown to 108.216 by 140.400 um, and again at 44a4fff, which keeps the
+partition's outline at its RTL-freeze size (108.00 by 139.86 um), and at
+36bde6e, which keeps the top's port nets out of the repairs. The trial table
+above is from the first layout. On the last, the trim read -3.3 ps before
+and chose the same root size as on the first::
 
-.. list-table:: The top, before and after
+    eco: delay line of 1, 96 changes tried, best: root BUFx6f_ASAP7_75t_L, lead 10.1 ps expected
+    eco: register lead at SS -3.3 ps before, 10.3 ps after, aim 10.0 ps (clk_registers_root BUFx12_ASAP7_75t_R resized to BUFx6f_ASAP7_75t_L; nets rerouted: clk_delay_1_clk, clk_registers_root_clk)
+
+.. list-table:: The top, before and after the root trials
    :header-rows: 1
 
    * - figure
-     - before
-     - after
+     - first layout, before
+     - first layout, after
+     - release 1.5's layout, after
    * - lead at SS, trim / flat
      - -3.1 / -3.2 ps
      - 10.0 / 9.9 ps
+     - 10.3 / 10.1 ps
    * - lead at FF, flat
      - 3.4 ps
      - 9.7 ps
+     - 11.7 ps
    * - ``clk`` skew over 59,773 registers, flat, SS / FF
      - 49.0 / 32.5 ps
      - 62.1 / 38.7 ps
+     - 51.1 / 35.9 ps
    * - flat setup, inside and between the levels (SS)
      - +30.5 ps
      - +30.5 ps
+     - +33.9 ps
    * - flat hold (FF)
      - +9.2 ps
      - +9.2 ps
+     - +10.7 ps
    * - the top's hold cells after the repair
      - 1,227
      - 1,113
+     - 1,198
 
-The skew grows because the top's registers, whose own spread is the wider,
-now sit 13 ps earlier against the copies'. It stays 37.9 ps under the limit
-of 100 ps. The earlier top makes the copies' paths into it easier to hold,
-which the 114 fewer hold cells show.
+On the first layout the skew grew with the lead, because the top's
+registers, whose own spread is the wider, moved 13 ps earlier against the
+copies'. The earlier top made the copies' paths into it easier to hold,
+which the 114 fewer hold cells show. On the last layout the skew is
+51.1 ps, 48.9 ps under the limit of 100 ps.
 
-Not checked here: the whole sign-off of this layout, which the release run
-makes (release_1_5).
+The release run (release_1_5) rebuilt the last layout and signed it off.
