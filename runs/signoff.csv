@@ -4,39 +4,39 @@ ssb_part,bench_llr_latency_cycles,1
 ssb_part,bench_pss_block_cycles,46845
 ssb_part,bench_sss_cycles,9180
 ssb_part,bench_sss_lanes,14
-ssb_part,cell_area_um2,6173.74
+ssb_part,cell_area_um2,6178.95
 ssb_part,core_area_um2,14838.4
 ssb_part,die_area_um2,15104.9
 ssb_part,excepted_endpoints,736
 ssb_part,exceptions,24
-ssb_part,hold_slack_ns,0.009425
+ssb_part,hold_slack_ns,0.010599
 ssb_part,max_delays_ns,0.941
 ssb_part,period_ns,0.941
-ssb_part,power_mw,15.1666
-ssb_part,setup_slack_ns,0.043559
+ssb_part,power_mw,15.1955
+ssb_part,setup_slack_ns,0.035992
 ssb_part,sss_lane_cycles,128520
-ssb_part,synth_cells,34819
+ssb_part,synth_cells,35099
 ssb_part,timed_endpoints,61334
-ssb_part,wire_length_um,217057
+ssb_part,wire_length_um,218641
 ssb_top,bench_bist_cycles,5129
 ssb_top,bench_llr_latency_cycles,10
 ssb_top,bench_pss_block_cycles,46845
 ssb_top,bench_sss_cycles,9180
 ssb_top,bench_sss_lanes,14
-ssb_top,cell_area_um2,2091.44
+ssb_top,cell_area_um2,2109.27
 ssb_top,core_area_um2,151383
 ssb_top,die_area_um2,152610
-ssb_top,excepted_endpoints,10190
+ssb_top,excepted_endpoints,10228
 ssb_top,exceptions,32
-ssb_top,hold_slack_ns,0.012263
+ssb_top,hold_slack_ns,0.012154
 ssb_top,max_delays_ns,0.941
 ssb_top,period_ns,0.941
-ssb_top,power_mw,127.336
-ssb_top,setup_slack_ns,0.081531
+ssb_top,power_mw,127.551
+ssb_top,setup_slack_ns,0.058401
 ssb_top,sss_lane_cycles,128520
-ssb_top,synth_cells,9452
-ssb_top,timed_endpoints,36591
-ssb_top,wire_length_um,282751
+ssb_top,synth_cells,9365
+ssb_top,timed_endpoints,36648
+ssb_top,wire_length_um,288529
 ssb_top_eco2,bench_bist_cycles,5129
 ssb_top_eco2,bench_llr_latency_cycles,10
 ssb_top_eco2,bench_pss_block_cycles,46845
