@@ -79,7 +79,10 @@ Findings on the first plan
        and the DMRS test end; blocks that hold samples from before the
        restart are skipped
      - partition bench ``+test=workload +case=second_during_capture``; top
-       bench ``+test=restart +seed=7`` (a restart at sample 4 x 256 + 64)
+       bench ``+test=restart +seed=7`` (a restart at sample 4 x 256 + 64);
+       partition bench ``+test=cases +cases=window_end +stopped_input`` (no
+       sample while the ring is stopped, after one capture and after the
+       second of two)
    * - DR7
      - A 7.5 kHz CFO bin is half a subcarrier at 256 points. Bin 1 loses
        3.9 dB and bin 2 moves the SSS one subcarrier.
@@ -163,7 +166,9 @@ Findings of the second review
      - the window is defined by PSS start; the copy offers its table after
        the last block has been searched and any capture, SSS search and DMRS
        test that it started have ended
-     - partition bench ``+test=cases +cases=window_end``
+     - partition bench ``+test=cases +cases=window_end`` (with
+       ``+stopped_input``, a window whose last blocks are skipped after a
+       capture while the input has stopped)
 
 Findings on the top's clock and scan plan
 -----------------------------------------
@@ -678,13 +683,12 @@ the guard band, skew through the hierarchy, and the savings' arithmetic.
      - the section names the register behind each macro's read data
      - sign-off's timing check at SS
 
-Mutants that the locked bench does not catch (release 1.4)
------------------------------------------------------------
+Mutants that the benches do not catch (release 1.5)
+----------------------------------------------------
 
-The benches are locked for release 1.4, so a mutant that they do not catch
-is listed here with its reason and not answered with a new test. These are
-the survivors of the base's sign-off runs (base_1_4); each level's draw
-still passes its bars.
+These are the survivors of release 1.5's sign-off runs. Each level's draw
+passes its bars. Release 1.5 changed the benches only for the three faults
+that it mends, so the two survivors that were not traced stay open here.
 
 .. list-table::
    :header-rows: 1
@@ -693,26 +697,28 @@ still passes its bars.
    * - level, mutant
      - change
      - why the bench does not see it
-   * - partition 99
+   * - partition 98
      - ``ssb_dmrs.sv:157``, the match of ``if (start)`` stuck at 1 in the
        logic of ``nid_q``
      - shown equivalent at the ports in ``runs/mutants_1.rst``: ``start``
        is never high outside ``IDLE``
-   * - partition 105
+   * - partition 104
      - ``ssb_search.sv:341``, ``test_done`` stuck at 1 as the condition of
        ``if (last_test)`` for ``job_cfo``
      - shown equivalent at the ports in ``runs/mutants_1.rst``: the FFT
        engine reads ``job_cfo`` only at a job's start
-   * - partition 113
+   * - partition 112
      - ``ssb_bist_engine.sv:90``, bit 2 of the drain count's start value
-       inverted
-     - new in this draw, in a file that release 1.4 did not change; not
-       traced
+       inverted, so the drain after the last read ends 4 cycles early
+     - not traced to the ports. The bench accepts any BIST length from 5,120
+       cycles, and no RTL bench can plant a cell fault to see whether the
+       last reads are still compared before done; the routed-netlist fault
+       run plants one in the middle of the array
    * - top 105
      - ``ssb_search.sv:464`` (in copy 6), the match of ``if (test_done &&
        last_test)`` stuck at 1 in the logic of ``blocks_count``
-     - not traced; on the same line the partition's draw holds mutant 110
-       (in ``capture_cfo``'s logic), which sign-off proved equivalent
+     - not traced; on the same line the partition's draw holds a mutant in
+       ``capture_cfo``'s logic, which sign-off proved equivalent
 
 A clock gate whose enable is stuck open changes only power, so no bench can
 see it. The draws hold one such mutant (partition 97, ``u_ctrl``'s words

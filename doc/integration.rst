@@ -11,18 +11,19 @@ stage at each end of the die and one in each copy, and leaves on the east
 edge. Every other port is on the south edge. The block runs at 1.0625 GHz
 (941 ps) at the SS corner, 0.63 V, 100 C.
 
-From release 1.3 both levels carry spare cells, so that a later fix can be
-made in metal alone (the Esja-SSB specification, Spare cells). Release 1.4
-clocks each copy's SRAMs only in the cycles that access them and gates the
-copy's idle register banks (the specification, Power), with the same
-function, ports and pins. The block is the top of that base after a
-metal-only ECO that adds the IQ overrun flag (``SEQ_STATUS`` bit 2, cleared
-by ``SEQ_COMMAND`` bit 11), as release 1.2 added it with all layers, and sets
-the IDCODE to ``0x455B_0001``. Its ports,
-pins and outline are those of release 1.1, so a chip floorplan made for
-release 1.1 holds. Its hand-off views are in ``build/handoff/ssb_top_eco2``
-and the partition's in ``build/handoff/ssb_part``. Software that reads bit 2
-as 0 on release 1.1 sees no change, since the bit read 0 there.
+Both levels carry spare cells, so that a later fix can be made in metal
+alone (the Esja-SSB specification, Spare cells), and each copy clocks its
+SRAMs only in the cycles that access them and gates its idle register banks
+(the specification, Power). Release 1.5 lays out both levels afresh from RTL
+that mends three faults of release 1.4 (a ring restart after a capture, the
+ring node's frame under the ring reset, and BIST_STATUS under ``rst_n``) and
+builds the IQ overrun flag (``SEQ_STATUS`` bit 2, cleared by ``SEQ_COMMAND``
+bit 11) from the RTL, where releases 1.2 to 1.4 added it by an ECO. Its
+IDCODE is ``0x555B_0001``. Its ports, outline, LLR pins, scan pins and
+``clk`` pin lie where release 1.1's did, and the pin placer spreads the other
+south-edge pins within the strip of their interface, so those move by a few
+um between layouts (see Pins). Its hand-off views are
+in ``build/handoff/ssb_top`` and the partition's in ``build/handoff/ssb_part``.
 
 The ports are described in the Esja-SSB interface document and the design in
 the Esja-SSB specification. Every figure here names the run that gave it.
@@ -64,31 +65,31 @@ Pins
 
 Offsets are in um from the die's south-west corner along the edge, y on the
 west and east edges and x on the south edge. They were read from the routed
-layouts of top_signoff_3 (scan ports) or top_signoff_2 (the others) and of
-the partition of part_signoff_5. The
-floorplan fixes the LLR, clock and functional pins. The scan ports follow the
-chain stitching and can move in a rebuild, so the hand-off LEF is the
-reference for them. South-edge pins are spread by the pin placer with at
-least 0.096 um (two M5 tracks) between neighbours and have no regular pitch.
+layouts of release_1_5. The floorplan fixes the LLR pins, the ``clk`` pin
+and the scan pins, which follow the chain stitching. The other south-edge
+pins are spread by the pin placer within their interface's strip, with at
+least 0.096 um (two M5 tracks) between neighbours and no regular pitch, and
+they move by a few um between layouts, so the hand-off LEF is the reference
+for them.
 
 ========================================================  =====  =====  =================================================  =====  =====
 top ports                                                 edge   layer  offsets (um)                                       pitch  count
 ========================================================  =====  =====  =================================================  =====  =====
 ``llr_in_data``, ``llr_in_valid``                         west   M4     bit ``i`` at 127.164 + 0.096 ``i``, valid 151.740  0.096  257
 ``llr_out_data``, ``llr_out_valid``                       east   M4     as ``llr_in_``                                     0.096  257
-``scan_in[0]`` to ``[143]`` (copies' chains)              south  M5     28.620 to 937.644, 18 below each copy              free   144
-``scan_out[0]`` to ``[143]``                              south  M5     33.852 to 956.508, 18 below each copy              free   144
-``scan_in[144]``, ``scan_in[149]`` (LLR stages' chains)   west,  M6     138.192, 150.736                                          2
+``scan_in[0]`` to ``[143]`` (copies' chains)              south  M5     25.788 to 939.372, 18 below each copy              free   144
+``scan_out[0]`` to ``[143]``                              south  M5     33.996 to 952.572, 18 below each copy              free   144
+``scan_in[144]``, ``scan_in[149]`` (LLR stages' chains)   west,  M6     149.328, 136.464                                          2
                                                           east
-``scan_`` of chains 144 to 149, the other 10              south  M5     172.188 to 745.836, below the chains' ends         free   10
-``ring_in_data``, ``ring_in_valid``                       south  M5     325.404 to 379.068                                 free   49
-``rpt_data``, ``rpt_valid``, ``rpt_last``, ``rpt_ready``  south  M5     398.940 to 516.828                                 free   67
-``iq_data``, ``iq_valid``                                 south  M5     461.916 to 495.900                                 free   33
-``ring_out_data``, ``ring_out_valid``                     south  M5     890.076 to 913.404, below ``u_part_7``             free   49
-``tms``, ``tdi``, ``tdo``, ``trst_n``, ``tck``            south  M5     451.932 to 464.124                                 free   5
-``clk``, ``ring_clk``                                     south  M5     490.668, 355.068                                          2
-``rst_n``, ``ring_rst_n``                                 south  M5     411.804, 411.900                                          2
-``scan_en``, ``test_mode``                                south  M5     491.004, 507.804                                          2
+``scan_`` of chains 144 to 149, the other 10              south  M5     182.652 to 741.948, below the chains' ends         free   10
+``ring_in_data``, ``ring_in_valid``                       south  M5     378.300 to 390.588                                 free   49
+``rpt_data``, ``rpt_valid``, ``rpt_last``, ``rpt_ready``  south  M5     417.564 to 522.492                                 free   67
+``iq_data``, ``iq_valid``                                 south  M5     399.516 to 498.012                                 free   33
+``ring_out_data``, ``ring_out_valid``                     south  M5     889.020 to 911.580, below ``u_part_7``             free   49
+``tms``, ``tdi``, ``tdo``, ``trst_n``, ``tck``            south  M5     499.068 to 526.908                                 free   5
+``clk``, ``ring_clk``                                     south  M5     490.668, 389.628                                          2
+``rst_n``, ``ring_rst_n``                                 south  M5     398.076, 398.172                                          2
+``scan_en``, ``test_mode``                                south  M5     493.116, 504.060                                          2
 ========================================================  =====  =====  =================================================  =====  =====
 
 That is 1,023 signal pins, with ``VDD`` and ``VSS`` on M9. Bit ``i`` of the
@@ -101,12 +102,12 @@ The copies' 784 signal pins are listed below for reviews of the channels.
 partition ports                                 edge        layer  offsets from the copy's corner (um)                count
 ==============================================  ==========  =====  =================================================  ========
 ``llr_in_``, ``llr_out_``                       west, east  M4     bit ``i`` at 112.044 + 0.096 ``i``, valid 136.620  257 each
-``scan_in``, ``scan_out``                       south       M5     7.884 to 85.308, 13.116 to 104.172                 18 each
-``cand_``                                       south       M5     18.876 to 35.676                                   67
-``ring_``, ``part_id``                          south       M5     36.828 to 61.116                                   103
-``seq_``, ``bist_``                             south       M5     30.396 to 67.740                                   27
-``iq_``                                         south       M5     77.820 to 86.364                                   33
-``clk``, ``scan_en``, ``rst_n``, ``test_mode``  south       M5     54.012, 54.876, 70.716, 107.196                    4
+``scan_in``, ``scan_out``                       south       M5     5.052 to 87.036, 13.260 to 100.236                 18 each
+``cand_``                                       south       M5     17.436 to 34.140                                   67
+``ring_``, ``part_id``                          south       M5     35.580 to 60.156                                   103
+``seq_``, ``bist_``                             south       M5     28.092 to 68.988                                   27
+``iq_``                                         south       M5     78.012 to 87.132                                   33
+``clk``, ``scan_en``, ``rst_n``, ``test_mode``  south       M5     54.012, 57.468, 43.452, 107.196                    4
 ==============================================  ==========  =====  =================================================  ========
 
 Supplies
@@ -142,16 +143,15 @@ cells, with every copy's current drawn.
 ========================================  =====  ===================  ==============
 level                                     limit  measured (estimate)  run
 ========================================  =====  ===================  ==============
-partition, M6 pins to cells               0.6 %  0.38 % (2.63 mV)     release_1_4
-top, bumps to the copies' pins and cells  1.8 %  0.56 % (3.94 mV)     release_1_4
-both, at the workload's power             2.4 %  0.94 %               release_1_4
-both, at 1.25 times that power            3.0 %  1.17 %               release_1_4
+partition, M6 pins to cells               0.6 %  0.33 % (2.28 mV)     release_1_5
+top, bumps to the copies' pins and cells  1.8 %  0.56 % (3.93 mV)     release_1_5
+both, at the workload's power             2.4 %  0.89 %               release_1_5
+both, at 1.25 times that power            3.0 %  1.11 %               release_1_5
 ========================================  =====  ===================  ==============
 
-The workload's power is 15.17 mW a copy and 127.34 mW for the block
-(release_1_4), against 27.49 and 225.93 mW in release 1.3. Both are
-estimates, because the SRAMs' part rests on their abstract views. The top's
-drop was 1.01 % in release 1.3 and fell with the power.
+The workload's power is 15.20 mW a copy and 127.55 mW for the block
+(release_1_5), against 27.49 and 225.93 mW in release 1.3. Both are
+estimates, because the SRAMs' part rests on their abstract views.
 
 Clocks
 ------
@@ -163,9 +163,10 @@ is the same run of wire and buffers from the port. Each copy builds its own tree
 from that pin, with the SRAM clock pins on its register leaves. The top's own
 registers hang on a tree behind a delay line, which the tree stage sizes
 and the post-route repair trims, so that their mean arrival meets the
-copies' registers' mean less a lead of 10 ps. In release 1.4 the line is one
-BUFx6f stage, and flat timing reads the lead at 9.8 ps at SS and 7.2 ps at
-FF (top_skew_3). The lockup latches at the head of the exit
+copies' registers' mean less a lead of 10 ps. In release 1.5 the line is one
+BUFx4 stage and the trim gave the registers' root buffer the size BUFx6f
+(LVT), and flat timing reads the lead at 10.1 ps at SS and 11.7 ps at FF
+(top_skew_4). The lockup latches at the head of the exit
 segments, below the copies' ``scan_out`` pins, hang on short lines of
 buffers off each copy's trunk tap. ``ring_clk`` has a small tree in each level, and
 ``tck`` stays in the top.
@@ -174,43 +175,43 @@ buffers off each copy's trunk tap. ``ring_clk`` has a small tree in each level, 
 clock         top pin               copy pin                              period
 ============  ====================  ====================================  ==================================
 ``clk``       490.668               54.012, the middle of its south edge  941 ps, 10 ns in shift and capture
-``ring_clk``  355.068               48.636                                10 ns
-``tck``       464.124               none                                  20 ns
+``ring_clk``  389.628               47.580                                10 ns
+``tck``       499.068               none                                  20 ns
 ============  ====================  ====================================  ==================================
 
 The pin offsets are in um along the south edge, from the layouts of
-top_signoff_2 and part_signoff_5.
+release_1_5.
 
 Every port budget of the top counts from the mean clock arrival at the top's
-own registers, not counting the copies' registers, in the top's own sign-off
-run and in flat timing alike (flat timing names the top register nearest
-that mean as the reference of each clock). The modem's flops on the other
-side should be clocked in step with that arrival, or the difference comes
-out of the budget. The Liberty
-views carry the insertion as clock-tree arcs on the clock pins.
+own port registers, not counting the copies' registers, in the top's own
+sign-off run and in flat timing alike (flat timing names the top register
+nearest that mean as the reference of each clock). The modem's flops on the
+other side should be clocked in step with that arrival, or the difference
+comes out of the budget. The Liberty views carry the insertion as clock-tree
+arcs on the clock pins.
 
 =================================================  ===================  ===================  ===================  ==============
 figure                                             SS (ps)              TT (ps)              FF (ps)              run
 =================================================  ===================  ===================  ===================  ==============
-copy, ``clk`` pin to its registers, mean           321.3                226.6                172.2                part_signoff_6
-copy, ``ring_clk`` pin to its registers, mean      142.0                99.2                 74.6                 part_signoff_6
-top ``clk`` port to the copies' ``clk`` pins       335.9 to 352.9       not measured         187.5 to 198.5       top_clocks_1
-top ``clk`` port to the top's registers, mean      640.9                456.8                349.9                top_signoff_2
-top ``ring_clk`` port to the top's registers       533.2                380.2                292.5                top_signoff_2
-top ``tck`` port to the TAP's registers            220.9                155.8                118.5                top_signoff_2
-``clk`` registers of both levels, flat             614.5 to 698.7       not measured         332.4 to 386.1       top_flat_3
-``clk`` skew over both levels, flat                84.3                 not measured         53.7                 top_flat_3
+copy, ``clk`` pin to its port registers, mean      343.7                242.1                183.8                release_1_5
+copy, ``ring_clk`` pin to its port registers       150.5                104.7                78.3                 release_1_5
+top ``clk`` port to the top's port registers       681.4                485.5                372.2                release_1_5
+top ``ring_clk`` port to the top's port registers  592.8                413.8                311.3                release_1_5
+top ``tck`` port to the TAP's port registers       360.3                251.9                189.3                release_1_5
+``clk`` registers of both levels, flat             660.5 to 711.6       not measured         361.0 to 396.9       release_1_5
+``clk`` skew over both levels, flat                51.1                 not measured         35.9                 release_1_5
 =================================================  ===================  ===================  ===================  ==============
 
 The skew limit through the hierarchy is 100 ps, counted over the
-edge-triggered registers of both levels (59,750). The lockup latches at the
+edge-triggered registers of both levels (59,773). The lockup latches at the
 copies' scan pins open on the falling edge and stand outside it. Sign-off
 also holds the clock of every port register within 47.05 ps of the mean at
-its active edge (5 % of the period); the worst was an exit latch at 30.5 ps
-at SS, and the worst clock slew 31.9 ps at TT against 60 ps (top_signoff_2).
-The top's mean rows are sign-off's means over the port registers of each
-clock, and flat timing read the top's registers at 631.8 ps (SS) and
-343.6 ps (FF) against the copies' 659.7 and 362.0 ps (top_flat_3).
+its active edge (5 % of the period); the worst was the west LLR stage's
+``llr_out_data[105]`` at 23.7 ps at SS, and the worst clock slew was 30.9 ps
+against 60 ps (release_1_5). The mean rows are sign-off's means over the port
+registers of each clock, and flat timing read the top's registers at
+681.2 ps (SS) and 372.4 ps (FF) against the copies' 691.3 and 384.1 ps
+(release_1_5).
 
 Modes and constraints
 ---------------------
@@ -263,20 +264,20 @@ specification, section "Port budgets"). The copies' ``ring_`` ports take
 4 ns, their ``scan_`` ports 400 ps in func and bist and 4 ns in shift and
 capture, and the top's scan ports, which join the copies' scan pins through
 a port buffer alone, keep inside those budgets. The ``scan_in`` ports of a
-copy's chains 9 to 16 (``scan_in[18c + k]``) are timed on ``ring_clk``,
+copy's chains 4 to 11 (``scan_in[18c + k]``) are timed on ``ring_clk``,
 because those chains begin on the copy's ``ring_clk`` flops. ``part_id``,
 which the top ties, is bounded to 941 ps with no hold check.
 
 ================================================  =====================  ==============
 figure                                            value                  run
 ================================================  =====================  ==============
-partition, setup and hold, worst mode and corner  +40.8 ps, +9.9 ps      part_signoff_6
-top alone, setup and hold, worst mode and corner  +88.1 ps, +3.3 ps      top_signoff_2
-flat, func and bist, SS, setup and hold           +40.5 ps, +28.0 ps     top_flat_3
-flat, func and bist, FF, setup and hold           +253.1 ps, +10.2 ps    top_flat_3
-flat, shift and capture, SS, setup and hold       +4,629.2 ps, +28.0 ps  top_flat_3
-flat, shift and capture, FF, setup and hold       +4,782.6 ps, +10.2 ps  top_flat_3
-LLR latency, top pins to top pins (limit 11)      10 cycles              top_signoff_2
+partition, setup and hold, worst mode and corner  +36.0 ps, +10.6 ps     release_1_5
+top alone, setup and hold, worst mode and corner  +58.4 ps, +12.2 ps     release_1_5
+flat, func and bist, SS, setup and hold           +33.9 ps, +28.0 ps     release_1_5
+flat, func and bist, FF, setup and hold           +304.1 ps, +10.7 ps    release_1_5
+flat, shift and capture, SS, setup and hold       +4,622.5 ps, +28.0 ps  release_1_5
+flat, shift and capture, FF, setup and hold       +4,807.8 ps, +10.7 ps  release_1_5
+LLR latency, top pins to top pins (limit 11)      10 cycles              release_1_5
 ================================================  =====================  ==============
 
 The slack figures are estimates wherever a path touches an SRAM. Flat timing
@@ -340,8 +341,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their final layouts,
 one folder a level with a checksum list. The partition's files are named
-like the top's. The views of release 1.4 were written by its release run
-(release_1_4), whose record lists their SHA-256.
+like the top's. The views of release 1.5 were written by its release run
+(release_1_5), whose record lists their SHA-256.
 
 =======  =======================================================  ====================================================
 view     files                                                    notes
@@ -359,20 +360,14 @@ spares   ``ssb_top_spares.txt``                                   every spare's 
                                                                   used or tie)
 =======  =======================================================  ====================================================
 
-The metal-ECO'd top's views have the same names and replace the base top's
-in a release 1.4 hand-off. Its spare inventory marks the spares that the ECO
-used, and its chain file differs from the base's in six chains, which gain
-spare flops at the end of their exit segments (chains 49, 55, 60, 62 and 63
-from 412 to 413 flops, chain 80 from 411 to 413), so their unload order
-changes, and so does the inversion of the five chains that gain one flop
-(the Esja-SSB test program). A spare flop is on no chain until a change uses
-it.
+A spare flop is on no chain until a metal change uses it, and the spare
+inventories mark every spare free or tie.
 
 The top's chain file holds the chip's 150 chains of 405 to 413 flops: 144
-through one chain of a copy each, 34 of them with an exit segment of top
-flops, and 6 of the top's own flops (top_scan_2). On the routed
+through one chain of a copy each, 35 of them with an exit segment of top
+flops, and 6 of the top's own flops (release_1_5). On the routed
 netlists BIST takes 5,129 core cycles with no fail bit, and a stuck cell in
-copy 5's bank B is reported as that bit alone (release_1).
+copy 5's bank B is reported as that bit alone (release_1_5).
 
 What was not checked
 --------------------
@@ -388,7 +383,7 @@ What was not checked
   in the copies' macro grids rests on the list of via masters in
   part_signoff_5, not on the sample.
 - Flat timing did not cover the typical corner or ``ring_clk`` skew across
-  the levels (top_flat_3).
+  the levels (release_1_5).
 - No change has been mapped onto the partition's spares; their share and
   reach are measured (``make metrics-part``), their use only planned.
 - ``part_id`` is taken as static by the crossing check, not verified

@@ -169,7 +169,7 @@ registered at the pin, and every output comes from a flop.
      - in
      - 18
      - clk, ring_clk
-     - chain inputs; chains 9 to 16 begin on ``ring_clk`` flops
+     - chain inputs; chains 4 to 11 begin on ``ring_clk`` flops
    * - ``scan_out``
      - out
      - 18
@@ -268,7 +268,7 @@ Top ports
      - 150 each
      - clk, ring_clk
      - chains of the chip; 0 to 143 through the copies, 144 to 149 of the
-       top's own flops. ``scan_in[18c + k]`` for ``k`` of 9 to 16 is on
+       top's own flops. ``scan_in[18c + k]`` for ``k`` of 4 to 11 is on
        ``ring_clk``, every other port on ``clk``. ``scan_in[144]`` and
        ``scan_in[149]`` are on the west and east edges, the rest on the south
        edge
@@ -462,9 +462,10 @@ Where requests meet
      - the value before or after, as for any register that the core
        updates
    * - ``rst_n`` and ``ring_rst_n`` together, in any order
-     - each domain resets as it does alone, except that an access which
-       ``rst_n`` holds before its ``clk`` side has taken it is lost when
-       ``ring_rst_n`` drops its request
+     - each domain resets as it does alone. An access that ``rst_n`` holds
+       when ``ring_rst_n`` drops its request is lost, or is carried out whole
+       with its answer dropped if the ``clk`` side takes it as ``rst_n``
+       ends
    * - ``rst_n`` while a ring access is in flight
      - an access already carried out finishes with its own value; one not
        yet carried out waits and is carried out on the reset state

@@ -403,7 +403,9 @@ The upper half is free once the block's correlations are done. The ring
 takes new samples until symbol 3 is complete and is loaded, and then stops
 until the SSS search and the DMRS test have finished, so symbol 3's bins can
 take quarter 0. Samples that arrive while the ring is stopped are counted but
-not stored. After the ring restarts at sample ``m_r``, the PSS search skips
+not stored. The ring restarts at sample ``m_r``, the first sample to arrive
+after the DMRS test has finished, whether or not any sample arrived while it
+was stopped. The PSS search then skips
 every block ``q`` with ``256q < m_r``, so it takes no peak until two fresh
 blocks have filled the ring. A requested capture (below) uses the same
 sequence with the entry's timing, sequence and CFO bin.
@@ -612,9 +614,12 @@ read returns while the acknowledge is high. An access that was carried out
 before ``rst_n`` therefore finishes with its own value, and one that was not
 waits and is carried out on the reset state. The request synchronizer is not
 reset by ``rst_n`` either, so that the acknowledge can finish its four-phase
-fall. When ``ring_rst_n`` drops a request that the ``clk`` side has not yet
-taken, because ``rst_n`` holds it, that access is lost. Only this case of the
-two resets together differs from each reset alone.
+fall. The ring reset clears a node's held flag and request but leaves the
+held frame as it is, so the ``clk`` side only ever copies the frame that was
+sent. When ``ring_rst_n`` drops a request that ``rst_n`` holds, the access is
+lost, or it is carried out whole with its answer dropped if the ``clk`` side
+takes the request as ``rst_n`` ends, which is what ``ring_rst_n`` alone does
+to a request in flight.
 
 LLR pass-through
 ~~~~~~~~~~~~~~~~
@@ -655,13 +660,13 @@ stage for each half of the row (copies 0 to 3 and 4 to 7), and each copy
 registers it again at its pin. All copies see a sample in the same cycle.
 The sequencer's commands take the same path.
 
-IQ overrun flag (from release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+IQ overrun flag
+~~~~~~~~~~~~~~~
 
 A copy takes one input sample at most every 32 ``clk`` cycles. A 30.72 MS/s
 stream is exactly 32 cycles apart at a core clock of 983 MHz, so a device
-clocked lower, or a front end that bunches its samples, loses samples. From
-release 1.2 the top tells the control processor so with a sticky flag,
+clocked lower, or a front end that bunches its samples, loses samples. The
+top tells the control processor so with a sticky flag,
 ``SEQ_STATUS.iq_overrun`` (bit 2).
 
 The flag watches ``iq_valid`` as the top's pin register takes it. A
@@ -682,11 +687,7 @@ bit 11 alone is never counted as ignored, and one with the start bit while
 the sequencer is busy clears the flag and counts one ignored command. When a clear and an overrun meet in one cycle
 the overrun wins and the flag stays set, so no overrun is lost. The clear
 reaches the ``clk`` side through the ring node's handshake like every other
-register write. The ring node's ``reg_wdata[11]``, which release 1.1's
-synthesis left out because nothing read it, becomes a flop on ``clk`` loaded
-with the other ``reg_wdata`` bits once the synchronized request is seen. It
-is one more bit of the existing qualified crossing from the held frame, under
-the same constraints, so no new crossing or exception is needed. ``ring_rst_n`` and ``trst_n`` leave
+register write, as ``reg_wdata[11]``. ``ring_rst_n`` and ``trst_n`` leave
 the flag alone. Nothing else changes: the copies still ignore a sample that
 arrives while they are busy with the one before.
 
@@ -751,11 +752,13 @@ the ``clk`` domain through a two-flop synchronizer and is static during a
 run (the ``bist`` mode holds it at 1 by case analysis). A launch toggles a
 request that the BIST controller synchronizes, and the controller sends a
 one-cycle ``bist_start`` to all copies at once, counts ``clk`` cycles until
-every ``bist_done`` is high, and holds done, the 32 fail bits (bit ``4i + 1 + k`` is
+every ``bist_done`` is high, and then holds done, the 32 fail bits (bit ``4i + 1 + k`` is
 copy ``i``'s ``bist_fail[k]``, with ``k`` of 0 for bank A, 1 for bank B, 2 for
 the grid and 3 for the peak list) and the
-16-bit cycle count, which saturates. Done reaches ``tck`` through a two-flop
-synchronizer, and the fail bits and count are stable while it is high. The
+16-bit cycle count, which saturates. A launch or ``rst_n`` clears done alone, and the fail bits and the count
+are written only at a run's end. Done reaches ``tck`` through a two-flop
+synchronizer, so the fail bits and count are stable while it is high, and a
+BIST_STATUS capture around ``rst_n`` reads either the held status or zeros. The
 bench measures ``FIGURE bist_cycles`` from the count read through the TAP.
 The manufacturer field of the IDCODE is left at zero.
 
@@ -763,11 +766,9 @@ The IDCODE's version field tells a tester which layout it holds. Each of its
 four bits comes from a pair of tie cells (``ssb_version_bit``), one high and
 one low, placed side by side beside the IDCODE register, and only one of the
 pair drives the bit. A metal-only change therefore sets any version without
-touching the base layers. The bases of releases 1.3 and 1.4 read version 2
-(``32'h255B_0001``), release 1.3's metal-only ECO reads version 3 and
-release 1.4's version 4. Release 1.1's
-top and release 1.2's ECO'd top read version 1, because release 1.2 changed
-no IDCODE bit, so the test program cannot tell those two apart.
+touching the base layers. The top of release 1.5 reads version 5
+(``32'h555B_0001``), and the test program lists the version of every layout
+that has shipped.
 
 Test structure
 --------------
@@ -803,17 +804,18 @@ flops. Such a chain holds them between two runs of ``clk`` flops (the three
 ends on a ``clk`` flop and its ports are timed on ``clk``. A port is not a
 flop. ``scan_in`` into a copy's first flop and a copy's last flop out to
 ``scan_out`` are timed against the scan port budgets below, so no latch
-stands between a port and a copy. A copy's chains 9 to 16 begin on its
+stands between a port and a copy. A copy's chains 4 to 11 begin on its
 ``ring_clk`` flops, and their ``scan_in`` ports are timed on ``ring_clk``.
 No chain, and no clock run inside one, ends on a synchronizer's first stage,
 and no exit segment holds one.
 
 The 2 % rule sets the lengths. With copy chains of 405 and 406 flops, every
 chain must hold 405 to 413 flops, since 413 is the most that stays within
-2 % of 405. The top has 2,708 scan flops (2,604 on ``clk``, 104 on
+2 % of 405. The top has 2,715 scan flops (2,611 on ``clk``, 104 on
 ``ring_clk``, 514 of them in the two LLR stages). Six top chains of 413 take
-2,478 of them, and the other 230 go into exit segments of at most 7 flops on
-at least 33 copy chains, which then hold up to 413. Seven top chains would
+2,478 of them, and the other 237 go into exit segments of at most 7 flops on
+at least 34 copy chains (35 in release 1.5's layout), which then hold up to
+413. Seven top chains would
 need at least 2,835 flops, so the count is six. The longest chain sets the
 shift length, 413 cycles or 4.13 us at 100 MHz. The flow derives the top
 chains and the exit segments from the flop count and stops if they do not
@@ -961,7 +963,7 @@ release 1.3.
      - 0.42
    * - ring writer
      - the word assembly, the pending word and the fill levels
-     - a sample, a pending word, a restart
+     - a sample, a pending word, a restart, the ring stopped
      - 0.36
      - 0.36
    * - peak test
@@ -1019,14 +1021,7 @@ that the guard band below keeps.
 Guard band
 ~~~~~~~~~~
 
-The new gates shorten the clock paths of their registers' enables and move
-leaves of the tree, so both levels are rebuilt from synthesis. The new base
-is built from ``rtl/`` as release 1.3's base was, with its function and
-IDCODE version 2 (never shipped alone), and the shipped top is the new base
-with the metal-only ECO made again on it, at IDCODE version 4. Each build
-stitches its chains afresh and writes its own chain files.
-
-No worst setup slack of release 1.4 may end below +20 ps at SS (about 2 % of
+No worst setup slack may end below +20 ps at SS (about 2 % of
 the 941 ps period), at either level and in flat timing, so that the margin
 that timing closure bought is kept for the tree's and extraction's spread
 between builds. Sign-off holds each configuration to it by a goal on
@@ -1046,13 +1041,18 @@ Clock lead
 ~~~~~~~~~~
 
 The top's registers are meant to lead the copies' by 10 ps at SS. The tree
-stage sizes the delay line on estimated clock wires, and release 1.3 routed
-to a lead of 31.8 ps (``runs/top_skew_1.rst``). Release 1.4 trims the line
-in the post-route repair's slow session, which times with sign-off's
-extraction, so that the lead at SS ends within 5 ps of the aim, or within
-the finest step of the line's cells, which the run record states. The trim
-moves the top's registers later, so the fast sessions that follow it repair
-hold on the paths from the copies, and flat timing checks the lead.
+stage sizes the delay line on estimated clock wires, which can leave the
+lead 20 ps or more off the aim after routing (``runs/top_skew_1.rst``). So
+the post-route repair's slow session, which times with sign-off's
+extraction, trims the line so that the lead at SS ends within 5 ps of the
+aim, or within the finest step of the line's cells, which the run record
+states. It tries each change at the line's last stage after the first and
+each size of the registers' root buffer, and keeps the one nearest the aim.
+The first stage stays, so the port's net, which also feeds the copies'
+trunk, keeps its wires, and the root's sizes give a line of one stage its
+fine step (``runs/top_skew_4.rst``). The fast sessions that follow the trim
+repair hold on the paths between the levels, and flat timing checks the
+lead.
 
 The session sees each copy through its slow view, which gives only the
 least and the largest path of the copy's tree. Their mean sat 4.9 ps under
@@ -1206,8 +1206,8 @@ delivers at a copy's scan pins stays inside the copy's own budgets. That
 leaves 200 ps in the test modes and, after the 10 to 30 ps by which the top's
 registers lead the copies' (10 ps on the mean, as the delay line sets it), about 70 ps in ``func`` and ``bist`` for the port
 buffer and the 15 um between a port and its pin. The copy's chains that begin
-on its ``ring_clk`` flops (9 to 16 in release 1.4's layout, 4 to 11 in
-release 1.3's) count their ``scan_in`` ports from ``ring_clk`` and the others
+on its ``ring_clk`` flops (4 to 11 in release 1.5's layout) count their
+``scan_in`` ports from ``ring_clk`` and the others
 from ``clk``. The chains follow the placement, so the partition's abstract
 stage lists those chains for the top's SDC, and the constraint check compares
 the list with the copy's timing view. Every top port budget counts from the mean arrival of the clock at
@@ -1215,207 +1215,19 @@ the top's own registers, which the delay line puts 10 ps before the copies'
 registers. ``rst_n`` and ``ring_rst_n`` are synchronous inputs
 at the partition with the same budgets as data.
 
-Release 1.2 ECO
----------------
+Earlier releases
+----------------
 
-Release 1.2 adds the IQ overrun flag to the signed-off top of release 1.1 as
-a functional ECO. Its patch, ECO stage and sign-off configuration are at its
-release commit (see the README), and release 1.3 makes the same change in
-metal alone (Release 1.3 metal-only ECO). This section describes release 1.2
-as it was built. The partition, the top's RTL in ``rtl/`` and every script
-of release 1.1 stay as they are, so ``make`` still rebuilds the signed-off
-database. The change is a patch in ``eco/ssb_top_eco1/`` that ``make``
-applies to a copy of ``rtl/`` and ``tb/``, and the ECO stage
-(``flow/ssb_top_eco1/``) edits the signed-off database into a layout of its
-own, ``build/ssb_top_eco1``. The base layers carry no spare cells, so the ECO
-adds cells and changes every layer, but it moves and removes no signed-off
-cell.
-
-.. list-table:: Registers of the patch
-   :header-rows: 1
-
-   * - register
-     - cells
-     - place
-   * - ``u_iq_overrun.holdoff[4:0]``, new
-     - five ``SDFHx1``, their next-state logic
-     - beside ``iq_valid_pin`` in the south strip, below copy 3's east end
-   * - ``u_iq_overrun.overrun``, new
-     - one ``SDFHx1``, its next-state logic
-     - between ``iq_valid_pin`` and the ring node
-   * - ``u_ring_node.reg_wdata[11]``, new
-     - one ``SDFHx1`` and a mux
-     - beside the other ``reg_wdata`` bits of the top's ring node, on ``clk``
-   * - ``u_ring_node.read_data[2]``, changed
-     - its cell and cone are kept, and an OR gate at its ``D`` pin adds
-       ``reg_valid && !rst && reg_addr == 0x03 && overrun``
-     - beside ``read_data[2]``
-
-Synthesis of release 1.1 removed ``reg_wdata[11]``, since nothing read it,
-so the clear bit brings a seventh flop. The term at ``read_data[2]`` is exact
-because bit 2 of ``SEQ_STATUS`` read 0 before, and no other address
-that ``read_data`` loads is changed. Equivalence of the ECO's netlist with
-the patched RTL proves it.
-
-The ECO stage synthesizes the patched RTL with the frozen synthesis script
-and copies the new registers' fan-in cones from that netlist into the
-database. A cone ends at register outputs and ports, which have the same
-names in both netlists. Where the database already holds a cell with the same
-function on the same inputs (the reset mux behind ``u_rst_sync``, for example),
-the patch uses that cell's output and copies nothing. The new cells are placed
-in free sites near the cells they connect to, with every signed-off cell
-locked. Filler cells are not signed-off logic: those under a new cell are
-removed and the others stay with their names and places. Each new flop's
-clock pin joins the leaf net of the top's tree that clocks the nearest top
-flop whose clock in the patched netlist is the ``clk`` port itself, so it is
-never a gated leaf and sees the same insertion delay as its neighbours.
-
-The 2 % rule leaves little room in the chains. They hold 405 to 413 flops,
-and only the copy chains that end in an exit segment and hold fewer than
-413 can take more: chain 64 (409, below copy 3), four chains of 411 and 23
-of 412. The flow pairs each new flop with the nearest such chain that has
-room, and puts it between the segment's last flop and the ``scan_out`` port
-buffer, in the order of the shortest path, so that every chain still holds
-405 to 413 flops. It stops if they do not fit. Chain 64 can take four, which
-makes its exit segment 8 flops behind a copy chain of 405. Every scan flop
-inverts, since ``SDFHx1`` has only ``QN``, so a chain that gains an odd
-number of flops changes its parity. The chain file of the ECO's hand-off
-lists the new order and each chain's inversion.
-
-The ECO stage then repairs timing with parasitics extracted at each RC
-corner, as sign-off extracts them, in ``func`` (slew, setup and hold) and
-then hold alone in ``shift`` and ``capture``, routes the changed nets
-incrementally and writes its own database, GDS, views and chain file. Its
-sign-off configuration, ``signoff/ssb_top_eco1.toml``, includes the top's
-locked limits and bump file, and its ``[frozen]`` table holds the ports,
-pins, pin order, outline and placement of the signed-off top. Its own goals
-are that no signed-off cell moves and bounds on the cells added and the nets
-rerouted, set from this plan: about 40 cells of logic and flops, up to 40
-hold buffers, so at most 150 cells added (sign-off does not count filler
-cells); and about 100 nets with new or changed pins, so at most 400 nets
-rerouted, since the router also rips up neighbours.
-
-Release 1.3 metal-only ECO
---------------------------
-
-Release 1.3 rebuilds both levels with spare cells (see Spare cells) from the
-frozen RTL, whose only change is the IDCODE version, and then makes release
-1.2's IQ overrun flag again as a metal-only ECO on the new top. The base
-keeps release 1.1's function, so the metal-only ECO and release 1.2's
-all-layer ECO make the same change and can be compared cell for cell. The
-hand-off of release 1.3 is the partition with spares and the metal-ECO'd top.
-
-The patch in ``eco/ssb_top_eco2/`` is release 1.2's RTL and bench patch with
-IDCODE version 3, and version 4 from release 1.4, whose ECO is the same
-change made again on the power-recovered base. ``make`` applies it to a copy of ``rtl/`` and ``tb/``, and
-``rtl/`` and ``tb/`` keep the base. The ECO stage (``flow/ssb_top_eco2/``)
-works on the signed-off top database and writes ``build/ssb_top_eco2``:
-
-#. The patched RTL is synthesized with the frozen script. That netlist is
-   the one that equivalence compares with the ECO's.
-#. The same RTL is synthesized again with every cell barred but the spare
-   kinds, the plain flop ``DFFHQNx1`` (each takes a spare ``SDFHx1``), the
-   ties and the base's own asynchronous flop and clock gate, which no cone
-   holds. The new registers' fan-in cones are taken from that netlist,
-   back to register outputs and ports, as in release 1.2. Where the layout
-   already holds a cell with the same function on the same inputs, the patch
-   uses that cell and takes no spare. A port input is taken behind the port's
-   buffer, and every cone net that is a function of ``rst_n``, ``test_mode``
-   and the reset synchronizer alone is compared by truth table with the
-   layout's reset mux, whose net (or one spare inverter on it) stands in.
-   The stand-ins keep their truth tables, so a net behind them is compared
-   as well. On this change that takes 9 cone nets from the layout instead
-   of 1, and 38 cells are left to map instead of 46.
-#. The cones are mapped one at a time: each new register's fan-in, and
-   the status term's (written out below), whose net ``read_data[2]``
-   loads. Each cone has an anchor, the mean place of its sources in the
-   layout, of the
-   patch flops and gates already placed that it reads or that read it, and
-   of its layout load. A layout source is weighted by the clock period over
-   the time left of it when its signal arrives, counted from the start of
-   its worst path at the slow corner (placement estimates of the base). A
-   register output weighs 1, and the kept next state of ``read_data[2]``
-   weighs 2.1. The reset's nets carry no weight, because each spare pin
-   takes the reset from the tree net nearest it. The most
-   heavily weighted cone goes first, so the status term takes the ring
-   node's cluster before the flag and the clear bit do. A register's cone
-   waits, though, until the cones of the patch flops that it reads are
-   mapped, so the flag comes after the counter and the clear bit. Each cone
-   takes the cluster nearest its anchor that has a free flop for it, and its
-   gates take that cluster's spares, of their own kind or made of other
-   kinds.
-#. Flops whose cones read each other's outputs, such as the five bits of
-   the holdoff counter, are mapped together. Their clusters are chosen
-   jointly: the clusters nearest the group's own layout sources that have
-   free flops, in order, each taking as many of the group's flops as it
-   holds. A cluster holds 3 flops, so the counter needs two, and on the
-   power-recovered base it takes cluster 02 (3 flops) and 06 (2), 7 and
-   38 um from its sources beside the IQ valid pin register. The nearest
-   cluster takes the cones that come first, and with them the gates that
-   the bits share.
-#. A gate whose inputs all come from one other cluster, as the cone sees
-   them, is made in that cluster if it has the kinds, because then one wire
-   leaves that cluster instead of one for each input. So ``holdoff[3]``'s
-   next state is made whole in 02 and reaches its flop in 06 over one net,
-   and most of the flag's command decode lies beside the ring node in
-   cluster 00.
-   A gate that two cones in different clusters share
-   gets a second copy only where all its inputs are already in the second
-   cluster, because only then does the copy save a wire between clusters.
-   Otherwise the second cone reads the first copy, so the holdoff counter's
-   two clusters meet on a few nets and each gate stays in one of them. A
-   gate whose kinds have run out in the cluster is the nearest other copy
-   of it, or it is made in the nearest cluster that has its kinds. The
-   patch stops if nothing is left within the 80 um reach of the anchor.
-#. A spare pin that would read the reset mux's net or its inverter's reads
-   a net of the layout's reset tree with the same polarity instead: the one
-   whose arrival plus 1 ps for each um to the spare is least, among nets
-   driven by an x4 cell or stronger. The mux is an ``OA222x2`` at the root of
-   every clk-side reset, so each wire that it gains slows all of them
-   (``runs/top_eco2_2.rst``).
-#. The used spares' inputs are lifted off their ties and joined to the new
-   nets. Each used flop joins a clock leaf, ``scan_en`` and a chain as the
-   Spare cells section gives. Each IDCODE version bit that the patch
-   changes moves to the other tie of its pair: bit 28 from low to high for
-   version 3, and bits 29 and 30 for version 4.
-#. The status term at ``read_data[2]`` is written out from spare kinds: an
-   ``AND4`` of address bits 7 to 4 read as 0, an ``AND3`` of bits 3 and 2
-   with the clk side out of reset, a ``NOR2`` of bits 1 and 0 read as 1 and
-   a ``NOR2`` of ``reg_valid`` and the flag, joined by two ``NAND2`` and a
-   ``NOR2``, and an ``OR2`` with the kept next state.
-#. Each mode and corner is timed as sign-off times it. A hold end under
-   5 ps is mended by a spare hold cell of the nearest cluster in front of
-   its pin, so the base's own ends, repaired to 12 ps, are left alone. A
-   slew miss at the slow corner on a net that the patch joined puts the
-   patch's loads on it behind spare buffers, one for each cluster that the
-   net reaches, taken from that cluster (or the nearest one with a buffer
-   left). Where the net reaches several clusters, the cluster nearest its
-   driver keeps its loads on the net. A cluster holds one buffer, so a
-   mapping that spreads several nets over the same far clusters runs out of
-   them (``runs/top_eco2_3.rst``). A setup miss stops the stage. No cell is added, removed, moved or resized.
-#. The clear bit's ``reg_wdata[11]`` is a spare flop, so the ring node's
-   test-mode exception on the frame copies, which names them, does not
-   reach it. The ECO's own shift and capture SDCs give the held frame into
-   the spare flops the same bound with no hold check
-   (``constraints/ssb_top_eco2_ring.sdc``), and the ECO's crossing entry
-   for the frame names the spare flops too. Without it, the hold repair in
-   ``shift`` padded that path with three hold cells, which cost 219 ps of
-   setup in ``func`` at sign-off.
-#. The changed nets lose their wires and are routed again incrementally.
-   Routing moves no cell.
-#. The ECO writes its own database, GDS, views and chain file. A chain that
-   gains an odd number of flops changes its inversion, which the chain file
-   gives for each cell.
-
-Its sign-off configuration, ``signoff/ssb_top_eco2.toml``, includes the top's
-locked limits and bump file. Its ``[frozen]`` table starts from the signed-off
-base and keeps the ports, pins, pin order, outline, base layers and clock
-tree, and the layers ``V7``, ``M8``, ``V8`` and ``M9``. The clock tree's
-except names the used spare flops, which become sinks. Its goals are no cell
-added, removed, moved or resized, and at most 400 nets rerouted: about 35
-cells' nets, the tie nets that lose pins, the clock leaves, ``scan_en`` and
-chain nets that gain one, and the neighbours that the router rips up, as in
-release 1.2 (99).
+Releases 1.2 to 1.4 shipped the IQ overrun flag as a change to a top built
+without it: release 1.2 as an ECO on every layer, and releases 1.3 and 1.4 as
+a metal-only ECO on the spare cells (IDCODE versions 3 and 4). From release
+1.5 the flag is in the RTL and the top is built with it, so no ECO stage
+runs. The metal-only ECO's patch (``eco/ssb_top_eco2``), stage
+(``flow/ssb_top_eco2``), constraints (``constraints/ssb_top_eco2_*.sdc``)
+and sign-off configuration (``signoff/ssb_top_eco2.toml``) stay in the tree,
+outside the build and CI, and run at the commit that the README names. The
+run records ``runs/top_eco2_1.rst`` to ``runs/top_eco2_3.rst`` describe the
+method and its figures.
 
 Figures measured by the benches
 -------------------------------

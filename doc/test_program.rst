@@ -126,8 +126,8 @@ only while the select is 1. The controller also takes a launch written
 together with the select (``11`` in one scan, step 5 straight after step 3).
 The top bench's run ``+test=bist_launch +seed=8`` launches that way and reads
 5,129 cycles with no fail bit. ``make bist-netlist`` runs the routed-netlist bench
-both ways, and on the release 1.1 layouts the one-scan launch also read
-5,129 cycles with no fail bit. The done
+both ways, and on the release 1.5 layouts the one-scan launch also read
+5,129 cycles with no fail bit (release_1_5). The done
 bit reaches ``tck`` through a two-flop synchronizer, and until it is seen the
 whole register captures zeros, so a poll with bit 0 at 0 says nothing about
 failures. A run takes 5,129 ``clk`` cycles, about 4.8 us at 1.0625 GHz. A
@@ -153,9 +153,9 @@ against the limit of 40,000.
 ===================================================================  ======  ================
 ``bist_cycles``                                                      cycles  run
 ===================================================================  ======  ================
-top bench on the RTL, BIST_STATUS through the TAP                    5,129   top_signoff_2
-partition bench on the RTL, ``bist_start`` to ``bist_done`` at pins  5,126   part_signoff_6
-routed top with eight routed copies, through the TAP                 5,129   release_1
+top bench on the RTL, BIST_STATUS through the TAP                    5,129   release_1_5
+partition bench on the RTL, ``bist_start`` to ``bist_done`` at pins  5,126   release_1_5
+routed top with eight routed copies, through the TAP                 5,129   release_1_5
 ===================================================================  ======  ================
 
 Failing cells
@@ -171,8 +171,7 @@ located to one macro of one copy and no further.
 of the 256 x 64 macro, in which bit 17 of word ``0x5A`` of copy 5's bank B
 (``u_part_5.u_bank_b.u_mem``) is stuck at 1. The run that expects no fail
 bits must fail, and the run that expects field bit 21 alone must pass. Both
-did on the netlists of bist_netlist_1, and the second again on the final
-netlists of release_1.
+did on the final netlists of release_1_5.
 
 ====================================  ================  ==================================
 figure                                project's models  stuck cell in copy 5, bank B
@@ -252,10 +251,10 @@ every chain of the chip holds 405 to 413.
      - ``scan_in``
      - length
    * - 0 to 143
-     - copy ``j / 18``, its chain ``j mod 18``, and on 34 of them an exit
+     - copy ``j / 18``, its chain ``j mod 18``, and on 35 of them an exit
        segment of 4 to 7 top flops
      - south edge, below the copy's pin; on ``ring_clk`` for ``j mod 18``
-       of 9 to 16
+       of 4 to 11
      - 405 to 413
    * - 144
      - west LLR stage, then the strip's westmost flops
@@ -295,7 +294,7 @@ latch                       where                                       clock
                             ``ring_clk`` flops, which lead it
 ==========================  ==========================================  ==========
 
-No latch stands at a port. A copy's chains 9 to 16 begin on its ``ring_clk``
+No latch stands at a port. A copy's chains 4 to 11 begin on its ``ring_clk``
 flops, so their ``scan_in`` ports are timed on ``ring_clk``. Every other
 port is timed on ``clk``, and every top chain begins and ends on a ``clk``
 flop. The exit latches of a copy hang on a line of buffers off the copy's
@@ -314,17 +313,10 @@ name, with their clocks mapped to the top's clock ports. The partition's file
 is needed only to test a copy alone. The checksums of both files are in the
 release record, and a program is built only from files that match them.
 
-The metal-ECO'd top of release 1.4 uses seven spare flops for the IQ overrun
-flag and the ring node's ``reg_wdata[11]``. Each sits at the end of an exit
-segment, just ahead of ``scan_out``: one each in chains 49, 55, 60, 62 and 63
-(412 to 413 flops) and two in chain 80 (411 to 413). The spare flops keep
-their ``spare_NN_SDFHx1_n`` names. A program for the metal-ECO'd top is built
-from its own chain file, since these six chains shift longer, and chains 49,
-55, 60, 62 and 63, which gain one inverting flop each, change their
-inversion. Release 1.3's ECO'd top used chains 45 and 66 to 70 instead, so a
-program is never carried from one release's ECO'd top to another's. The
-base's chain file lists no spare flop, because a spare flop is on no chain
-until a change uses it.
+A program is built from the chain file of the layout that it tests, since
+each layout's placement sets its chains' cells, lengths and inversions. The
+chain files list no spare flop, because a spare flop is on no chain until a
+metal change uses it.
 
 The file is plain text with one record a line and fields separated by spaces.
 Its first line is a comment saying that it is generated, and the header
