@@ -412,6 +412,47 @@ being written in the working tree.
      - as the top
      - as the top
      - fc904f4 + flow
+   * - `top_skew_4 <top_skew_4.rst>`_
+     - ssb_top
+     - ECO stages with the root trials, on a partition outline that had
+       grown; judged by flat timing
+     - +30.5 (flat)
+     - 0
+     - +9.2 (flat)
+     - 0
+     - 0
+     - not recorded
+     - a29b121
+   * - `release_1_5 <release_1_5.rst>`_ (partition)
+     - ssb_part
+     - signed off whole, release bars
+     - +36.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 6178.9, 61.5 %
+     - ae27e4f
+   * - `release_1_5 <release_1_5.rst>`_ (top)
+     - ssb_top
+     - signed off whole, release bars
+     - +58.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 2109.3
+     - ae27e4f
+   * - `release_1_5 <release_1_5.rst>`_ (flat)
+     - chip, flat
+     - flat timing, all modes
+     - +33.9
+     - 0
+     - +10.7
+     - as the top
+     - as the top
+     - as the top
+     - ae27e4f
 
 part_route_1 went through the first whole sign-off, `part_signoff_1
 <part_signoff_1.rst>`_ (excerpt in ``part_signoff_1.txt``).
@@ -523,3 +564,15 @@ a fresh clone of the release 1.4 commit with an empty build folder: the
 partition, the base top and the metal-ECO'd top each passed whole, and every
 project script passed on all three (excerpt in ``release_1_4.txt``). Its
 layouts are those of base_1_4 (partition) and top_skew_3 (both tops).
+
+`defects_1_5 <defects_1_5.rst>`_ records the three faults of release 1.4
+that release 1.5 mends, each with its test's output on release 1.4's RTL and
+on the mended RTL, and is no run of the flow. `top_skew_4 <top_skew_4.rst>`_
+gives the clock lead trim the sizes of the registers' root buffer, for a
+delay line of one stage, on a first layout of release 1.5 whose partition
+outline had grown, and again on the release's layout.
+
+`release_1_5 <release_1_5.rst>`_ is ``make signoff`` with the release bars in
+a fresh clone of the release 1.5 commit with an empty build folder: the
+partition and the top each passed whole, and every project script passed on
+them (excerpt in ``release_1_5.txt``).
